@@ -1,0 +1,163 @@
+Interface
+=========
+
+Kangasala-UOC is seen through five interfaces: the lookup request from the branch predictor, the micro-op group that answers it, the decoder build port that fills the cache, the snoop port from the L2 and an APB register port. This page gives what is seen at each of them. Sizes use ``SLOTS``, the number of micro-ops in a line (8 in this design, set in ``uoc_pkg``).
+
+Formats
+-------
+
+Addresses are 48-bit virtual byte addresses. Instructions are halfword aligned, so every address port carries bits 47 to 1. A page number is 28 bits (40-bit physical addresses, 4 KB pages).
+
+A lookup address is split as follows.
+
+============  ==========================================
+Bits          Use
+============  ==========================================
+47:14         tag, high part
+13:8          set within the bank
+7:6           bank
+5:1           tag, low part (entry point within a 64-byte block)
+============  ==========================================
+
+Stored micro-op (64 bits). The decoder delivers micro-ops in this format, and a line holds them the same way. On the build port the offset counts from the group's address; in a stored line it counts from the start of the micro-op's run (the line start, or the target of a taken branch).
+
+=======  ======  ==============================================================
+Bits     Name    Meaning
+=======  ======  ==============================================================
+63:32    op      decoded operation, carried unchanged
+31       br      direct branch: ``disp`` is its displacement
+30       tk      predicted taken: the next micro-op of the line is at the target
+29:23    off     halfword offset of the micro-op's PC
+22:0     disp    signed halfword displacement of a branch, else an immediate
+=======  ======  ==============================================================
+
+Expanded micro-op (96 bits), slot ``k`` of ``uop_data`` at bits ``96*k+95`` to ``96*k``.
+
+=======  ======  ==============================================================
+Bits     Name    Meaning
+=======  ======  ==============================================================
+95:64    op      ``op`` of the stored micro-op
+63:32    pc      bits 32:1 of the micro-op's PC
+31:0     target  for a branch, bits 32:1 of its target; otherwise ``disp`` sign-extended
+=======  ======  ==============================================================
+
+A line never leaves the 8 GB region of its start address, so bits 47:33 of every PC and target equal those of the lookup address. The PC of the micro-op in slot ``k`` is ``run_start + 2*off``. Run 0 starts at the lookup address. Run ``r+1`` starts at the target of the ``r``-th micro-op with ``tk`` set, which is ``pc + 2*disp`` of that branch. A line holds at most two branches, so at most three runs. Slots at and above ``uop_count`` are zero.
+
+Tag entry (64 bits, one for each way, four to a row of the tag macro).
+
+=======  =======  ==============================================================
+Bits     Name     Meaning
+=======  =======  ==============================================================
+63:25    tag      lookup address bits 47:14 and 5:1
+24:13    ctx      context ID
+12:11    dirs     taken bits of the line's first and second branch (bit 11 first)
+10:9     nbr      number of branches in the line (0 to 2)
+8:5      count    micro-ops in the line (1 to SLOTS)
+4:0      --       zero
+=======  =======  ==============================================================
+
+A lookup hits a way whose valid bit is set, whose tag and context equal the lookup's, and whose first ``nbr`` direction bits equal ``fetch_dirs`` (bit 0 is the first branch).
+
+Ports of ``uoc_top``
+--------------------
+
+Every port is synchronous to ``clk`` except the APB port, which is synchronous to ``apb_clk``, and the scan ports.
+
+=================  ======  =========  =======================================================
+Port               Dir     Width      Meaning
+=================  ======  =========  =======================================================
+clk                in      1          core clock, 800 MHz
+rst_n              in      1          core reset, active low, synchronised inside
+fetch_valid        in      1          a lookup in this cycle
+fetch_addr         in      47         lookup address, bits 47:1
+fetch_ctx          in      12         context ID
+fetch_dirs         in      2          predicted directions of the next two branches (bit 0 first)
+uop_valid          out     1          the response to one lookup
+uop_hit            out     1          the response is a hit
+uop_count          out     4          micro-ops in the response (0 on a miss)
+uop_data           out     SLOTS*96   expanded micro-ops, slot 0 in the low bits
+build_valid        in      1          a group of micro-ops from the decoders
+build_start        in      1          the group starts a new line (a lookup entry point)
+build_last         in      1          the group ends its line
+build_count        in      3          micro-ops in the group (1 to 4)
+build_uops         in      256        stored micro-ops, micro-op 0 in the low bits
+build_addr         in      47         address of the group, bits 47:1
+build_ctx          in      12         context ID
+build_ppn          in      28         physical page number of the group
+snoop_valid        in      1          snoop or remap request
+snoop_kind         in      2          0 one-page snoop, 1 one-page remap, 2 and 3 2 MB remap
+snoop_ppn          in      28         page number (bits 8:0 ignored for a 2 MB remap)
+snoop_ready        out     1          the request is accepted when valid and ready are high
+snoop_ack          out     1          one-cycle acknowledge, one for each accepted request
+apb_clk            in      1          APB clock, 100 MHz, asynchronous to clk
+apb_rst_n          in      1          APB reset, active low, synchronised inside
+apb_psel           in      1          APB select
+apb_penable        in      1          APB enable
+apb_pwrite         in      1          APB write
+apb_paddr          in      10         APB word address, bits 11:2
+apb_pwdata         in      32         APB write data
+apb_prdata         out     32         APB read data
+apb_pready         out     1          APB ready
+apb_pslverr        out     1          APB error
+scan_en            in      1          scan shift enable
+scan_in            in      32         scan chain inputs
+scan_out           out     32         scan chain outputs
+=================  ======  =========  =======================================================
+
+Ports of ``uoc_bank``
+---------------------
+
+Every input goes straight to a register and every output comes straight from one.
+
+=================  ======  =========  =======================================================
+Port               Dir     Width      Meaning
+=================  ======  =========  =======================================================
+clk                in      1          core clock
+rst_n              in      1          synchronous reset from the top, active low
+scan_en            in      1          scan shift enable
+scan_in            in      6          scan chain inputs
+scan_out           out     6          scan chain outputs
+lookup_valid       in      1          a lookup for this bank
+lookup_addr        in      47         lookup address, bits 47:1
+lookup_ctx         in      12         context ID
+lookup_dirs        in      2          predicted directions
+resp_valid         out     1          response to a lookup of this bank
+resp_hit           out     1          hit
+resp_count         out     4          micro-ops in the response
+resp_data          out     SLOTS*96   expanded micro-ops; all response outputs are zero when not answering
+fill_valid         in      1          fill beat
+fill_beat          in      1          0 for slots 0 to 3, 1 for slots 4 to 7
+fill_data          in      256        four stored micro-ops
+fill_set           in      6          set of the line (with beat 0)
+fill_entry         in      64         tag entry of the line (with beat 0)
+fill_page0         in      7          page table entry of the line's first page (with beat 0)
+fill_page1         in      7          page table entry of the second page (with beat 0)
+fill_two_pages     in      1          the line spans two pages (with beat 0)
+fill_new0          in      1          entry ``fill_page0`` was just allocated: its back-pointer row is written afresh
+fill_new1          in      1          the same for ``fill_page1``
+fill_drop          in      1          drop a buffered fill whose valid bit is not yet set
+fill_done          out     1          one-cycle pulse when a fill has set its valid bit or been dropped
+inval_valid        in      1          invalidate every line whose back-pointer bit is set in entry ``inval_entry``
+inval_entry        in      7          page table entry
+inval_all          in      1          clear every valid bit (flush and core reset)
+=================  ======  =========  =======================================================
+
+APB registers
+-------------
+
+================  ======  ======  ==================================================================
+Offset            Name    Access  Meaning
+================  ======  ======  ==================================================================
+0x000             ID      RO      0x554F4301
+0x004             CTRL    RW      bit 0 ENABLE (reset 1): when clear, every lookup misses and build groups are dropped
+0x008             FLUSH   WO      writing 1 to bit 0 clears every line and page table entry; the write completes when the clear is done
+0x010             HITS    RO      lookups answered as hits
+0x014             MISSES  RO      lookups answered as misses
+0x018             LINES   RO      lines whose valid bit was set by a commit
+0x01C             DROPS   RO      build groups dropped (queue full or drop rule)
+0x020             SNOOPS  RO      one-page snoops and remaps accepted
+0x024             REMAPS  RO      2 MB remaps accepted
+0x028             EVICTS  RO      page table entries evicted by commits
+================  ======  ======  ==================================================================
+
+Counters are 32 bits, wrap, and are cleared by the core reset. Reads of other offsets return zero with ``apb_pslverr`` set; writes to read-only registers are ignored without an error.

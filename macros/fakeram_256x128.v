@@ -1,0 +1,27 @@
+// Simulation model of the fakeram_256x128 macro: registered read, no change on a write or an idle cycle, X after a read of an unwritten row
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input       [7:0] addr_in,
+  input              we_in,
+  input       [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] mem [0:255];
+  reg [255:0] written = {256{1'b0}};
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        written[addr_in] <= 1'b1;
+      end else if (written[addr_in]) begin
+        rd_out <= mem[addr_in];
+      end else begin
+        rd_out <= {128{1'bx}};
+      end
+    end
+  end
+
+endmodule
