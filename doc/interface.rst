@@ -53,7 +53,7 @@ Bits     Name     Meaning
 12:11    dirs     taken bits of the line's first and second branch (bit 11 first)
 10:9     nbr      number of branches in the line (0 to 2)
 8:5      count    micro-ops in the line (1 to SLOTS)
-4:0      --       zero
+4:0      unused   zero
 =======  =======  ==============================================================
 
 A lookup hits a way whose valid bit is set, whose tag and context equal the lookup's, and whose first ``nbr`` direction bits equal ``fetch_dirs`` (bit 0 is the first branch).
@@ -161,3 +161,62 @@ Offset            Name    Access  Meaning
 ================  ======  ======  ==================================================================
 
 Counters are 32 bits, wrap, and are cleared by the core reset. Reads of other offsets return zero with ``apb_pslverr`` set; writes to read-only registers are ignored without an error.
+
+Where requests meet
+-------------------
+
+This section gives the outcome wherever two requests can meet on one address or resource, as seen at the ports. Cycle numbers count from the cycle in which the first request is driven (a lookup) or accepted (a snoop), as in the pipeline tables of the specification.
+
+Lookup and fill on one bank and set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup sees the set either as it was before the fill or as it is after it, or it misses. It never returns the old line's data for the new line's tag, or a mix of the two. A lookup whose tag read comes before the fill's first tag slot can hit the old line. A lookup whose tag read falls in one of the fill's two tag slots is answered as a miss. Between the first slot and the setting of the valid bit the victim way misses, while the other three ways answer as usual. From the cycle after the valid bit is set the new line can hit.
+
+A fill waits at most 16 cycles for each tag slot, so under a lookup to its bank in every cycle it still completes, and at most two lookups are answered as misses because of it.
+
+Snoop and commit
+~~~~~~~~~~~~~~~~
+
+A snoop never waits for a commit. A commit that has set its valid bit by the end of cycle 1 after the snoop's acceptance is a valid line when the banks read the back-pointer rows, so the snoop clears it if it depends on the page. A commit that had not set its valid bit by then is dropped: its ``fill_done`` pulses, its valid bit is never set and ``LINES`` does not count it. Every line in the builder and the queue, and every build group that arrives before ``snoop_ack``, is dropped as well and counted in ``DROPS``. A lookup driven in the cycle of ``snoop_ack`` or later never hits a line that depends on the snooped page.
+
+Flush and commit
+~~~~~~~~~~~~~~~~
+
+The flush applies the same drop rule from the cycle in which it reaches the core domain until the clear is done. A commit in progress is dropped, or cleared if it has set its valid bit. After the ``FLUSH`` write completes, every lookup misses until new lines are committed.
+
+Eviction and snoop
+~~~~~~~~~~~~~~~~~~
+
+An eviction holds ``snoop_ready`` low for at most 10 cycles, so a snoop that arrives during it is accepted afterwards. A snoop that is accepted first holds the commit's page table step until its acknowledge, and the commit is then dropped. The two never use the page table or the banks' back-pointer macros at the same time.
+
+2 MB remap and one-page snoop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests are accepted one at a time. A one-page snoop behind a 2 MB remap waits with ``snoop_valid`` high while ``snoop_ready`` is low, for at most 330 cycles, and is then acknowledged within 10 cycles of its own acceptance. The same holds for a remap behind a snoop.
+
+Snoop and flush
+~~~~~~~~~~~~~~~
+
+The order is free. A snoop in progress when a flush reaches the core is acknowledged as usual, and every line is invalid once both are done.
+
+APB access and a reset of either domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB reset ends any access in progress without a response, and ``apb_pready`` stays low while the reset is asserted. An access that starts in the first cycle after ``apb_rst_n`` is high is held with ``apb_pready`` low until the synchronised APB reset is released and then completes normally.
+
+A core reset does not end an APB access. An access that needs the core domain (every register except ``ID``) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the value after reset, zero or the count since, and a ``FLUSH`` write completes as soon as it is applied, because the reset has already cleared every line.
+
+Two lookups in consecutive cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are accepted and answered in order, in consecutive cycles, seven cycles after each was driven. This holds for one bank, one set and even one address, and the second lookup can hit a line that the first one missed only if a fill set its valid bit in between.
+
+Build group while the queue is full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group is dropped and counted in ``DROPS``. The rest of its line is dropped too, up to the next group with ``build_start`` set, so a line with a gap is never built. Lookups and snoops are not affected.
+
+Lookup and reset
+~~~~~~~~~~~~~~~~
+
+A lookup driven while the core logic is in reset gets no response. The first lookup that is answered is given in the specification's section on resets.

@@ -1,0 +1,14 @@
+Kangasala-UOC documents
+=======================
+
+Kangasala-UOC is the decoded micro-op cache of the core: 1,024 lines of up to eight micro-ops in four bank partitions, closed on ASAP7 at 800 MHz. These are its design documents.
+
+=============================================  ==============================================================
+Document                                       Contents
+=============================================  ==============================================================
+`Specification <specification.rst>`_           how the cache works, both pipelines, resets, floorplan, clocking, sizes and margins
+`Interface <interface.rst>`_                   ports, formats, APB registers and the outcome where requests meet
+`Protocol models <protocol.rst>`_              the model-checked ordering rules of invalidation and line build
+`Design review <design_review.rst>`_           findings of the plan's review, their fixes and the tests that cover them
+`Integration notes <integration.rst>`_         deliverables, clocks, resets, scan, pins, power and what the neighbours must do
+=============================================  ==============================================================

@@ -1,0 +1,430 @@
+Kangasala-UOC specification
+===========================
+
+Kangasala-UOC is the decoded micro-op cache of the core. Every cycle it can take one lookup from the branch predictor (a virtual fetch-block address, a context ID and the predicted directions of up to two taken branches) and, on a hit, return one line of up to eight micro-ops. Each micro-op leaves the cache expanded to 96 bits with its PC and branch target rebuilt. Lines are built from the decoders' output and written in the background. They are invalidated through a physical page inclusion table when the L2 snoops or remaps a page.
+
+The block is closed on ASAP7 at 800 MHz as a top level (``uoc_top``) with four copies of one bank partition (``uoc_bank``). The ports, the micro-op and tag entry formats and the APB registers are given in the Interface document, and the protocol models in the Protocol models document. This document says how the design works, cycle by cycle, and how it is laid out.
+
+Organisation
+------------
+
+The 1,024 lines are held in four banks of 64 sets and 4 ways. Address bits 7:6 select the bank and bits 13:8 the set, so the sixteen 64-byte blocks of a 1 KB region land in different banks and consecutive fetch blocks spread over all four.
+
+======================================  =======  ==========================================
+Unit                                    Level    Storage
+======================================  =======  ==========================================
+Tag array and way select                bank     one 64x256 macro (``fakeram7_64x256``)
+Line valid bits and replacement state   bank     flops (256 valid bits, 64 x 3 pseudo-LRU)
+Line data and micro-op expansion        bank     four 256x128 macros (``fakeram_256x128``)
+Back-pointer slice and its arbiter      bank     one 256x128 macro (``fakeram_256x128``)
+Bank steering and fill scheduling       top
+Line builder and build queue            top      eight 64x64 1R1W macros (``fakeregfile_64x64``)
+Page inclusion table                    top      two 64x28 macros (``fakeram7_64x28``), valid bits in flops
+Invalidation sequencer                  top
+Return mux and output register          top
+APB registers and clock crossing        top
+======================================  =======  ==========================================
+
+``SLOTS``, the number of micro-ops in a line, is 8. The customer accepts 6 to 8, and every response bus is ``SLOTS`` x 96 bits wide, so this is the parameter that moves area and throughput most. The four data macros stay at every value.
+
+Memories behind the macros
+--------------------------
+
+Every macro is reached through a wrapper in ``rtl/``. Macro reads are registered inside the macro and take 218 ps from the clock edge in the kit's only (typical) view. Except for the build queue, every macro has a single port, so a read and a write of the same macro never happen at one edge. Valid bits are kept in flops everywhere, so no output depends on macro contents left from before a reset.
+
+Stored line
+~~~~~~~~~~~
+
+A line is kept in the four data macros of its bank at address ``{set, way}``. Slot ``k`` is a stored micro-op (the 64-bit format of the Interface document) and sits in data macro ``k/2``, in bits 63:0 for even ``k`` and 127:64 for odd ``k``. Slots at and above the line's count hold whatever the builder padded them with and are never returned. The line's count, context, branch count and directions are in its tag entry, not in the data.
+
+Tag row
+~~~~~~~
+
+A row of the tag macro holds the four tag entries of one set, way ``w`` in bits ``64*w+63`` to ``64*w``. The tag entry format is given in the Interface document. The tag macro has no bit mask, so a fill always writes the whole row back (the row it read, with the victim's entry replaced).
+
+Back-pointer rows
+~~~~~~~~~~~~~~~~~
+
+A bank's back-pointer macro holds, for every page table entry ``e``, one bit for each of the bank's 256 lines. The line index is ``{set, way}`` (8 bits). Row ``2*e + line[7]`` holds the line's bit at position ``line[6:0]``. For example, line 0x93 (set 36, way 3) of page table entry 5 is bit 19 of row 11.
+
+A bit that is set means that the line may depend on the entry's page. Bits are never cleared one at a time: a line that is replaced leaves its bit behind, and a freed entry keeps its rows until it is allocated again, when the first fill that uses it writes each row afresh. Such stale bits can only cause extra invalidations.
+
+Page table entry
+~~~~~~~~~~~~~~~~
+
+The page inclusion table has 128 entries in 64 sets of two ways. Way ``w`` is macro ``w`` of the two 64x28 macros, and the set is page number bits 5:0. The macro holds the whole 28-bit page number, so a compare needs no other field. The entry number sent to the banks is ``{way, set}`` (7 bits). The valid bits (128) and an age bit for each set, which names the older way, are flops.
+
+Build queue rows
+~~~~~~~~~~~~~~~~
+
+The build queue holds 32 lines in its eight 64x64 macros. Queue line ``q`` uses two rows: row ``2*q`` holds the micro-ops, slot ``k`` in macro ``k``, and row ``2*q+1`` holds the line's metadata spread over the eight macros. The metadata is 132 bits.
+
+=========================  =====  =============================================================
+Field                      Bits   Meaning
+=========================  =====  =============================================================
+tag entry                  64     the line's tag entry, as it will be written into the tag row
+bank                       2      lookup address bits 7:6
+set                        6      lookup address bits 13:8
+page number 0              28     page of the line's first micro-op
+page number 1              28     page of the micro-ops from the crossing slot on
+two pages                  1      the line crosses into a second page
+crossing slot              3      first slot on page number 1
+=========================  =====  =============================================================
+
+No line metadata is kept in flops. A line of eight micro-ops takes at least two build cycles, and the queue writes one row per cycle, so the write port keeps up with the build port.
+
+Lookup
+------
+
+A lookup is driven on ``fetch_*`` in cycle 0 and answered on ``uop_*`` in cycle 7. The limit is 9 cycles, so two stages are held in reserve for timing repairs. The fetch port has no ready signal, and a lookup is accepted in every cycle outside reset.
+
+=====  ===================  ===================================  ===========================================================
+Cycle  Unit                 Register loaded at the end           Work in the cycle
+=====  ===================  ===================================  ===========================================================
+0      top, spine north     fetch port register                  request arrives from the predictor
+1      top to bank          bank input registers                 bank decoded from address bits 7:6, ``lookup_valid`` to
+                                                                 that bank only, address, context and directions to all four
+2      bank                 tag macro address                    set is address bits 13:8
+3      bank                 data macro address                   tag compare of four ways with valid bits, context and
+                                                                 directions, way select, address ``{set, way}``
+4      bank                 data register                        data macro read, start of expansion
+5      bank                 bank output register (``resp_*``)    PC and branch target rebuild
+6      top, spine south     top output register (``uop_*``)      return mux of the four banks
+7      top                                                       response valid at the ports
+=====  ===================  ===================================  ===========================================================
+
+A way hits when its valid bit is set, its tag and context equal the lookup's and its first ``nbr`` direction bits equal the predicted ones. The bank asserts that at most one way hits. A fill never writes a second copy of a line into a set, so this holds by construction, and a simulation stops when it fails.
+
+On a hit the bank rebuilds the PCs. Run 0 starts at the lookup address, and each taken branch starts the next run at its target, so for slot ``k`` the PC is the run start plus twice the offset. A line holds at most three runs. Slots at and above the count are driven as zero, and a miss returns a zero count and zero data.
+
+Every lookup that a bank takes gets exactly one response, a hit or a miss. A bank that is not answering drives every ``resp_`` output to zero, so the return mux is an OR of four buses. It is built in two levels: the two north banks are ORed beside their response pins, the two south banks beside theirs, and only the two merged buses reach the output register. The register loads ``uop_valid``, ``uop_hit``, ``uop_count`` and ``uop_data`` at the end of cycle 6.
+
+Back-to-back lookups to one bank, or to different banks, need no stall, because each response comes a fixed seven cycles after its request. A lookup to a bank that is writing a fill can be answered as a miss (see Fills in the bank).
+
+With ``CTRL.ENABLE`` clear, every lookup is still accepted and answered, but as a miss.
+
+Line build
+----------
+
+The decoder build port delivers a group of up to four micro-ops per cycle with the group's address, context and page number. The builder packs groups into lines of up to ``SLOTS`` micro-ops. A group with ``build_start`` set begins a line at its address, which becomes the lookup entry point. The line ends at a group with ``build_last`` set, when it is full, when a group would bring a third branch, or when a group comes from a third page. A micro-op whose PC is more than 127 halfwords after its run start also ends the line, because the stored offset has 7 bits.
+
+A finished line is written into the build queue in two rows (see Build queue rows). The build port has no ready signal. A group that arrives while the queue is full is dropped and counted in ``DROPS``, and the rest of its line is dropped with it up to the next group with ``build_start`` set. Dropping only costs hit rate.
+
+Commit
+~~~~~~
+
+Commits are strictly serial. The commit of a line starts only when the line before it has set its valid bit or been dropped. A commit has three steps.
+
+1. The page table is searched for each of the line's pages (one or two). A page that is missing gets an entry: a free way of its set if there is one, and otherwise the older way. An entry that the committing line itself uses (its other page can fall into the same set) is never the victim. Evicting an entry invalidates its dependent lines in every bank exactly as a one-page snoop does, and the commit waits for that to finish.
+2. The line is sent over the fill bus to its bank in two beats. Beat 0 carries slots 0 to 3 and the line's set, tag entry and page table entries, together with ``fill_new0`` and ``fill_new1``, which mark an entry that this commit has just allocated. Beat 1 carries slots 4 to 7 in the next cycle.
+3. The bank writes the line (see Fills in the bank) and pulses ``fill_done``. Exactly one ``fill_done`` answers each fill, whether the line was written or dropped.
+
+The top never starts a fill while ``fill_drop`` is high, and never starts the next fill before the previous one's ``fill_done``.
+
+Fills in the bank
+~~~~~~~~~~~~~~~~~
+
+The bank keeps the two beats in a fill buffer and then uses its tag macro in two slots. A tag macro slot is a cycle in which no lookup is in the bank's tag stage. After 16 cycles of waiting for one, the fill takes the next cycle anyway, and the lookup that loses its tag access is answered as a miss.
+
+============  ===================================================================================
+Step          Action
+============  ===================================================================================
+first slot    The set's tag row is read. The victim is a valid way whose entry equals the incoming one in tag, context, directions and branch count, or else the pseudo-LRU way. The victim's valid bit is cleared. The line's bit is set in the back-pointer row of page entry 0, and of page entry 1 when the line spans two pages, by read-modify-write.
+second slot   The merged tag row is written.
+next edge     All four data macros are written at ``{set, way}`` from the fill buffer.
+later edge    The valid bit is set, the pseudo-LRU state is updated and ``fill_done`` is pulsed.
+============  ===================================================================================
+
+The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss, and so is a lookup that reads the tag row between the two slots, because the victim's valid bit is already clear.
+
+A back-pointer row flagged new is written with only this line's bit, so it drops the bits of the entry's earlier use. A row is read only after the previous write of that row has been made, so no update is lost. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
+
+Invalidation
+------------
+
+The snoop port takes one request at a time with a valid and ready handshake. A request is a one-page snoop, a one-page remap or a 2 MB remap, and each accepted request gets exactly one ``snoop_ack`` pulse. Snoops and remaps of one page are handled the same way inside the cache. Latency is counted from the cycle in which the request is accepted (``snoop_valid`` and ``snoop_ready`` both high).
+
+One-page snoop
+~~~~~~~~~~~~~~
+
+The sequencer reads one set of the page table. For a matching entry it sends the entry number to all four banks, and each bank reads the entry's two back-pointer rows and clears the valid bit of every line whose bit is set. The invalidation has absolute priority on the back-pointer macro, so its timing is fixed.
+
+=====  ========================  ====================================  =====================================================
+Cycle  Unit                      Register loaded at the end            Work in the cycle
+=====  ========================  ====================================  =====================================================
+0      top, spine at channel     snoop port register                   handshake completes
+1      top                       page table macro address              set is page number bits 5:0
+2      top                       entry number register                 compare of both ways with the valid flops
+3      top to bank               bank input registers                  ``inval_valid`` and ``inval_entry`` to all four banks
+4      bank                      back-pointer address, row ``2*e``
+5      bank                      back-pointer address, row ``2*e+1``   valid bits cleared under row ``2*e``
+6      bank, top                 valid flops, acknowledge register     valid bits cleared under row ``2*e+1``
+7      top                                                             ``snoop_ack`` high
+=====  ========================  ====================================  =====================================================
+
+The limit is 10 cycles from acceptance to acknowledge. A snoop that matches no entry is acknowledged in the same cycle 7. The page table entry itself is freed (its valid bit cleared) and keeps its back-pointer rows.
+
+2 MB remap
+~~~~~~~~~~
+
+A 2 MB remap covers 512 pages, and the table is indexed by the low page-number bits, so the remap walks all 64 sets and compares page number bits 27:9 of both ways. Every matching entry is sent to the banks in turn and freed. A bank takes a new ``inval_valid`` at most every second cycle (two back-pointer reads each), so the sequencer issues one entry every two cycles. The acknowledge follows at most 10 cycles after the last entry.
+
+Eviction
+~~~~~~~~
+
+An eviction for a commit sends the victim entry through the same path as a one-page snoop, starting from the page table compare. It holds ``snoop_ready`` low while it runs.
+
+Flush
+~~~~~
+
+Writing 1 to ``FLUSH`` clears every line and every page table entry. The request reaches the core domain through the APB crossing. From that cycle until the clear is done the drop rule of a snoop applies (see Ordering rules). The top pulses ``inval_all`` to all four banks for one cycle, and each bank clears all 256 valid bits at the edge after its input register holds the pulse. The page table valid bits are cleared at the same time. Only then does the core acknowledge the request, so the APB write completes after the clear.
+
+How long snoop_ready stays low
+------------------------------
+
+Requests are accepted one at a time, so a request that arrives behind another waits. The figures below count the cycles in which ``snoop_ready`` is low after an acceptance or after the start of an eviction. The bench measures each of them.
+
+==========================================  ================================================
+Cause                                       ``snoop_ready`` low for at most
+==========================================  ================================================
+one-page snoop or remap                     6 cycles (high again in the cycle of ``snoop_ack``)
+2 MB remap that matches every entry         64 + 2 x 128 + 10 = 330 cycles
+eviction for a commit                       10 cycles
+flush                                       until the clear is done
+core reset                                  until cycle R+3 (see Resets)
+==========================================  ================================================
+
+A one-page snoop that waits behind a 2 MB remap is therefore acknowledged at most about 340 cycles after it is first driven. The 10-cycle limit counts from acceptance and is met in every case.
+
+Ordering rules
+--------------
+
+These rules make invalidation safe. The protocol models check them.
+
+1. Every line whose valid bit is set has, for each of its pages, a valid page table entry whose back-pointer row holds the line's bit.
+2. A commit sets its back-pointer bits at an earlier edge than its valid bit.
+3. From the cycle in which a snoop, remap or flush is accepted until its acknowledge or completion, every line in the builder, in the queue and in a commit that has not yet set its valid bit is dropped, and groups arriving at the build port are dropped too. The top raises ``fill_drop`` from the cycle after acceptance, and a bank abandons a buffered fill while its registered copy of ``fill_drop`` is high.
+4. Valid bits are cleared before the acknowledge is driven.
+
+Here is why they are enough. Take a snoop of page P accepted in cycle 0 and a line L that depends on P. If L's valid bit was set at the end of cycle 1 or earlier, then by rule 2 its bit was in the back-pointer row by the end of cycle 0, and by rule 1 P had a valid entry, which the compare in cycle 2 finds. The bank reads that row at the end of cycle 4 or 5 and clears L. If L had not set its valid bit by the end of cycle 1, the bank sees ``fill_drop`` from cycle 2 on and never sets it. Either way L is invalid by the end of cycle 6, before ``snoop_ack`` in cycle 7. A lookup driven in the acknowledge cycle or later reads the valid flops in its cycle 3, so it cannot hit L. Lookups accepted before the acknowledge may still hit, and the L2 allows that.
+
+Rule 1 is why an eviction never picks an entry that the committing line uses. Two ways always leave one to take, and because commits are serial no other unfinished commit can own the victim.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, synchronised inside the domain and used as a synchronous reset, because the library's scan flops have no asynchronous reset. A gated register group opens its clock gate while the reset is asserted, so every register sees the reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The top synchronises ``rst_n`` in two flops and keeps the result in a register that drives each bank's ``rst_n``. The bank registers it once more. While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working, and ``CTRL`` in the core domain keeps the value that it last received.
+
+``snoop_ready`` is low from the cycle in which the synchronised reset asserts, so no handshake completes at the edge that enters reset. A snoop accepted before the reset and not yet acknowledged is acknowledged in the first cycle of the synchronised reset. That is safe because the reset clears every line.
+
+The cycles below count from cycle R, the cycle at whose end the first synchroniser flop samples ``rst_n`` high.
+
+=============================================================  ===========
+Event                                                          Cycle
+=============================================================  ===========
+synchronised core reset released at the top                    R+2
+bank ``rst_n`` input high                                      R+3
+bank internal reset released                                   R+4
+first lookup accepted (driven on ``fetch_*``)                  R+3
+first build group accepted                                     R+3
+``snoop_ready`` first high                                     R+3
+=============================================================  ===========
+
+A lookup driven in cycle R+2 or earlier gets no response.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+``apb_rst_n`` returns the APB registers to their reset values and ends any APB access in progress without a response. ``apb_pready`` is low while the APB reset is asserted. The core domain is not touched: lookups, fills and snoops go on, and the core keeps the ``CTRL`` value that it last received until the next write reaches it. A flush that had already reached the core domain completes there, and its acknowledge is discarded by the crossing.
+
+Clocks, clock gating and scan
+-----------------------------
+
+================  ===========  =====================  ====================
+Clock             Port         Functional (``func``)  Scan shift (``shift``)
+================  ===========  =====================  ====================
+core              ``clk``      1.25 ns (800 MHz)      10 ns
+APB               ``apb_clk``  10 ns, asynchronous    10 ns
+================  ===========  =====================  ====================
+
+The SDC clock names equal the port names. There are no divided clocks. APB accesses reach the core domain through a request and acknowledge handshake with two-flop synchronisers (``uoc_sync``), so only single control bits cross. The data of a write is held stable in the APB domain until the acknowledge returns.
+
+Register groups with an enable (the wide data pipeline registers, the fill buffer and the output registers) are clock-gated through ``uoc_icg``, whose test enable is ``scan_en``, so every gate is open in shift. The functional enable of each gate is the group's enable ORed with the synchronised reset, and for valid bits also with the flush.
+
+Every flop is on a scan chain except the first stage of each synchroniser. The layout flow stitches the chains by location, at most 600 flops each: six in each bank and eight at the top. The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unread. The top connects ``scan_in[6*i+c]`` to chain ``c`` of bank ``i`` and that chain's output to ``scan_out[6*i+c]``, and uses ``scan_in[24+c]`` and ``scan_out[24+c]`` for its own chains.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is about 414 x 270 um (1.53:1). The banks sit at its four corners and a spine 80 um wide runs north to south between them, with a 12 um channel between the north and south bank rows. No other gap is wider than 12 um, and the channels hold repeaters only.
+
+==========  ============  ===============  ==============
+Instance    Corner        Orientation      Origin (um)
+==========  ============  ===============  ==============
+u_bank0     north-west    N                (0, 141)
+u_bank1     north-east    FN               (247, 141)
+u_bank2     south-west    N                (0, 0)
+u_bank3     south-east    FN               (247, 0)
+==========  ============  ===============  ==============
+
+The west banks are placed as drawn and the east banks mirrored about the vertical axis, so every bank has its pins on the edge that faces the spine. No placement is rotated. The width is two banks and the spine (2 x 167 + 80 = 414 um) and the height two banks and the channel (2 x 129 + 12 = 270 um).
+
+The spine holds, from north to south:
+
+1. the ``clk`` root, the fetch register and the steering logic,
+2. the page table, the sequencer and the snoop and APB logic beside the channel,
+3. the line builder, with the build queue macros in two columns of four,
+4. the return mux and the output register at the south edge.
+
+The first OR level of each bank pair sits beside that pair's response pins.
+
+==========  ======================  ===========  ==========
+Edge        Interface               Pins         Layers
+==========  ======================  ===========  ==========
+north       ``fetch_``, ``clk``,    64           M5, M7 (spine only)
+            ``rst_n``
+south       ``uop_``, ``build_``    1,123        M5, M7 (spine only)
+east        ``snoop_``, ``apb_``    114          M4, M6 (channel only)
+west        ``scan_``               65           M4, M6 (channel only)
+==========  ======================  ===========  ==========
+
+The top routes signals on M1 to M7 and carries power on M8 and M9, with M7 straps over the banks joining the top grid to the banks' M6 straps.
+
+Bank
+~~~~
+
+A bank is about 167 x 129 um (1.3:1) at 54% utilization, with 8,580 um2 of macros and about 3,000 um2 of cells. Every macro has its pins on one edge (84 um on the 256x128, 46.8 um on the 64x256) on M4 and blocks M1 to M4, so M5 and M6 route over it.
+
+The six macros stand unrotated in a row along the bank's north edge, starting at its outer corner. They are mirrored in pairs (FN then N) so that two pin edges face one shared channel of about 15 um, with rows for the hold buffers of the macro inputs. From the outer corner inward the row holds data macros 0 and 1, data macros 2 and 3, and then the back-pointer and tag macros, with the tag macro nearest the lookup pins. The logic takes the strip between the row and the spine-facing edge and the 45 um strip below the row, which widens to 82 um under the shorter tag macro.
+
+All signal pins are on the spine-facing edge, on M4 and M6, with the lookup and fill pins in its upper half and the response pins in its lower half. The bank routes on M1 to M6 and has its supply pins on M6. The south banks keep the north orientation, so their macro rows face the channel.
+
+These sizes are first estimates and are set again from the first synthesis.
+
+Clock tree
+----------
+
+The clock root is the ``clk`` pin at the north edge of the spine, and the trunk runs down the spine to the bank clock pins and the top's registers. Insertion delay through both levels must stay at or below 595 ps, and skew at or below 100 ps, to match the trees of the predictor and the decoders.
+
+=====================================  =============
+Part                                   Budget (ps)
+=====================================  =============
+``clk`` pin to bank clock pins (top)   250
+bank clock pin to bank registers       270
+total                                  520 of 595
+=====================================  =============
+
+The top's own registers are balanced to the bank registers' total, and the macros' clock pins are put on the register tree, so that macro and flop arrivals do not drift apart and inflate hold repair.
+
+Power
+-----
+
+The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add: 1.0% inside a bank and 1.5% at the top. The drop analysis uses the customer's per-macro estimates, and the totals below are estimates because they rest on them.
+
+===========================  ======  ===============  ===============
+Macro                        mW      Per bank         Top
+===========================  ======  ===============  ===============
+256x128                      2.2     5 (11.0 mW)
+64x256                       1.6     1 (1.6 mW)
+64x64                        0.7                      8 (5.6 mW)
+64x28                        0.4                      2 (0.8 mW)
+total                                12.6 mW          6.4 mW
+===========================  ======  ===============  ===============
+
+The top takes the larger share because the current of all four banks, 50.4 mW of macros alone, flows through its M9, M8 and M7 grid, while a bank's own grid spans only 129 um of M6 straps.
+
+Sizes and margins
+-----------------
+
+Macros
+~~~~~~
+
+=====================  =============  ======  ======  ==============  ===========
+Macro                  Size (um)      Bank    Top     Area each       Area (um2)
+=====================  =============  ======  ======  ==============  ===========
+fakeram_256x128        16.72 x 84.0   5               1,404.5         4 x 7,022
+fakeram7_64x256        33.25 x 46.8   1               1,556.1         4 x 1,556
+fakeregfile_64x64      8.36 x 28.0            8       234.1           1,873
+fakeram7_64x28         14.63 x 6.0            2       87.8            176
+=====================  =============  ======  ======  ==============  ===========
+
+That is 6 macros of 8,578 um2 in each bank and 10 of 2,049 um2 at the top, 34 in all. A bank of 167 x 129 um is 21,543 um2. At 54% it holds 11,633 um2, which leaves about 3,050 um2 for the bank's 21,000 cells.
+
+The row of macros is 5 x 16.72 + 33.25 = 116.9 um of macros and three 15 um channels, 161.9 um in all, which just fits the bank's 167 um width. The strip below it is 129 - 84 = 45 um high.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The approved list has no delay cells, and every macro input needs 50 ps of hold at every corner. The estimate of two to five buffers for each input is ours and is checked by the first hold repair.
+
+=====================  ==============  ===============  ==========================
+Macro                  Timed inputs    Count at level   Inputs per level
+=====================  ==============  ===============  ==========================
+fakeram_256x128        138             5 in a bank      690
+fakeram7_64x256        264             1 in a bank      264
+fakeregfile_64x64      78              8 at the top     624
+fakeram7_64x28         36              2 at the top     72
+=====================  ==============  ===============  ==========================
+
+A bank has 954 inputs to hold, so 1,900 to 4,800 buffers, and the top 696, so 1,400 to 3,500. The wrapper ties the build queue's write mask to ones, so its 64 mask pins need tie cells only. The cell estimates of 21,000 a bank and 15,000 at the top must hold these buffers.
+
+Spine wires
+~~~~~~~~~~~
+
+The busiest cut of the spine is just north of the output register. It carries the north pair's merged response bus (774 wires), the build port on its way to the builder (349) and, at most, the south pair's merged bus (774), so 1,897 wires. Across the 80 um spine the vertical layers give 2,222 tracks on M3, 1,666 on M5 and 1,250 on M7. With a quarter of them taken by power, vias and cell pins, about 3,850 are usable, and the cut uses about half of them.
+
+The south edge holds 1,123 pins (774 of ``uop_`` and 349 of ``build_``). On every second track of M5 and M7 the 80 um edge offers 1,458 pin sites.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the insertion delay does not enter them. The time left inside is the period less the outside delay and the 40 ps setup uncertainty, before the register's own setup.
+
+=====================  ==========  ===========  ==================
+Interface              Direction   Outside      Left inside (ps)
+=====================  ==========  ===========  ==================
+``fetch_``             input       560 ps       650
+``build_``             input       625 ps       585
+``uop_``               output      500 ps       710
+``snoop_``             input       680 ps       530
+``snoop_``             output      680 ps       530
+``apb_``               both        4 ns         5,700
+=====================  ==========  ===========  ==================
+
+The bank's boundary splits the core cycle between the levels. Its inputs are budgeted at 0.80 ns and its outputs at 0.95 ns.
+
+================================  =====================================  =====================================
+Path                              Top                                    Bank
+================================  =====================================  =====================================
+top register to bank register     0.80 ns (clock to output, steering,    0.41 ns (pin to input register,
+                                  broadcast wire)                        with setup)
+bank register to top register     0.95 ns (wire, two OR levels,          0.26 ns (output register to pin)
+                                  setup)
+================================  =====================================  =====================================
+
+Every bank input goes straight to a register and every output comes straight from one, so the bank's share is a buffer and a short wire. The top's share covers the longest wires of the design. The north banks' response pins are about 140 um to 200 um from the output register.
+
+Tag compare to data address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The customer asks for tag compare to data-array address in one cycle. The path starts at the tag macro's clock pin and ends at the address pins of the four data macros.
+
+=======================================  ===========
+Item                                     ps at SS
+=======================================  ===========
+period                                   1,250
+tag macro read, 218 ps derated by 10%    240
+data macro address setup, derated        55
+setup uncertainty                        40
+left for logic and wire                  915
+=======================================  ===========
+
+The logic is an XNOR of 53 bits for each way (tag, context and directions masked by the branch count), an AND tree with the valid bit, a two-bit encode of the hit way and the mux with the fill's address, then a buffer tree that takes the two way bits to the four data macros across the row. Without AOI/OAI gates that have a three-input group, the AND tree uses NAND4 and NOR4 levels. Our estimate is about 650 ps at the slow corner, which leaves about 265 ps. The figure rests on the typical-only SRAM view and is an estimate.
