@@ -135,7 +135,7 @@ next edge     All four data macros are written at ``{set, way}`` from the fill b
 later edge    The valid bit is set, the pseudo-LRU state is updated and ``fill_done`` is pulsed.
 ============  ===================================================================================
 
-The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss, and so is a lookup that reads the tag row between the two slots, because the victim's valid bit is already clear.
+The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss. Between the first slot and the valid bit's setting the victim way misses, because its valid bit is clear, while the other ways answer as usual.
 
 A back-pointer row flagged new is written with only this line's bit, so it drops the bits of the entry's earlier use. A row is read only after the previous write of that row has been made, so no update is lost. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
 
@@ -191,7 +191,7 @@ one-page snoop or remap                     6 cycles (high again in the cycle of
 2 MB remap that matches every entry         64 + 2 x 128 + 10 = 330 cycles
 eviction for a commit                       10 cycles
 flush                                       until the clear is done
-core reset                                  until cycle R+3 (see Resets)
+core reset                                  until the end of the reset (see Resets)
 ==========================================  ================================================
 
 A one-page snoop that waits behind a 2 MB remap is therefore acknowledged at most about 340 cycles after it is first driven. The 10-cycle limit counts from acceptance and is met in every case.
@@ -218,29 +218,56 @@ Each clock domain has its own active-low reset, synchronised inside the domain a
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The top synchronises ``rst_n`` in two flops and keeps the result in a register that drives each bank's ``rst_n``. The bank registers it once more. While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working, and ``CTRL`` in the core domain keeps the value that it last received.
+The top synchronises ``rst_n`` in two flops (``rst_n_sync``) and registers the result twice over: once as the top's own core reset and once, in a copy beside each bank, as that bank's ``rst_n``. The bank registers its ``rst_n`` once more and uses that as its internal reset. Two further registers repeat the bank's internal reset for the top's lookup pipeline (the miss tokens of disabled lookups) and, one edge later, for the output register, so that the top drops exactly the lookups that the banks drop.
+
+While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working. An APB access that needs the core waits until the core is out of reset (see APB reset alone for the handshake). The core's copy of ``ENABLE`` returns to 1, while ``CTRL`` as read over APB keeps the value last written, until the next write of ``CTRL`` reaches the core.
 
 ``snoop_ready`` is low from the cycle in which the synchronised reset asserts, so no handshake completes at the edge that enters reset. A snoop accepted before the reset and not yet acknowledged is acknowledged in the first cycle of the synchronised reset. That is safe because the reset clears every line.
 
-The cycles below count from cycle R, the cycle at whose end the first synchroniser flop samples ``rst_n`` high.
+The table counts from cycle A, at whose end the first synchroniser flop samples ``rst_n`` low, and from cycle R, at whose end it samples ``rst_n`` high.
 
 =============================================================  ===========
 Event                                                          Cycle
 =============================================================  ===========
-synchronised core reset released at the top                    R+2
-bank ``rst_n`` input high                                      R+3
-bank internal reset released                                   R+4
+last lookup that is answered (driven on ``fetch_*``)           A-2
+top core reset and bank ``rst_n`` asserted                     A+3
+bank internal reset asserted                                   A+4
+``rst_n_sync`` high                                            R+2
+top core reset released, bank ``rst_n`` high                   R+3
 first lookup accepted (driven on ``fetch_*``)                  R+3
-first build group accepted                                     R+3
-``snoop_ready`` first high                                     R+3
+first APB request served in the core domain                    R+3
+bank internal reset and top lookup reset released              R+4
+output register reset released                                 R+5
 =============================================================  ===========
 
-A lookup driven in cycle R+2 or earlier gets no response.
+A lookup driven in cycle A-1 or later, up to cycle R+2, gets no response. The first lookup after reset, driven in cycle R+3, is answered in cycle R+10.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-``apb_rst_n`` returns the APB registers to their reset values and ends any APB access in progress without a response. ``apb_pready`` is low while the APB reset is asserted. The core domain is not touched: lookups, fills and snoops go on, and the core keeps the ``CTRL`` value that it last received until the next write reaches it. A flush that had already reached the core domain completes there, and its acknowledge is discarded by the crossing.
+The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset returns ``CTRL`` as read over APB to 1, clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, and drops the request to the core domain, so an access in progress ends without a response. The core domain is not touched: lookups, fills and snoops go on, and the core keeps the ``ENABLE`` value that it last received until the next write of ``CTRL`` reaches it.
+
+A flush that had already reached the core domain runs to its end there. The core answers a request only while it is still up, so the flush's acknowledge is not given to the APB side, and a new request waits until the flush is done. The four-phase handshake returns to idle before a new request is raised, so a request that was cut short by the reset can never be answered by a stale acknowledge.
+
+The port takes an access in whichever phase first finds it idle. An access whose setup phase falls in the last cycle of the synchronised reset is taken in its access phase and completes with one wait state.
+
+Register access
+---------------
+
+``ID``, reads of ``CTRL`` and ``FLUSH``, writes of 0 to ``FLUSH``, writes to the read-only registers and every access to an unmapped offset are answered on the APB side alone, with no wait state. Writes of ``CTRL``, writes of 1 to ``FLUSH`` and reads of the counters cross to the core domain over a four-phase request and acknowledge handshake.
+
+=======================================  ================================================
+Access                                   ``apb_pready`` high
+=======================================  ================================================
+answered on the APB side                 in the access phase, no wait state
+crossing to the core                     after 3 or 4 wait states, set by the clock phase
+crossing, right after another crossing   1 or 2 wait states more, while the handshake returns to idle
+``FLUSH`` write of 1                     as a crossing, once the clear is done
+=======================================  ================================================
+
+A counter is read in the core domain at the edge that takes the request and held until the next read. A write of ``CTRL`` changes the core's ``ENABLE`` at that edge, and the first lookup that sees the new value is the one driven in the cycle after that edge.
+
+Note that every access to an unmapped offset, a write as well as a read, ends with ``apb_pslverr`` set.
 
 Clocks, clock gating and scan
 -----------------------------
@@ -252,7 +279,7 @@ core              ``clk``      1.25 ns (800 MHz)      10 ns
 APB               ``apb_clk``  10 ns, asynchronous    10 ns
 ================  ===========  =====================  ====================
 
-The SDC clock names equal the port names. There are no divided clocks. APB accesses reach the core domain through a request and acknowledge handshake with two-flop synchronisers (``uoc_sync``), so only single control bits cross. The data of a write is held stable in the APB domain until the acknowledge returns.
+The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word and value and the counter read data cross without one, because each is held stable while the handshake that qualifies it is up.
 
 Register groups with an enable (the wide data pipeline registers, the fill buffer and the output registers) are clock-gated through ``uoc_icg``, whose test enable is ``scan_en``, so every gate is open in shift. The functional enable of each gate is the group's enable ORed with the synchronised reset, and for valid bits also with the flush.
 
