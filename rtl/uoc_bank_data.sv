@@ -1,0 +1,203 @@
+// Line data and micro-op expansion
+//
+// The hit way addresses the four data macros, and the cycle after the read finds the line's taken
+// micro-ops and the offsets of the two runs they start. The next cycle adds the run offsets to the lookup
+// address to rebuild every PC and branch target, and the output register drives zeros above the count,
+// on a miss and whenever the bank is not answering.
+module uoc_bank_data
+  import uoc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      scan_en,
+
+  // data macro address
+  input  logic [WAYS-1:0]           hit_way,
+  input  logic [SET_W-1:0]          compare_set,
+  input  logic                      data_write,
+  input  logic [SET_W-1:0]          line_set,
+  input  logic [WAY_W-1:0]          line_way,
+  input  logic [2*BEAT_W-1:0]       line_data,
+
+  // answer from the tag compare
+  input  logic                      answer_valid,
+  input  logic                      answer_hit,
+  input  logic [COUNT_W-1:0]        answer_count,
+  input  logic [31:0]               answer_start,
+
+  // response
+  output logic                      resp_valid,
+  output logic                      resp_hit,
+  output logic [COUNT_W-1:0]        resp_count,
+  output logic [SLOTS*XUOP_W-1:0]   resp_data
+);
+
+  localparam int ROWS = 4;
+
+  logic [WAY_W-1:0]          hit_index;
+  logic                      read;
+  logic [LINE_W-1:0]         location;
+  logic [2*BEAT_W-1:0]       line;
+
+  // data macros, slots 2m and 2m+1 in macro m
+  assign hit_index = {hit_way[3] | hit_way[2], hit_way[3] | hit_way[1]};
+  assign read = |hit_way;
+  assign location = data_write ? {line_set, line_way} : {compare_set, hit_index};
+
+  for (genvar m = 0; m < ROWS; m++) begin : g_macro
+    uoc_sram_256x128 u_data (
+      .clk  (clk),
+      .ce   (read | data_write),
+      .we   (data_write),
+      .addr (location),
+      .wdata(line_data[128*m +: 128]),
+      .rdata(line[128*m +: 128])
+    );
+  end
+
+  assert property (@(posedge clk) disable iff (reset) !(read && data_write));
+
+  // Runs: slot k follows the taken micro-ops among slots 0 to k-1. The first two taken micro-ops give
+  // the run offsets, off + disp in halfwords, which the next cycle adds to the run start.
+  logic [SLOTS-1:0]  taken;
+  logic [SLOTS-1:0]  after_one;
+  logic [SLOTS-1:0]  after_two;
+  logic              seen_one;
+  logic              seen_two;
+  logic [6:0]        first_offset;
+  logic [22:0]       first_disp;
+  logic [6:0]        second_offset;
+  logic [22:0]       second_disp;
+  logic [23:0]       first_run;
+  logic [23:0]       second_run;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      taken[k] = line[UOP_W*k+30];
+    end
+    seen_one = 1'b0;
+    seen_two = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      after_one[k] = seen_one;
+      after_two[k] = seen_two;
+      seen_two = seen_two | (seen_one & taken[k]);
+      seen_one = seen_one | taken[k];
+    end
+    first_offset = '0;
+    first_disp = '0;
+    second_offset = '0;
+    second_disp = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      logic first_pick;
+      logic second_pick;
+      first_pick = taken[k] & !after_one[k];
+      second_pick = taken[k] & after_one[k] & !after_two[k];
+      first_offset = first_offset | ({7{first_pick}} & line[UOP_W*k+23 +: 7]);
+      first_disp = first_disp | ({23{first_pick}} & line[UOP_W*k +: 23]);
+      second_offset = second_offset | ({7{second_pick}} & line[UOP_W*k+23 +: 7]);
+      second_disp = second_disp | ({23{second_pick}} & line[UOP_W*k +: 23]);
+    end
+    first_run = {first_disp[22], first_disp} + {17'd0, first_offset};
+    second_run = {second_disp[22], second_disp} + {17'd0, second_offset};
+  end
+
+  // expansion stage
+  logic                  expand_valid;
+  logic                  expand_hit;
+  logic [COUNT_W-1:0]    expand_count;
+  logic [31:0]           expand_start;
+  logic [23:0]           expand_first;
+  logic [23:0]           expand_second;
+  logic [SLOTS-1:0]      expand_one;
+  logic [SLOTS-1:0]      expand_two;
+  logic [31:0]           expand_op [SLOTS];
+  logic [SLOTS-1:0]      expand_branch;
+  logic [6:0]            expand_offset [SLOTS];
+  logic [22:0]           expand_disp [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expand_valid <= 1'b0;
+      expand_hit <= 1'b0;
+    end else begin
+      expand_valid <= answer_valid;
+      expand_hit <= answer_hit;
+    end
+  end
+
+  logic expand_clock;
+
+  uoc_icg u_expand_gate (
+    .clk    (clk),
+    .en     (answer_hit | reset),
+    .test_en(scan_en),
+    .gclk   (expand_clock)
+  );
+
+  always_ff @(posedge expand_clock) begin
+    expand_count <= answer_count;
+    expand_start <= answer_start;
+    expand_first <= first_run;
+    expand_second <= second_run;
+    expand_one <= after_one;
+    expand_two <= after_two;
+    for (int k = 0; k < SLOTS; k++) begin
+      expand_op[k] <= line[UOP_W*k+32 +: 32];
+      expand_branch[k] <= line[UOP_W*k+31];
+      expand_offset[k] <= line[UOP_W*k+23 +: 7];
+      expand_disp[k] <= line[UOP_W*k +: 23];
+    end
+  end
+
+  // PC and target rebuild, bits 32:1
+  logic                      show_any;
+  logic [SLOTS*XUOP_W-1:0]   expanded;
+
+  assign show_any = expand_hit & !reset;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      logic [31:0] run_one;
+      logic [31:0] run_two;
+      logic [31:0] displacement;
+      logic [31:0] pc;
+      logic [31:0] jump;
+      logic [31:0] target;
+      logic        show;
+      run_one = {32{expand_one[k]}} & {{8{expand_first[23]}}, expand_first};
+      run_two = {32{expand_two[k]}} & {{8{expand_second[23]}}, expand_second};
+      displacement = {{9{expand_disp[k][22]}}, expand_disp[k]};
+      pc = expand_start + run_one + run_two + {25'd0, expand_offset[k]};
+      jump = expand_start + run_one + run_two + {25'd0, expand_offset[k]} + displacement;
+      target = expand_branch[k] ? jump : displacement;
+      show = show_any && COUNT_W'(k) < expand_count;
+      expanded[XUOP_W*k +: XUOP_W] = {XUOP_W{show}} & {expand_op[k], pc, target};
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resp_valid <= 1'b0;
+      resp_hit <= 1'b0;
+    end else begin
+      resp_valid <= expand_valid;
+      resp_hit <= expand_hit;
+    end
+  end
+
+  logic output_clock;
+
+  uoc_icg u_output_gate (
+    .clk    (clk),
+    .en     (expand_hit | resp_hit | reset),
+    .test_en(scan_en),
+    .gclk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    resp_count <= {COUNT_W{show_any}} & expand_count;
+    resp_data <= expanded;
+  end
+
+endmodule

@@ -1,0 +1,248 @@
+// Fill buffer and fill sequence of one bank
+//
+// The two beats of a line are held in a fill buffer that doubles as the fill bus input register. The
+// sequence then reads the set's tag row in a first tag-macro slot, picks the victim way and merges the
+// new entry into the row, writes the row back in a second slot and the line data one edge later. The
+// valid bit is set once the back-pointer rows are written, and fill_done answers every fill, dropped or not.
+module uoc_bank_fill
+  import uoc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      scan_en,
+
+  // fill bus
+  input  logic                      fill_valid,
+  input  logic                      fill_beat,
+  input  logic [BEAT_W-1:0]         fill_data,
+  input  logic [SET_W-1:0]          fill_set,
+  input  logic [ENTRY_W-1:0]        fill_entry,
+  input  logic [PTE_W-1:0]          fill_page0,
+  input  logic [PTE_W-1:0]          fill_page1,
+  input  logic                      fill_two_pages,
+  input  logic                      fill_new0,
+  input  logic                      fill_new1,
+  input  logic                      fill_drop,
+  output logic                      fill_done,
+
+  // tag macro slots
+  input  logic                      lookup_busy,
+  output logic                      tag_take,
+  output logic                      tag_write,
+  output logic [WAYS*ENTRY_W-1:0]   tag_wdata,
+  input  logic [WAYS*ENTRY_W-1:0]   tag_rdata,
+
+  // victim choice
+  output logic                      choose,
+  input  logic [WAYS-1:0]           set_valid,
+  input  logic [WAY_W-1:0]          lru_way,
+  output logic [WAY_W-1:0]          victim,
+
+  // line write
+  output logic [SET_W-1:0]          line_set,
+  output logic [WAY_W-1:0]          line_way,
+  output logic [2*BEAT_W-1:0]       line_data,
+  output logic                      data_write,
+  output logic                      line_valid,
+
+  // back-pointer update
+  output logic                      link_start,
+  output logic                      drop,
+  output logic                      finish,
+  output logic [PTE_W-1:0]          page0,
+  output logic [PTE_W-1:0]          page1,
+  output logic                      two_pages,
+  output logic                      new0,
+  output logic                      new1,
+  input  logic                      link_done
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ_ROW,
+    PICK_WAY,
+    WRITE_ROW,
+    WRITE_DATA,
+    WAIT_LINK
+  } step_t;
+
+  step_t                   step;
+  logic [4:0]              waited;
+  logic                    beat_valid;
+  logic                    beat_second;
+  logic                    first_beat;
+  logic                    idle;
+  logic                    take;
+  logic                    abandon;
+  logic [ENTRY_W-1:0]      entry;
+  logic [WAYS-1:0]         same;
+  logic [BEAT_W-1:0]       upper;
+  logic [BEAT_W-1:0]       lower;
+  logic [WAYS*ENTRY_W-1:0] merged;
+
+  // beat flags and drop
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      beat_second <= 1'b0;
+      drop <= 1'b0;
+    end else begin
+      beat_valid <= fill_valid;
+      beat_second <= fill_beat;
+      drop <= fill_drop;
+    end
+  end
+
+  assign first_beat = beat_valid & !beat_second;
+  assign idle = step == IDLE;
+
+  // Fill buffer. While idle the upper half and the line's fields load from the bus every cycle, so they
+  // serve as the input registers. Beat 0 moves to the lower half when beat 1 arrives.
+  logic upper_clock;
+  logic lower_clock;
+  logic fields_clock;
+
+  uoc_icg u_upper_gate (
+    .clk    (clk),
+    .en     (idle | reset),
+    .test_en(scan_en),
+    .gclk   (upper_clock)
+  );
+
+  uoc_icg u_lower_gate (
+    .clk    (clk),
+    .en     (first_beat | reset),
+    .test_en(scan_en),
+    .gclk   (lower_clock)
+  );
+
+  uoc_icg u_fields_gate (
+    .clk    (clk),
+    .en     ((idle & !beat_valid) | reset),
+    .test_en(scan_en),
+    .gclk   (fields_clock)
+  );
+
+  always_ff @(posedge upper_clock) begin
+    upper <= fill_data;
+  end
+
+  always_ff @(posedge lower_clock) begin
+    lower <= upper;
+  end
+
+  always_ff @(posedge fields_clock) begin
+    line_set <= fill_set;
+    entry <= fill_entry;
+    page0 <= fill_page0;
+    page1 <= fill_page1;
+    two_pages <= fill_two_pages;
+    new0 <= fill_new0;
+    new1 <= fill_new1;
+  end
+
+  assign line_data = {upper, lower};
+
+  // slot arbitration
+  assign take = !lookup_busy | waited[4];
+  assign abandon = drop & !idle;
+
+  always_ff @(posedge clk) begin
+    if (reset || abandon) begin
+      step <= IDLE;
+      waited <= '0;
+    end else begin
+      case (step)
+        IDLE: begin
+          waited <= '0;
+          if (first_beat) begin
+            step <= READ_ROW;
+          end
+        end
+        READ_ROW: begin
+          if (take) begin
+            step <= PICK_WAY;
+            waited <= '0;
+          end else begin
+            waited <= waited + 5'd1;
+          end
+        end
+        PICK_WAY: begin
+          step <= WRITE_ROW;
+        end
+        WRITE_ROW: begin
+          if (take) begin
+            step <= WRITE_DATA;
+          end else begin
+            waited <= waited + 5'd1;
+          end
+        end
+        WRITE_DATA: begin
+          step <= WAIT_LINK;
+        end
+        WAIT_LINK: begin
+          if (link_done) begin
+            step <= IDLE;
+          end
+        end
+        default: begin
+          step <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign tag_take = (step == READ_ROW || step == WRITE_ROW) && take && !drop;
+  assign tag_write = step == WRITE_ROW;
+
+  // victim: a valid copy of the same line, else the pseudo-LRU way
+  assign choose = step == PICK_WAY;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      same[w] = set_valid[w] & (tag_rdata[ENTRY_W*w+9 +: ENTRY_W-9] == entry[ENTRY_W-1:9]);
+    end
+    if (|same) begin
+      victim = {same[3] | same[2], same[3] | same[1]};
+    end else begin
+      victim = lru_way;
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      if (victim == WAY_W'(w)) begin
+        merged[ENTRY_W*w +: ENTRY_W] = entry;
+      end else begin
+        merged[ENTRY_W*w +: ENTRY_W] = tag_rdata[ENTRY_W*w +: ENTRY_W];
+      end
+    end
+  end
+
+  // merged row and victim way
+  logic row_clock;
+
+  uoc_icg u_row_gate (
+    .clk    (clk),
+    .en     (choose | reset),
+    .test_en(scan_en),
+    .gclk   (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    tag_wdata <= merged;
+    line_way <= victim;
+  end
+
+  // line write and completion
+  assign link_start = choose & !drop;
+  assign data_write = step == WRITE_DATA && !drop;
+  assign line_valid = step == WAIT_LINK && link_done && !drop;
+  assign finish = line_valid | abandon;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_done <= 1'b0;
+    end else begin
+      fill_done <= finish;
+    end
+  end
+
+endmodule
