@@ -8,13 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-KEYWORDS = {
-    "input", "output", "inout", "wire", "reg", "logic", "tri", "supply0", "supply1",
-    "assign", "parameter", "localparam", "defparam", "specify", "endspecify", "timescale",
-}
-IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
-INSTANCE = re.compile(rf"^({IDENTIFIER})\s*(?:#\s*\(.*\)\s*)?({IDENTIFIER})\s*(?:\[[^\]]*\]\s*)?\(", re.DOTALL)
-MODULE = re.compile(rf"^module\s+({IDENTIFIER})")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
 
 
 def fail(message):
@@ -31,40 +26,15 @@ def read_text(path):
         fail(f"cannot read {path}: {error}")
 
 
-def verilog_instances(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.DOTALL)
-    text = re.sub(r"//[^\n]*", " ", text)
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.DOTALL)
-    text = re.sub(r"`[^\n]*", " ", text)
-    text = re.sub(r"\bendmodule\b", ";endmodule;", text)
-
-    modules = set()
-    instances = []
-    module = None
-    for statement in text.split(";"):
-        statement = statement.strip()
-        if not statement:
-            continue
-        if statement == "endmodule":
-            module = None
-            continue
-        header = MODULE.match(statement)
-        if header:
-            module = header.group(1)
-            modules.add(module)
-            continue
-        if module is None:
-            fail(f"statement outside a module: {statement[:60]!r}")
-        first = statement.split(None, 1)[0].split("(")[0].split("[")[0]
-        if first in KEYWORDS:
-            continue
-        match = INSTANCE.match(statement)
-        if not match:
-            fail(f"unparsed statement in module {module}: {statement[:80]!r}")
-        instances.append((module, match.group(2), match.group(1)))
-    if not modules:
-        fail("no module in the netlist")
-    return [(f"{module}/{name}", cell) for module, name, cell in instances if cell not in modules]
+def verilog_instances(path):
+    try:
+        modules = netlist.parse(path)
+    except (OSError, netlist.NetlistError) as error:
+        fail(str(error))
+    return [(f"{module.name}/{name}", cell)
+            for module in modules.values()
+            for cell, name, _ in module.instances
+            if cell not in modules]
 
 
 def def_instances(text):
@@ -96,9 +66,10 @@ def main():
         fail(f"{args.cells} is empty")
     macros = args.macro or ["fakeram*", "fakeregfile*"]
 
-    text = read_text(args.design)
-    is_def = ".def" in args.design.suffixes
-    instances = def_instances(text) if is_def else verilog_instances(text)
+    if ".def" in args.design.suffixes:
+        instances = def_instances(read_text(args.design))
+    else:
+        instances = verilog_instances(args.design)
     if not instances:
         fail(f"no instances in {args.design}")
 
