@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist  # noqa: E402
+from kit_models import write_models  # noqa: E402
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -206,35 +207,6 @@ def partition_views(paths):
     return views
 
 
-def cell_models(model_dir, cells, out_path):
-    """Kit models of the cells in use, every Vt made from the RVT text."""
-    texts = []
-    for path in sorted(Path(model_dir).glob("asap7sc7p5t_*_RVT_*.v")):
-        texts.append(path.read_text())
-    source = "\n".join(texts)
-    primitives = {}
-    for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", source, re.DOTALL | re.MULTILINE):
-        primitives.setdefault(match.group(1), match.group(0))
-    modules = {}
-    for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", source, re.DOTALL | re.MULTILINE):
-        modules.setdefault(match.group(1), match.group(0))
-    lines = ["`timescale 1ns/1ps", ""]
-    lines.extend(primitives.values())
-    missing = []
-    for cell in sorted(cells):
-        match = re.match(r"^(.*)_ASAP7_75t_(R|L|SL|SRAM)$", cell)
-        if not match:
-            continue
-        if match.group(1) not in modules:
-            missing.append(cell)
-            continue
-        text = modules[match.group(1)]
-        lines.append(text.replace(f"{match.group(1)}_ASAP7_75t_R", cell, 1))
-    if missing:
-        raise ScanError("no kit model for " + ", ".join(missing[:10]))
-    Path(out_path).write_text("\n\n".join(lines) + "\n")
-
-
 def testbench(module, chains, out_path):
     ports = []
     for port in module.ports:
@@ -364,8 +336,8 @@ def main():
         for each in netlist.parse(path).values():
             cells.update(cell for cell, _, _ in each.instances)
     try:
-        cell_models(args.models, cells, args.out / "cells.v")
-    except ScanError as error:
+        write_models(args.models, cells, args.out / "cells.v")
+    except ValueError as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         sys.exit(1)
     testbench(module, chains, args.out / "scan_tb.sv")
