@@ -1,0 +1,79 @@
+# Project checks: approved cells, scan shift, reset from X, floorplan and scan targets, flat timing
+#
+# SIM_RUN (the simulator, run as SIM_RUN FILE_LIST TOP) and PNR come from tools/tools.mk.
+
+CHECK_DIR := build/checks
+SCAN_STAGE ?= 6_final
+TARGETS_STAGE ?= 3_1_global
+FLAT_TOP_DIR ?= build/signoff/uoc_top
+FLAT_BANK_DIR ?= build/signoff/uoc_bank
+CHECK_MACRO_MODELS := $(wildcard macros/*.v)
+CHECK_ALL_MACROS := $(MACROS_uoc_bank) $(MACROS_uoc_top)
+
+.PHONY: check-cells-uoc_bank check-cells-uoc_top check-scan-uoc_bank check-scan-uoc_top check-reset-x \
+  check-targets-uoc_bank check-targets-uoc_top check-flat-timing check-early-uoc_bank check-early-uoc_top \
+  check-cases checks
+
+# approved cells in every netlist and DEF of a level
+check-cells-%: build/%/1_synth.v $(CELL_LIST)
+	@for design in build/$*/1_synth.v $(wildcard build/$*/[2-6]_*.v build/$*/6_final.def); do \
+	  python3 flow/checks/check_cells.py $$design --cells $(CELL_LIST) --macro 'fake*' --macro uoc_bank || exit 1; \
+	done
+
+# scan shift through every chain; the top shifts through the banks' final netlist too
+check-scan-uoc_bank: build/uoc_bank/$(SCAN_STAGE).v
+	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh uoc_bank $< $(CHECK_DIR)/scan_uoc_bank
+
+check-scan-uoc_top: build/uoc_top/$(SCAN_STAGE).v build/uoc_bank/6_final.v
+	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh uoc_top $< $(CHECK_DIR)/scan_uoc_top build/uoc_bank/6_final.v
+
+# control outputs known after reset, RTL from all X
+check-reset-x: $(RTL_FILES) flow/checks/reset_x_tb.sv
+	SIM_RUN="$(SIM_RUN)" flow/checks/reset_x.sh $(CHECK_DIR)/reset_x $(CHECK_MACRO_MODELS) $(RTL_FILES)
+
+# floorplan and scan targets on a placed or final level
+check-targets-uoc_bank: build/uoc_bank/$(TARGETS_STAGE).def build/uoc_bank/$(TARGETS_STAGE).v
+	python3 flow/checks/targets.py uoc_bank --def $< --netlist build/uoc_bank/$(TARGETS_STAGE).v \
+	  --settings flow/uoc_bank/settings.tcl --lef $(call flow_lefs,uoc_bank)
+
+check-targets-uoc_top: build/uoc_top/$(TARGETS_STAGE).def build/uoc_top/$(TARGETS_STAGE).v build/uoc_bank/6_final.v
+	python3 flow/checks/targets.py uoc_top --def $< --netlist build/uoc_top/$(TARGETS_STAGE).v \
+	  --settings flow/uoc_top/settings.tcl --lef $(call flow_lefs,uoc_top) --partition build/uoc_bank/6_final.v
+
+# flat timing from the sign-off runs' netlists and parasitics, one corner a session
+check-flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in slow fast; do \
+	  libs="$(call flow_cell_libs,SS) $(foreach macro,$(CHECK_ALL_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)"; \
+	  if [ $$corner = fast ]; then \
+	    libs="$(call flow_cell_libs,FF) $(foreach macro,$(CHECK_ALL_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)"; \
+	  fi; \
+	  CORNER=$$corner LIBS="$$libs" \
+	  LEF_FILES="$(FLOW_CELL_LEFS) $(foreach macro,$(CHECK_ALL_MACROS),$(FLOW_LEF_DIR)/$(macro).lef)" \
+	  TOP_NETLIST=$(FLAT_TOP_DIR)/layout/final.v BANK_NETLIST=$(FLAT_BANK_DIR)/layout/final.v \
+	  TOP_SPEF=$(FLAT_TOP_DIR)/parasitics/$$corner.spef BANK_SPEF=$(FLAT_BANK_DIR)/parasitics/$$corner.spef \
+	  SDC_FILE=$(SDC_uoc_top) OUT=$(CHECK_DIR)/flat_timing/$$corner \
+	    $(PNR) flow/checks/flat_timing.tcl > $(CHECK_DIR)/flat_timing_$$corner.log 2>&1; \
+	  status=$$?; grep '^flat_timing' $(CHECK_DIR)/flat_timing_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# constraints against the limits before routing
+check-early-%: build/%/$(TARGETS_STAGE).def
+	signoff run signoff/$*.toml --early $< --out $(CHECK_DIR)/early_$*
+
+# each check once on its bad input, which must fail
+check-cases: $(CELL_LIST)
+	@mkdir -p $(CHECK_DIR)/cases
+	! python3 flow/checks/check_cells.py tests/cases/cells_bad.v --cells $(CELL_LIST)
+	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh scan_small tests/cases/scan_small.v $(CHECK_DIR)/cases/scan_small
+	! SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh scan_gate_closed tests/cases/scan_gate_closed.v \
+	  $(CHECK_DIR)/cases/scan_gate_closed
+	! SIM_RUN="$(SIM_RUN)" flow/checks/reset_x.sh $(CHECK_DIR)/cases/reset_x_bad rtl/uoc_pkg.sv tests/cases/reset_x_bad.sv
+	! python3 flow/checks/targets.py uoc_top --def tests/cases/targets_top_bad.def \
+	  --netlist tests/cases/targets_top_bad.v --settings tests/cases/targets_top_bad.settings.tcl \
+	  --lef $(FLOW_CELL_LEFS) tests/cases/targets_block.lef
+	@echo "check-cases: every bad input failed its check"
+
+checks: check-cells-uoc_bank check-cells-uoc_top check-scan-uoc_bank check-scan-uoc_top check-reset-x \
+  check-targets-uoc_bank check-targets-uoc_top check-flat-timing
