@@ -1,0 +1,333 @@
+// Line builder. Each decoder group is registered, rebased and written straight into the
+// build queue row of its line, slot k in queue macro k, so no micro-op is held in flops.
+// The line in progress keeps only its metadata here, and a line's metadata row is written
+// in the cycle that closes it. A group whose writes do not fit the queue in one cycle is
+// dropped together with the line in progress.
+module uoc_lc_builder
+  import uoc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   purge,
+  input  logic                   enable,
+
+  input  logic                   build_valid,
+  input  logic                   build_start,
+  input  logic                   build_last,
+  input  logic [2:0]             build_count,
+  input  logic [4*UOP_W-1:0]     build_uops,
+  input  logic [VA_W-1:1]        build_addr,
+  input  logic [CTX_W-1:0]       build_ctx,
+  input  logic [PPN_W-1:0]       build_ppn,
+
+  input  logic [5:0]             used,
+
+  output logic [7:0]             slot_we,
+  output logic [7:0]             slot_rest,
+  output logic [8*UOP_W-1:0]     slot_data,
+
+  output logic                   old_close,
+  output logic [VA_W-1:1]        old_start,
+  output logic [CTX_W-1:0]       old_ctx,
+  output logic [COUNT_W-1:0]     old_count,
+  output logic [1:0]             old_dirs,
+  output logic [1:0]             old_nbr,
+  output logic                   old_two,
+  output logic [PPN_W-1:0]       old_ppn0,
+  output logic [PPN_W-1:0]       old_ppn1,
+
+  output logic                   grp_close,
+  output logic [1:0]             grp_pair,
+  output logic [VA_W-1:1]        grp_start,
+  output logic [CTX_W-1:0]       grp_ctx,
+  output logic [COUNT_W-1:0]     grp_count,
+  output logic [1:0]             grp_dirs,
+  output logic [1:0]             grp_nbr,
+  output logic                   grp_two,
+  output logic [PPN_W-1:0]       grp_ppn0,
+  output logic [PPN_W-1:0]       grp_ppn1,
+
+  output logic                   ev_drop
+);
+
+  // build port register
+  logic                   in_valid;
+  logic                   in_start;
+  logic                   in_last;
+  logic [2:0]             in_count;
+  logic [4*UOP_W-1:0]     in_uops;
+  logic [VA_W-1:1]        in_addr;
+  logic [CTX_W-1:0]       in_ctx;
+  logic [PPN_W-1:0]       in_ppn;
+
+  always_ff @(posedge clk) begin
+    in_valid <= build_valid & ~rst;
+  end
+
+  always_ff @(posedge clk) begin
+    in_start <= build_start;
+    in_last  <= build_last;
+    in_count <= build_count;
+    in_uops  <= build_uops;
+    in_addr  <= build_addr;
+    in_ctx   <= build_ctx;
+    in_ppn   <= build_ppn;
+  end
+
+  // line in progress
+  logic [COUNT_W-1:0] line_count;
+  logic [1:0]         line_nbr;
+  logic [1:0]         line_dirs;
+  logic               line_two;
+  logic               line_closed;
+  logic [PPN_W-1:0]   line_ppn0;
+  logic [PPN_W-1:0]   line_ppn1;
+  logic [VA_W-1:1]    line_start;
+  logic [CTX_W-1:0]   line_ctx;
+  logic [6:0]         line_run;
+
+  // micro-op fields
+  logic [3:0] present;
+  logic [3:0] is_br;
+  logic [3:0] is_tk;
+  logic [6:0] offset [4];
+  logic [6:0] target [4];
+  logic [1:0] br_before [4];
+  logic [2:0] br_total;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      present[j] = in_count > 3'(j);
+      is_br[j]   = present[j] & in_uops[UOP_W*j+31];
+      is_tk[j]   = present[j] & in_uops[UOP_W*j+30];
+      offset[j]  = in_uops[UOP_W*j+23 +: 7];
+      target[j]  = offset[j] + in_uops[UOP_W*j +: 7];
+    end
+    br_before[0] = 2'd0;
+    br_before[1] = {1'b0, is_br[0]};
+    br_before[2] = br_before[1] + {1'b0, is_br[1]};
+    br_before[3] = br_before[2] + {1'b0, is_br[2]};
+    br_total     = {1'b0, br_before[3]} + {2'b0, is_br[3]};
+  end
+
+  // close before the group
+  logic line_open;
+  logic region_differs;
+  logic same_page0;
+  logic same_page1;
+  logic third_page;
+  logic third_branch_first;
+  logic close_before;
+  logic fresh;
+  logic [COUNT_W-1:0] position;
+  logic [1:0] base_branches;
+
+  assign line_open          = line_count != '0;
+  assign region_differs     = in_addr[VA_W-1:33] != line_start[VA_W-1:33];
+  assign same_page0         = in_ppn == line_ppn0;
+  assign same_page1         = in_ppn == line_ppn1;
+  assign third_page         = line_two & ~same_page0 & ~same_page1;
+  assign third_branch_first = line_nbr[1] & is_br[0];
+  assign close_before       = line_closed
+                            | (line_open & in_valid & (in_start | region_differs | third_page | third_branch_first));
+  assign fresh              = close_before | ~line_open;
+  assign position           = fresh ? '0 : line_count;
+  assign base_branches      = fresh ? 2'd0 : line_nbr;
+
+  // micro-ops taken into the group's line
+  logic [2:0] group_size;
+  logic [2:0] take_branch;
+  logic [3:0] space;
+  logic [2:0] take;
+  logic       split;
+  logic [2:0] rest;
+  logic [1:0] taken_br;
+  logic [2:0] rest_br;
+
+  always_comb begin
+    group_size = (in_count > 3'd4) ? 3'd4 : in_count;
+    take_branch = 3'd4;
+    for (int j = 3; j >= 0; j--) begin
+      if (is_br[j] && ({1'b0, base_branches} + {1'b0, br_before[j]}) >= 3'd2) begin
+        take_branch = 3'(j);
+      end
+    end
+    space = 4'(SLOTS) - position;
+    take = group_size;
+    if ({1'b0, take_branch} < {1'b0, take}) begin
+      take = take_branch;
+    end
+    if (space < {1'b0, take}) begin
+      take = space[2:0];
+    end
+    split = take < group_size;
+    rest  = group_size - take;
+    taken_br = 2'd0;
+    for (int j = 0; j < 4; j++) begin
+      if (is_br[j] && 3'(j) < take) begin
+        taken_br = taken_br + 2'd1;
+      end
+    end
+    rest_br = br_total - {1'b0, taken_br};
+  end
+
+  // drop when the queue cannot take the group in this cycle
+  logic room;
+  logic overlap;
+  logic rest_third;
+  logic group_drop;
+  logic group_ok;
+  logic full;
+
+  assign room       = ({1'b0, used} + {6'b0, close_before} + {6'b0, split}) < 7'd32;
+  assign overlap    = split & ({1'b0, rest} > position);
+  assign rest_third = split & (rest_br > 3'd2);
+  assign group_drop = purge | ~enable | ~room | overlap | rest_third | (in_count == 3'd0);
+  assign group_ok   = in_valid & ~group_drop;
+  assign full       = (position + {1'b0, take}) == COUNT_W'(SLOTS);
+  assign grp_close  = group_ok & (split | full | in_last);
+  assign old_close  = ~purge & (line_closed | (group_ok & close_before));
+  assign ev_drop    = in_valid & ~group_ok & ~rst;
+
+  // offsets from the run start
+  logic [6:0] run_base;
+  logic [6:0] new_offset [4];
+  logic [6:0] end_base;
+
+  always_comb begin
+    run_base = fresh ? 7'd0 : line_run - in_addr[7:1];
+    for (int j = 0; j < 4; j++) begin
+      if (split && take == 3'(j)) begin
+        run_base = offset[j];
+      end
+      new_offset[j] = offset[j] - run_base;
+      if (is_tk[j]) begin
+        run_base = target[j];
+      end
+    end
+    end_base = run_base;
+  end
+
+  logic [UOP_W-1:0] uop [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      uop[j] = {in_uops[UOP_W*j+30 +: 34], new_offset[j], in_uops[UOP_W*j +: 23]};
+    end
+  end
+
+  // branch directions of both lines
+  logic [1:0] rest_dirs;
+
+  always_comb begin
+    grp_dirs  = fresh ? 2'b00 : line_dirs;
+    rest_dirs = 2'b00;
+    for (int j = 0; j < 4; j++) begin
+      if (is_br[j] && 3'(j) < take) begin
+        grp_dirs[base_branches[0] + br_before[j][0]] = is_tk[j];
+      end
+      if (is_br[j] && 3'(j) >= take) begin
+        rest_dirs[br_before[j][0] ^ taken_br[0]] = is_tk[j];
+      end
+    end
+  end
+
+  // metadata of the group's line
+  assign grp_start = fresh ? in_addr : line_start;
+  assign grp_ctx   = fresh ? in_ctx : line_ctx;
+  assign grp_count = position + {1'b0, take};
+  assign grp_nbr   = base_branches + taken_br;
+  assign grp_two   = ~fresh & (line_two | ~same_page0);
+  assign grp_ppn0  = fresh ? in_ppn : line_ppn0;
+  assign grp_ppn1  = (~fresh & line_two) ? line_ppn1 : in_ppn;
+
+  // metadata of the line closed before the group
+  assign old_start = line_start;
+  assign old_ctx   = line_ctx;
+  assign old_count = line_count;
+  assign old_dirs  = line_dirs;
+  assign old_nbr   = line_nbr;
+  assign old_two   = line_two;
+  assign old_ppn0  = line_ppn0;
+  assign old_ppn1  = line_ppn1;
+
+  // slot writes
+  logic [1:0] select [8];
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      slot_rest[m] = group_ok & split & (3'(m) < rest);
+      slot_we[m]   = slot_rest[m]
+                   | (group_ok & (4'(m) >= position) & (4'(m) < position + {1'b0, take}));
+      select[m]    = slot_rest[m] ? 2'(m + 32'(take)) : 2'(4'(m) - position);
+      slot_data[UOP_W*m +: UOP_W] = uop[select[m]];
+    end
+  end
+
+  // metadata pair: one that no slot write uses
+  logic [3:1] pair_busy;
+
+  always_comb begin
+    for (int q = 1; q < 4; q++) begin
+      pair_busy[q] = slot_we[2*q] | slot_we[2*q+1];
+    end
+    if (old_close || !pair_busy[3]) begin
+      grp_pair = old_close ? 2'd2 : 2'd3;
+    end else if (!pair_busy[2]) begin
+      grp_pair = 2'd2;
+    end else if (!pair_busy[1]) begin
+      grp_pair = 2'd1;
+    end else begin
+      grp_pair = 2'd0;
+    end
+  end
+
+  // next line in progress
+  logic [VA_W-1:1] rest_start;
+
+  assign rest_start = in_addr + {40'b0, offset[take[1:0]]};
+
+  always_ff @(posedge clk) begin
+    if (purge) begin
+      line_count  <= '0;
+      line_closed <= 1'b0;
+      line_nbr    <= 2'd0;
+      line_dirs   <= 2'b00;
+      line_two    <= 1'b0;
+    end else if (group_ok && split) begin
+      line_count  <= {1'b0, rest};
+      line_closed <= in_last;
+      line_nbr    <= rest_br[1:0];
+      line_dirs   <= rest_dirs;
+      line_two    <= 1'b0;
+    end else if (group_ok && !grp_close) begin
+      line_count  <= grp_count;
+      line_closed <= 1'b0;
+      line_nbr    <= grp_nbr;
+      line_dirs   <= grp_dirs;
+      line_two    <= grp_two;
+    end else if (in_valid || line_closed) begin
+      line_count  <= '0;
+      line_closed <= 1'b0;
+      line_nbr    <= 2'd0;
+      line_two    <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_ok && split) begin
+      line_start <= rest_start;
+      line_ctx   <= in_ctx;
+      line_ppn0  <= in_ppn;
+      line_ppn1  <= in_ppn;
+      line_run   <= in_addr[7:1] + end_base;
+    end else if (group_ok) begin
+      line_start <= grp_start;
+      line_ctx   <= grp_ctx;
+      line_ppn0  <= grp_ppn0;
+      line_ppn1  <= grp_ppn1;
+      line_run   <= in_addr[7:1] + end_base;
+    end
+  end
+
+endmodule
