@@ -1,0 +1,43 @@
+include = "signoff/uoc_bank.limits.toml"
+design = "designs/uoc_bank.json"
+
+[files]
+synth = "build/uoc_bank/1_synth.v"
+def = "build/uoc_bank/6_final.def"
+gds = "build/uoc_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/uoc_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uoc_bank.sdc"]
+
+# bank boundary split of the top's budgets
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.95]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# macros
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
