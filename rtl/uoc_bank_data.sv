@@ -1,9 +1,9 @@
 // Line data and micro-op expansion
 //
-// The hit way addresses the four data macros, and the cycle after the read finds the line's taken
-// micro-ops and the offsets of the two runs they start. The next cycle adds the run offsets to the lookup
-// address to rebuild every PC and branch target, and the output register drives zeros above the count,
-// on a miss and whenever the bank is not answering.
+// The hit way addresses the four data macros. In the cycle after the read each slot's off + disp is
+// formed and the first two taken micro-ops give the offsets of the runs they start. The next cycle adds
+// the run offsets to the lookup address to rebuild every PC and branch target, and the output register
+// drives zeros above the count, on a miss and whenever the bank is not answering.
 module uoc_bank_data
   import uoc_pkg::*;
 (
@@ -57,23 +57,26 @@ module uoc_bank_data
 
   assert property (@(posedge clk) disable iff (reset) !(read && data_write));
 
-  // Runs: slot k follows the taken micro-ops among slots 0 to k-1. The first two taken micro-ops give
-  // the run offsets, off + disp in halfwords, which the next cycle adds to the run start.
+  // Every slot's off + disp is formed beside the search for the first two taken micro-ops, whose sums
+  // are the run offsets. For a slot that is no branch the sum is replaced by its own disp, which is then
+  // its target. Slot k runs on from the taken micro-ops among slots 0 to k-1.
   logic [SLOTS-1:0]  taken;
   logic [SLOTS-1:0]  after_one;
   logic [SLOTS-1:0]  after_two;
   logic              seen_one;
   logic              seen_two;
-  logic [6:0]        first_offset;
-  logic [22:0]       first_disp;
-  logic [6:0]        second_offset;
-  logic [22:0]       second_disp;
+  logic [23:0]       jump [SLOTS];
+  logic [23:0]       reach [SLOTS];
   logic [23:0]       first_run;
   logic [23:0]       second_run;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
+      logic [22:0] disp;
+      disp = line[UOP_W*k +: 23];
       taken[k] = line[UOP_W*k+30];
+      jump[k] = {disp[22], disp} + {17'd0, line[UOP_W*k+23 +: 7]};
+      reach[k] = line[UOP_W*k+31] ? jump[k] : {disp[22], disp};
     end
     seen_one = 1'b0;
     seen_two = 1'b0;
@@ -83,22 +86,12 @@ module uoc_bank_data
       seen_two = seen_two | (seen_one & taken[k]);
       seen_one = seen_one | taken[k];
     end
-    first_offset = '0;
-    first_disp = '0;
-    second_offset = '0;
-    second_disp = '0;
+    first_run = '0;
+    second_run = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      logic first_pick;
-      logic second_pick;
-      first_pick = taken[k] & !after_one[k];
-      second_pick = taken[k] & after_one[k] & !after_two[k];
-      first_offset = first_offset | ({7{first_pick}} & line[UOP_W*k+23 +: 7]);
-      first_disp = first_disp | ({23{first_pick}} & line[UOP_W*k +: 23]);
-      second_offset = second_offset | ({7{second_pick}} & line[UOP_W*k+23 +: 7]);
-      second_disp = second_disp | ({23{second_pick}} & line[UOP_W*k +: 23]);
+      first_run = first_run | ({24{taken[k] & !after_one[k]}} & jump[k]);
+      second_run = second_run | ({24{taken[k] & after_one[k] & !after_two[k]}} & jump[k]);
     end
-    first_run = {first_disp[22], first_disp} + {17'd0, first_offset};
-    second_run = {second_disp[22], second_disp} + {17'd0, second_offset};
   end
 
   // expansion stage
@@ -113,7 +106,7 @@ module uoc_bank_data
   logic [31:0]           expand_op [SLOTS];
   logic [SLOTS-1:0]      expand_branch;
   logic [6:0]            expand_offset [SLOTS];
-  logic [22:0]           expand_disp [SLOTS];
+  logic [23:0]           expand_reach [SLOTS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -145,7 +138,7 @@ module uoc_bank_data
       expand_op[k] <= line[UOP_W*k+32 +: 32];
       expand_branch[k] <= line[UOP_W*k+31];
       expand_offset[k] <= line[UOP_W*k+23 +: 7];
-      expand_disp[k] <= line[UOP_W*k +: 23];
+      expand_reach[k] <= reach[k];
     end
   end
 
@@ -159,17 +152,17 @@ module uoc_bank_data
     for (int k = 0; k < SLOTS; k++) begin
       logic [31:0] run_one;
       logic [31:0] run_two;
-      logic [31:0] displacement;
+      logic [31:0] reach_wide;
       logic [31:0] pc;
-      logic [31:0] jump;
+      logic [31:0] branch_target;
       logic [31:0] target;
       logic        show;
       run_one = {32{expand_one[k]}} & {{8{expand_first[23]}}, expand_first};
       run_two = {32{expand_two[k]}} & {{8{expand_second[23]}}, expand_second};
-      displacement = {{9{expand_disp[k][22]}}, expand_disp[k]};
+      reach_wide = {{8{expand_reach[k][23]}}, expand_reach[k]};
       pc = expand_start + run_one + run_two + {25'd0, expand_offset[k]};
-      jump = expand_start + run_one + run_two + {25'd0, expand_offset[k]} + displacement;
-      target = expand_branch[k] ? jump : displacement;
+      branch_target = expand_start + run_one + run_two + reach_wide;
+      target = expand_branch[k] ? branch_target : reach_wide;
       show = show_any && COUNT_W'(k) < expand_count;
       expanded[XUOP_W*k +: XUOP_W] = {XUOP_W{show}} & {expand_op[k], pc, target};
     end
