@@ -45,12 +45,12 @@ module uoc_bank
 
   logic reset;
 
-  // Reset comes from a top register and is registered once more here
+  // internal reset
   always_ff @(posedge clk) begin
     reset <= !rst_n;
   end
 
-  // the layout flow stitches the scan chains
+  // chains are stitched in layout
   assign scan_out = '0;
 
   logic                    lookup_busy;

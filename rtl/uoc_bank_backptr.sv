@@ -1,5 +1,3 @@
-// Back-pointer slice and its arbiter
-//
 // An invalidation reads the entry's two rows at the two edges after its input register and has the macro
 // to itself at those edges. The fill sets its line's bit in each page's row by read-modify-write in the
 // free cycles, and a row flagged new is written without a read. After reset every row is written to zero

@@ -1,5 +1,3 @@
-// Line data and micro-op expansion
-//
 // The hit way addresses the four data macros. In the cycle after the read each slot's off + disp is
 // formed and the first two taken micro-ops give the offsets of the runs they start. The next cycle adds
 // the run offsets to the lookup address to rebuild every PC and branch target, and the output register

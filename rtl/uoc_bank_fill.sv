@@ -1,5 +1,3 @@
-// Fill buffer and fill sequence of one bank
-//
 // The two beats of a line are held in a fill buffer that doubles as the fill bus input register. The
 // sequence then reads the set's tag row in a first tag-macro slot, picks the victim way and merges the
 // new entry into the row, writes the row back in a second slot and the line data one edge later. The
@@ -195,7 +193,7 @@ module uoc_bank_fill
   assign tag_take = (step == READ_ROW || step == WRITE_ROW) && take && !drop;
   assign tag_write = step == WRITE_ROW;
 
-  // victim: a valid copy of the same line, else the pseudo-LRU way
+  // victim way and merged row
   assign choose = step == PICK_WAY;
 
   always_comb begin
@@ -216,7 +214,7 @@ module uoc_bank_fill
     end
   end
 
-  // merged row and victim way
+  // row and way registers
   logic row_clock;
 
   uoc_icg u_row_gate (

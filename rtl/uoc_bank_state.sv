@@ -1,5 +1,3 @@
-// Line valid bits and pseudo-LRU state
-//
 // The 256 valid bits and three tree bits per set sit in flops. One read port serves the lookup compare and,
 // in the fill's victim cycle, the fill's set, since no lookup compares in that cycle. Valid bits are set by
 // a finished fill and cleared by the fill's victim choice, by invalidation rows, by the flush and by reset.
@@ -69,8 +67,8 @@ module uoc_bank_state
     end
   end
 
-  // Tree pseudo-LRU: bit 0 points at the older pair, bits 1 and 2 at the older way of each pair. A hit
-  // and the fill's victim choice never fall in one cycle, so one update port is enough.
+  // In the pseudo-LRU tree bit 0 points at the older pair and bits 1 and 2 at the older way of each pair.
+  // A hit and the fill's victim choice never fall in one cycle, so one update port is enough.
   assign touch = choose | (|hit_way);
   assign touch_way = choose ? victim : {hit_way[3] | hit_way[2], hit_way[3] | hit_way[1]};
 

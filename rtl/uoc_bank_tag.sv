@@ -1,8 +1,6 @@
-// Tag array, tag compare and way select
-//
 // A lookup reads the set's tag row at the end of its tag stage and compares the four entries with its
 // address, context and directions in the next cycle, where the hit way also addresses the data macros.
-// The fill shares the tag macro: a lookup whose tag stage the fill takes is carried on as a miss.
+// The fill shares the tag macro, and a lookup whose tag stage the fill takes is carried on as a miss.
 module uoc_bank_tag
   import uoc_pkg::*;
 (
