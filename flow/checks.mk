@@ -4,7 +4,7 @@
 
 CHECK_DIR := build/checks
 SCAN_STAGE ?= 6_final
-TARGETS_STAGE ?= 3_1_global
+TARGETS_STAGE ?= 3_2_detail
 FLAT_TOP_DIR ?= build/signoff/uoc_top
 FLAT_BANK_DIR ?= build/signoff/uoc_bank
 CHECK_MACRO_MODELS := $(wildcard macros/*.v)

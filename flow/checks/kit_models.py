@@ -32,6 +32,9 @@ def write_models(model_dir, cells, out_path):
         if not match:
             continue
         base = match.group(1)
+        if re.match(r"^(TAPCELL|FILLER|DECAP)", base):
+            lines.append(f"module {cell};\nendmodule")
+            continue
         if base not in modules:
             missing.append(cell)
             continue
