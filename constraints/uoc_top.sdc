@@ -101,6 +101,11 @@ set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 # core period. The port keeps its hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
 
+# APB reset
+# apb_rst_n keeps the APB port's budget, but it is also asynchronous and enters through a two-flop synchroniser, so
+# its wire to the first stage is bounded by one APB period.
+set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] 10000
+
 # clock-domain crossings
 # APB requests and core acknowledges cross through two-flop synchronisers, with the data held stable by the handshake.
 # One core period bounds the wire and gate delay of every crossing path, so data settles before its synchronised request.
