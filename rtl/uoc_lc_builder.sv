@@ -119,8 +119,6 @@ module uoc_lc_builder
   logic third_branch_first;
   logic close_before;
   logic fresh;
-  logic [COUNT_W-1:0] position;
-  logic [1:0] base_branches;
 
   assign line_open          = line_count != '0;
   assign region_differs     = in_addr[VA_W-1:33] != line_start[VA_W-1:33];
@@ -131,81 +129,108 @@ module uoc_lc_builder
   assign close_before       = line_closed
                             | (line_open & in_valid & (in_start | region_differs | third_page | third_branch_first));
   assign fresh              = close_before | ~line_open;
-  assign position           = fresh ? '0 : line_count;
-  assign base_branches      = fresh ? 2'd0 : line_nbr;
 
-  // micro-ops taken into the group's line
+  // Both cases are worked out before close_before is known, because the page compare
+  // is the latest input. A new line takes the whole group or drops it.
   logic [2:0] group_size;
-  logic [2:0] take_branch;
+  logic [2:0] third_fresh;
+  logic [2:0] third_line;
   logic [3:0] space;
-  logic [2:0] take;
-  logic       split;
+  logic [2:0] take_line;
+  logic       split_line;
   logic [2:0] rest;
-  logic [1:0] taken_br;
+  logic [1:0] taken_line_br;
   logic [2:0] rest_br;
 
   always_comb begin
-    group_size = (in_count > 3'd4) ? 3'd4 : in_count;
-    take_branch = 3'd4;
+    group_size  = (in_count > 3'd4) ? 3'd4 : in_count;
+    third_fresh = 3'd4;
+    third_line  = 3'd4;
     for (int j = 3; j >= 0; j--) begin
-      if (is_br[j] && ({1'b0, base_branches} + {1'b0, br_before[j]}) >= 3'd2) begin
-        take_branch = 3'(j);
+      if (is_br[j] && br_before[j] == 2'd2) begin
+        third_fresh = 3'(j);
+      end
+      if (is_br[j] && ({1'b0, line_nbr} + {1'b0, br_before[j]}) >= 3'd2) begin
+        third_line = 3'(j);
       end
     end
-    space = 4'(SLOTS) - position;
-    take = group_size;
-    if ({1'b0, take_branch} < {1'b0, take}) begin
-      take = take_branch;
+    space     = 4'(SLOTS) - line_count;
+    take_line = group_size;
+    if (third_line < take_line) begin
+      take_line = third_line;
     end
-    if (space < {1'b0, take}) begin
-      take = space[2:0];
+    if (space < {1'b0, take_line}) begin
+      take_line = space[2:0];
     end
-    split = take < group_size;
-    rest  = group_size - take;
-    taken_br = 2'd0;
+    split_line    = take_line < group_size;
+    rest          = group_size - take_line;
+    taken_line_br = 2'd0;
     for (int j = 0; j < 4; j++) begin
-      if (is_br[j] && 3'(j) < take) begin
-        taken_br = taken_br + 2'd1;
+      if (is_br[j] && 3'(j) < take_line) begin
+        taken_line_br = taken_line_br + 2'd1;
       end
     end
-    rest_br = br_total - {1'b0, taken_br};
+    rest_br = br_total - {1'b0, taken_line_br};
   end
 
+  logic [COUNT_W-1:0] position;
+  logic [2:0]         take;
+  logic               split;
+  logic [1:0]         base_branches;
+  logic [1:0]         taken_br;
+
+  assign position      = fresh ? '0 : line_count;
+  assign take          = fresh ? group_size : take_line;
+  assign split         = ~fresh & split_line;
+  assign base_branches = fresh ? 2'd0 : line_nbr;
+  assign taken_br      = fresh ? br_total[1:0] : taken_line_br;
+
   // drop when the queue cannot take the group in this cycle
-  logic room;
-  logic overlap;
-  logic rest_third;
+  logic room_one;
+  logic room_two;
+  logic fresh_bad;
+  logic line_bad;
   logic group_drop;
   logic group_ok;
   logic full;
 
-  assign room       = ({1'b0, used} + {6'b0, close_before} + {6'b0, split}) < 7'd32;
-  assign overlap    = split & ({1'b0, rest} > position);
-  assign rest_third = split & (rest_br > 3'd2);
-  assign group_drop = purge | ~enable | ~room | overlap | rest_third | (in_count == 3'd0);
+  assign room_one   = used != 6'd32;
+  assign room_two   = used < 6'd31;
+  assign fresh_bad  = (third_fresh < group_size) | ~(close_before ? room_two : room_one);
+  assign line_bad   = split_line & (~room_two | ({1'b0, rest} > line_count) | (rest_br > 3'd2));
+  assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (fresh ? fresh_bad : line_bad);
   assign group_ok   = in_valid & ~group_drop;
-  assign full       = (position + {1'b0, take}) == COUNT_W'(SLOTS);
+  assign full       = ~fresh & ((line_count + {1'b0, take_line}) == COUNT_W'(SLOTS));
   assign grp_close  = group_ok & (split | full | in_last);
   assign old_close  = ~purge & (line_closed | (group_ok & close_before));
   assign ev_drop    = in_valid & ~group_ok & ~rst;
 
-  // offsets from the run start
-  logic [6:0] run_base;
+  // offsets from the run start, for a new line and for the line in progress
+  logic [6:0] fresh_base;
+  logic [6:0] line_base;
+  logic [6:0] fresh_offset [4];
+  logic [6:0] line_offset [4];
   logic [6:0] new_offset [4];
   logic [6:0] end_base;
 
   always_comb begin
-    run_base = fresh ? 7'd0 : line_run - in_addr[7:1];
+    fresh_base = 7'd0;
+    line_base  = line_run - in_addr[7:1];
     for (int j = 0; j < 4; j++) begin
-      if (split && take == 3'(j)) begin
-        run_base = offset[j];
+      if (split_line && take_line == 3'(j)) begin
+        line_base = offset[j];
       end
-      new_offset[j] = offset[j] - run_base;
+      fresh_offset[j] = offset[j] - fresh_base;
+      line_offset[j]  = offset[j] - line_base;
       if (is_tk[j]) begin
-        run_base = target[j];
+        fresh_base = target[j];
+        line_base  = target[j];
       end
     end
-    end_base = run_base;
+    for (int j = 0; j < 4; j++) begin
+      new_offset[j] = fresh ? fresh_offset[j] : line_offset[j];
+    end
+    end_base = fresh ? fresh_base : line_base;
   end
 
   logic [UOP_W-1:0] uop [4];
@@ -224,10 +249,10 @@ module uoc_lc_builder
     rest_dirs = 2'b00;
     for (int j = 0; j < 4; j++) begin
       if (is_br[j] && 3'(j) < take) begin
-        grp_dirs[base_branches[0] + br_before[j][0]] = is_tk[j];
+        grp_dirs[base_branches[0] ^ br_before[j][0]] = is_tk[j];
       end
-      if (is_br[j] && 3'(j) >= take) begin
-        rest_dirs[br_before[j][0] ^ taken_br[0]] = is_tk[j];
+      if (is_br[j] && 3'(j) >= take_line) begin
+        rest_dirs[br_before[j][0] ^ taken_line_br[0]] = is_tk[j];
       end
     end
   end
@@ -259,7 +284,7 @@ module uoc_lc_builder
       slot_rest[m] = group_ok & split & (3'(m) < rest);
       slot_we[m]   = slot_rest[m]
                    | (group_ok & (4'(m) >= position) & (4'(m) < position + {1'b0, take}));
-      select[m]    = slot_rest[m] ? 2'(m + 32'(take)) : 2'(4'(m) - position);
+      select[m]    = slot_rest[m] ? 2'(m + 32'(take_line)) : 2'(4'(m) - position);
       slot_data[UOP_W*m +: UOP_W] = uop[select[m]];
     end
   end
@@ -285,7 +310,7 @@ module uoc_lc_builder
   // next line in progress
   logic [VA_W-1:1] rest_start;
 
-  assign rest_start = in_addr + {40'b0, offset[take[1:0]]};
+  assign rest_start = in_addr + {40'b0, offset[take_line[1:0]]};
 
   always_ff @(posedge clk) begin
     if (purge) begin

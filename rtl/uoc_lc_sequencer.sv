@@ -65,6 +65,7 @@ module uoc_lc_sequencer
   logic [1:0]       gap_next;
   logic             second;
   logic             second_next;
+  logic [SET_W-1:0] second_set;
   logic             ack;
   logic             ack_next;
   logic             done_next;
@@ -140,8 +141,11 @@ module uoc_lc_sequencer
         end
       end
 
+      // The next set is read before the compare of the last one is known, to keep the
+      // match off the macro address. After a match that read is ignored and repeated.
       WALK: begin
-        pt_set = walk_set[SET_W-1:0];
+        pt_set  = walk_set[SET_W-1:0];
+        pt_read = (gap == 2'd0) & ~walk_set[6];
         if (hit) begin
           second_next = &pt_match;
           gap_next    = (&pt_match) ? 2'd2 : 2'd0;
@@ -152,7 +156,6 @@ module uoc_lc_sequencer
             second_next  = 1'b0;
           end
         end else if (!walk_set[6]) begin
-          pt_read          = 1'b1;
           compare_due_next = 1'b1;
           walk_set_next    = walk_set + 7'd1;
         end else begin
@@ -190,6 +193,12 @@ module uoc_lc_sequencer
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (hit) begin
+      second_set <= pt_compare_set;
+    end
+  end
+
   // table
   assign active       = state == ONE || state == WALK;
   assign pt_key       = request_ppn;
@@ -207,7 +216,7 @@ module uoc_lc_sequencer
       inval_entry <= {~pt_match[0], pt_compare_set};
     end else if (issue_second) begin
       inval_valid <= 1'b1;
-      inval_entry <= {1'b1, pt_compare_set};
+      inval_entry <= {1'b1, second_set};
     end else begin
       inval_valid <= evict_valid;
       inval_entry <= evict_valid ? evict_entry : '0;

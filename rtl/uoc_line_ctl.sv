@@ -55,6 +55,11 @@ module uoc_line_ctl
   logic drop_recent;
   logic drop_late;
   logic purge;
+  logic line_event;
+  logic drop_event;
+  logic snoop_event;
+  logic remap_event;
+  logic evict_event;
 
   assign purge = rst | fill_drop | drop_recent | flush_req;
 
@@ -119,7 +124,7 @@ module uoc_line_ctl
     .grp_two    (grp_two),
     .grp_ppn0   (grp_ppn0),
     .grp_ppn1   (grp_ppn1),
-    .ev_drop    (ev_drop)
+    .ev_drop    (drop_event)
   );
 
   // queue to commit
@@ -236,8 +241,8 @@ module uoc_line_ctl
     .fill_new1     (fill_new1),
     .fill_done     (fill_done),
     .drop_late     (drop_late),
-    .ev_line       (ev_line),
-    .ev_evict      (ev_evict)
+    .ev_line       (line_event),
+    .ev_evict      (evict_event)
   );
 
   // sequencer
@@ -277,8 +282,8 @@ module uoc_line_ctl
     .fill_drop     (fill_drop),
     .drop_recent   (drop_recent),
     .drop_late     (drop_late),
-    .ev_snoop      (ev_snoop),
-    .ev_remap      (ev_remap)
+    .ev_snoop      (snoop_event),
+    .ev_remap      (remap_event)
   );
 
   // page table, shared by the sequencer and the commit engine, which never overlap
@@ -302,5 +307,14 @@ module uoc_line_ctl
     .match      (pt_match),
     .match_other(pt_match_other)
   );
+
+  // event pulses for the counters
+  always_ff @(posedge clk) begin
+    ev_line  <= ~rst & line_event;
+    ev_drop  <= ~rst & drop_event;
+    ev_snoop <= ~rst & snoop_event;
+    ev_remap <= ~rst & remap_event;
+    ev_evict <= ~rst & evict_event;
+  end
 
 endmodule
