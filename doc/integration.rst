@@ -105,7 +105,7 @@ The decoders
   The build port has no ready signal either. A group is dropped when the build queue is full, while a snoop, remap or flush is in progress, during a core reset, and when ``CTRL.ENABLE`` is clear. A dropped group costs only hit rate, because the lookup of that block misses and the decoders build it again. A line is framed by ``build_start`` and ``build_last``.
 
 The L2
-  The snoop port uses a valid and ready handshake. Keep ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` stable until ``snoop_ready`` is high, and expect exactly one ``snoop_ack`` for each accepted request, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 330 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.
+  The snoop port uses a valid and ready handshake. Keep ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` stable until ``snoop_ready`` is high, and expect exactly one ``snoop_ack`` for each accepted request, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 260 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.
 
 The APB bridge
   The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and an access waits while the core domain is in reset. Reads of unmapped offsets set ``apb_pslverr``.

@@ -177,7 +177,7 @@ A fill waits at most 16 cycles for each tag slot, so under a lookup to its bank 
 Snoop and commit
 ~~~~~~~~~~~~~~~~
 
-A snoop never waits for a commit. A commit that has set its valid bit by the end of cycle 1 after the snoop's acceptance is a valid line when the banks read the back-pointer rows, so the snoop clears it if it depends on the page. A commit that had not set its valid bit by then is dropped: its ``fill_done`` pulses, its valid bit is never set and ``LINES`` does not count it. Every line in the builder and the queue, and every build group that arrives before ``snoop_ack``, is dropped as well and counted in ``DROPS``. A lookup driven in the cycle of ``snoop_ack`` or later never hits a line that depends on the snooped page.
+A snoop never waits for a commit. A commit that has set its valid bit by the end of cycle 1 after the snoop's acceptance is a valid line when the banks read the back-pointer rows, so the snoop clears it if it depends on the page. A commit that had not set its valid bit by then is dropped: its ``fill_done`` pulses, its valid bit is never set and ``LINES`` does not count it. Every line in the builder and the queue is dropped as well, and so is every build group driven from the cycle of acceptance up to and including the cycle of ``snoop_ack`` (counted in ``DROPS``). A lookup driven in the cycle of ``snoop_ack`` or later never hits a line that depends on the snooped page.
 
 Flush and commit
 ~~~~~~~~~~~~~~~~
@@ -187,17 +187,17 @@ The flush applies the same drop rule from the cycle in which it reaches the core
 Eviction and snoop
 ~~~~~~~~~~~~~~~~~~
 
-An eviction holds ``snoop_ready`` low for at most 10 cycles, so a snoop that arrives during it is accepted afterwards. A snoop that is accepted first holds the commit's page table step until its acknowledge, and the commit is then dropped. The two never use the page table or the banks' back-pointer macros at the same time.
+The order is free, and an eviction never holds ``snoop_ready`` low. A snoop accepted before the cycle in which a commit would write its page table entry stops the commit, so no eviction happens. A snoop accepted in that cycle or later runs beside the eviction, and its own entry reaches the banks at least two cycles after the evicted one. A snoop of the evicted page that is accepted after the write finds no entry and is acknowledged in cycle 7, after the eviction has cleared the page's lines.
 
 2 MB remap and one-page snoop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Requests are accepted one at a time. A one-page snoop behind a 2 MB remap waits with ``snoop_valid`` high while ``snoop_ready`` is low, for at most 330 cycles, and is then acknowledged within 10 cycles of its own acceptance. The same holds for a remap behind a snoop.
+Requests are accepted one at a time. A one-page snoop behind a 2 MB remap waits with ``snoop_valid`` high while ``snoop_ready`` is low, for at most 260 cycles, and is then acknowledged 7 cycles after its own acceptance. A remap behind a one-page snoop waits at most 6 cycles.
 
 Snoop and flush
 ~~~~~~~~~~~~~~~
 
-The order is free. A snoop in progress when a flush reaches the core is acknowledged as usual, and every line is invalid once both are done.
+The order is free. A snoop that is open when a flush request reaches the core is finished and acknowledged first, and the flush follows. A snoop that arrives while the flush request is up waits with ``snoop_ready`` low until the flush is done. Every line is invalid once both are done.
 
 APB access and a reset of either domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +214,7 @@ Both are accepted and answered in order, in consecutive cycles, seven cycles aft
 Build group while the queue is full
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The group is dropped and counted in ``DROPS``. The rest of its line is dropped too, up to the next group with ``build_start`` set, so a line with a gap is never built. Lookups and snoops are not affected.
+The group is dropped and counted in ``DROPS``, and the line in progress is dropped with it, so a line with a gap is never built. The next group that the queue can take starts a new line at its own address, whether or not it has ``build_start`` set. Lookups and snoops are not affected.
 
 Lookup and reset
 ~~~~~~~~~~~~~~~~

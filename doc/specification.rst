@@ -49,6 +49,8 @@ A bank's back-pointer macro holds, for every page table entry ``e``, one bit for
 
 A bit that is set means that the line may depend on the entry's page. Bits are never cleared one at a time: a line that is replaced leaves its bit behind, and a freed entry keeps its rows until it is allocated again, when the first fill that uses it writes each row afresh. Such stale bits can only cause extra invalidations.
 
+After every reset the bank writes all 256 rows to zero, one row a cycle, before any other access to the macro. The macro then never returns a row that was not written. Fills wait for the sweep to end, and an invalidation that arrives during the sweep is ignored by the bank, which is safe because none of its lines can be valid yet.
+
 Page table entry
 ~~~~~~~~~~~~~~~~
 
@@ -57,21 +59,23 @@ The page inclusion table has 128 entries in 64 sets of two ways. Way ``w`` is ma
 Build queue rows
 ~~~~~~~~~~~~~~~~
 
-The build queue holds 32 lines in its eight 64x64 macros. Queue line ``q`` uses two rows: row ``2*q`` holds the micro-ops, slot ``k`` in macro ``k``, and row ``2*q+1`` holds the line's metadata spread over the eight macros. The metadata is 132 bits.
+The build queue holds 32 lines in its eight 64x64 macros. Queue line ``q`` uses two rows. Row ``2*q`` holds the micro-ops, slot ``k`` in macro ``k``, written straight from the build port as the groups arrive, so the line in progress keeps no micro-ops in flops. Row ``2*q+1`` holds the line's metadata, a 128-bit word in one pair of macros (``2*p`` for bits 63:0, ``2*p+1`` for bits 127:64). The builder picks the pair ``p`` from those that no slot write uses in the cycle that closes the line, and the queue keeps that 2-bit choice for each line in flops.
 
-=========================  =====  =============================================================
-Field                      Bits   Meaning
-=========================  =====  =============================================================
-tag entry                  64     the line's tag entry, as it will be written into the tag row
-bank                       2      lookup address bits 7:6
-set                        6      lookup address bits 13:8
-page number 0              28     page of the line's first micro-op
-page number 1              28     page of the micro-ops from the crossing slot on
-two pages                  1      the line crosses into a second page
-crossing slot              3      first slot on page number 1
-=========================  =====  =============================================================
+===========  ====================================================================
+Bits         Field
+===========  ====================================================================
+46:0         start address of the line (lookup address bits 47:1)
+58:47        context ID
+62:59        micro-ops in the line
+63           the line spans two pages
+91:64        page number 0, the page of the line's first micro-op
+119:92       page number 1 (equal to page number 0 for a one-page line)
+121:120      taken bits of the first and second branch (bit 120 first)
+123:122      number of branches (0 to 2)
+127:124      zero
+===========  ====================================================================
 
-No line metadata is kept in flops. A line of eight micro-ops takes at least two build cycles, and the queue writes one row per cycle, so the write port keeps up with the build port.
+The commit builds the tag entry, the bank and the set from these fields. In one cycle the queue can take the micro-ops of a group, the rest of a split group in the next line's row, the metadata of the line that the group closes and the metadata of a line closed just before it, because each of these uses macros that no other write uses in that cycle.
 
 Lookup
 ------
@@ -106,38 +110,58 @@ With ``CTRL.ENABLE`` clear, every lookup is still accepted and answered, but as 
 Line build
 ----------
 
-The decoder build port delivers a group of up to four micro-ops per cycle with the group's address, context and page number. The builder packs groups into lines of up to ``SLOTS`` micro-ops. A group with ``build_start`` set begins a line at its address, which becomes the lookup entry point. The line ends at a group with ``build_last`` set, when it is full, when a group would bring a third branch, or when a group comes from a third page. A micro-op whose PC is more than 127 halfwords after its run start also ends the line, because the stored offset has 7 bits.
+The decoder build port delivers a group of up to four micro-ops per cycle with the group's address, context and page number. The builder registers the group, rebases each micro-op's offset to the start of its run, and packs groups into lines of up to ``SLOTS`` micro-ops with at most two branches and at most two pages.
 
-A finished line is written into the build queue in two rows (see Build queue rows). The build port has no ready signal. A group that arrives while the queue is full is dropped and counted in ``DROPS``, and the rest of its line is dropped with it up to the next group with ``build_start`` set. Dropping only costs hit rate.
+The line in progress is closed before a group when the group has ``build_start`` set, when its address bits 47:33 differ from the line's (a line never leaves its 8 GB region), when it comes from a third page, or when its first micro-op would be the line's third branch. A group that fills the line, or that holds the line's third branch, is split: the micro-ops that fit end the line, and the rest start a new line at the address of their first micro-op. The line also ends after a group with ``build_last`` set. For example, a line that holds five micro-ops and one branch, followed by a group of four with a branch in its second micro-op, takes three micro-ops of that group and is closed full, and the fourth micro-op starts the next line.
+
+A group is dropped when the queue cannot take all of its writes in that cycle (in particular when all 32 lines are in use), while the drop rule of a snoop, remap or flush applies, while ``CTRL.ENABLE`` is clear, and when a group that starts a line holds three branches. A dropped group is counted in ``DROPS`` and drops the line in progress with it. The next group that is taken starts a new line at its own address. Dropping only costs hit rate.
 
 Commit
 ~~~~~~
 
-Commits are strictly serial. The commit of a line starts only when the line before it has set its valid bit or been dropped. A commit has three steps.
+Commits are strictly serial. The commit of a line starts only when the line before it has set its valid bit or been dropped, and it runs as follows (one page, found in the table, with the queue read in the first cycle).
 
-1. The page table is searched for each of the line's pages (one or two). A page that is missing gets an entry: a free way of its set if there is one, and otherwise the older way. An entry that the committing line itself uses (its other page can fall into the same set) is never the victim. Evicting an entry invalidates its dependent lines in every bank exactly as a one-page snoop does, and the commit waits for that to finish.
-2. The line is sent over the fill bus to its bank in two beats. Beat 0 carries slots 0 to 3 and the line's set, tag entry and page table entries, together with ``fill_new0`` and ``fill_new1``, which mark an entry that this commit has just allocated. Beat 1 carries slots 4 to 7 in the next cycle.
-3. The bank writes the line (see Fills in the bank) and pulses ``fill_done``. Exactly one ``fill_done`` answers each fill, whether the line was written or dropped.
+=====  ==========  ===================================================================
+Cycle  Step        Work in the cycle
+=====  ==========  ===================================================================
+0      idle        queue metadata row read
+1      metadata    metadata registered
+2      read        page table set of page 0 read
+3      compare     both ways compared, entry chosen
+4      data        queue micro-op row read, macros 0 to 3
+5      beat 0      fill bus registers take beat 0, macros 4 to 7 read
+6      beat 1      beat 0 on the fill bus, registers take beat 1
+7      wait        beat 1 on the fill bus
+13     wait        ``fill_done`` seen, the line is popped
+=====  ==========  ===================================================================
 
-The top never starts a fill while ``fill_drop`` is high, and never starts the next fill before the previous one's ``fill_done``.
+A page that is missing from the table adds a write cycle after its compare. The page takes a free way of its set if there is one, and otherwise the older way, which is then evicted. An entry that the committing line itself uses (its other page can fall into the same set) is never the victim. The eviction sends the old entry to the banks in the write cycle, exactly as a snoop's match is sent, and the new page number is written at the same edge. A line on two pages repeats the read and compare for page 1. The fill carries ``fill_new0`` or ``fill_new1`` for an entry that this commit has just allocated.
+
+A commit therefore takes 14 cycles for a one-page line that is found in the table and up to 18 for a line on two pages, if the bank's tag macro is free. The drop rule stops a commit at once up to its beat 0. Once beat 0 is out, beat 1 follows and the commit still waits for ``fill_done``, which the bank gives for a dropped fill too. The top never starts a fill while ``fill_drop`` is high, and never starts the next fill before the previous one's ``fill_done``.
 
 Fills in the bank
 ~~~~~~~~~~~~~~~~~
 
-The bank keeps the two beats in a fill buffer and then uses its tag macro in two slots. A tag macro slot is a cycle in which no lookup is in the bank's tag stage. After 16 cycles of waiting for one, the fill takes the next cycle anyway, and the lookup that loses its tag access is answered as a miss.
+The bank keeps the two beats in a fill buffer, which also serves as the fill bus input register, and then uses its tag macro in two slots. A tag macro slot is a cycle in which no lookup is in the bank's tag stage. After 16 cycles of waiting for one, the fill takes the next cycle anyway, and the lookup that loses its tag access is answered as a miss. The table counts from cycle F, in which beat 0 is on the fill bus, and shows a fill that finds both slots free and updates one back-pointer row that is not new.
 
-============  ===================================================================================
-Step          Action
-============  ===================================================================================
-first slot    The set's tag row is read. The victim is a valid way whose entry equals the incoming one in tag, context, directions and branch count, or else the pseudo-LRU way. The victim's valid bit is cleared. The line's bit is set in the back-pointer row of page entry 0, and of page entry 1 when the line spans two pages, by read-modify-write.
-second slot   The merged tag row is written.
-next edge     All four data macros are written at ``{set, way}`` from the fill buffer.
-later edge    The valid bit is set, the pseudo-LRU state is updated and ``fill_done`` is pulsed.
-============  ===================================================================================
+=====  =============================================================================
+Edge   Action at the end of the cycle
+=====  =============================================================================
+F      beat 0 and the line's fields registered
+F+1    beat 1 registered
+F+2    first slot: the set's tag row is read
+F+3    victim chosen, its valid bit cleared and the pseudo-LRU state moved off it, merged row registered
+F+4    second slot: the merged row is written, back-pointer row of page 0 read
+F+5    data macros written at ``{set, way}``, back-pointer row written with the line's bit
+F+6    valid bit set
+F+7    ``fill_done`` high in this cycle
+=====  =============================================================================
 
-The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss. Between the first slot and the valid bit's setting the victim way misses, because its valid bit is clear, while the other ways answer as usual.
+The victim is a valid way whose entry equals the incoming one in tag, context, directions and branch count, or else the pseudo-LRU way. A row flagged new is written at once, without a read, with only this line's bit, so it drops the bits of the entry's earlier use. A row that is not new is read and written back in the next cycle. For a line on two pages the second row follows the first, so the valid bit is set up to two cycles later (at F+8). The back-pointer accesses wait while an invalidation holds the macro, and a row that was read is read again if an invalidation comes between the read and the write.
 
-A back-pointer row flagged new is written with only this line's bit, so it drops the bits of the entry's earlier use. A row is read only after the previous write of that row has been made, so no update is lost. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
+The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss. Between the first slot and the valid bit's setting the victim way misses, because its valid bit is clear, while the other ways answer as usual. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
+
+While the bank's registered copy of ``fill_drop`` is high, a fill whose valid bit is not yet set is abandoned, and ``fill_done`` is pulsed in the next cycle.
 
 Invalidation
 ------------
@@ -162,39 +186,42 @@ Cycle  Unit                      Register loaded at the end            Work in t
 7      top                                                             ``snoop_ack`` high
 =====  ========================  ====================================  =====================================================
 
-The limit is 10 cycles from acceptance to acknowledge. A snoop that matches no entry is acknowledged in the same cycle 7. The page table entry itself is freed (its valid bit cleared) and keeps its back-pointer rows.
+The limit is 10 cycles from acceptance to acknowledge. A snoop that matches no entry is acknowledged in the same cycle 7. The matching entry is freed (its valid bit cleared) at the end of cycle 2 and keeps its back-pointer rows. The entry number is ``{way, set}``, so a match in way 1 of set 5 sends entry 69.
 
 2 MB remap
 ~~~~~~~~~~
 
-A 2 MB remap covers 512 pages, and the table is indexed by the low page-number bits, so the remap walks all 64 sets and compares page number bits 27:9 of both ways. Every matching entry is sent to the banks in turn and freed. A bank takes a new ``inval_valid`` at most every second cycle (two back-pointer reads each), so the sequencer issues one entry every two cycles. The acknowledge follows at most 10 cycles after the last entry.
+A 2 MB remap covers 512 pages, and the table is indexed by the low page-number bits, so the remap walks all 64 sets, one set a cycle, and compares page number bits 27:9 of both ways. Every matching entry is sent to the banks and freed. A bank can take a new ``inval_valid`` only every second cycle, because each entry needs two back-pointer reads, so the walk pauses on a match. The set after a match is read again, since its first read was made before the match was known. A set with one match costs the walk one extra cycle and a set with two matches three, the second entry following the first two cycles later.
+
+The acknowledge comes five cycles after the last entry is sent, as for a one-page snoop. A walk without a match is acknowledged in cycle 69 after acceptance, and one in which every set matches twice (all 128 entries) in cycle 261.
 
 Eviction
 ~~~~~~~~
 
-An eviction for a commit sends the victim entry through the same path as a one-page snoop, starting from the page table compare. It holds ``snoop_ready`` low while it runs.
+An eviction for a commit sends the victim entry to the banks on the same ``inval_`` wires. It does not touch ``snoop_ready``. A snoop accepted in the cycle of the eviction or later sends its own entry at least two cycles after the eviction's, so the banks see the two apart, and a snoop accepted earlier stops the commit before its page table write.
 
 Flush
 ~~~~~
 
-Writing 1 to ``FLUSH`` clears every line and every page table entry. The request reaches the core domain through the APB crossing. From that cycle until the clear is done the drop rule of a snoop applies (see Ordering rules). The top pulses ``inval_all`` to all four banks for one cycle, and each bank clears all 256 valid bits at the edge after its input register holds the pulse. The page table valid bits are cleared at the same time. Only then does the core acknowledge the request, so the APB write completes after the clear.
+Writing 1 to ``FLUSH`` clears every line and every page table entry. The request reaches the core domain through the APB crossing and raises the flush request in cycle X. From X on, the builder and the queue drop everything, and ``snoop_ready`` is low from X+1. A snoop that is already open finishes first. The sequencer then clears the page table valid bits at the end of X+1 and pulses ``inval_all``. Each bank registers the pulse and clears all 256 valid bits at the end of X+3, and ``fill_drop`` is high from X+2 to X+4, so a fill that had not set its valid bit by the end of X+2 is abandoned. The core acknowledges the request in X+5, and the APB write completes after the acknowledge has crossed back.
 
 How long snoop_ready stays low
 ------------------------------
 
-Requests are accepted one at a time, so a request that arrives behind another waits. The figures below count the cycles in which ``snoop_ready`` is low after an acceptance or after the start of an eviction. The bench measures each of them.
+Requests are accepted one at a time, so a request that arrives behind another waits. The figures below count the cycles in which ``snoop_ready`` is low after an acceptance. The bench measures each of them.
 
-==========================================  ================================================
+==========================================  ==================================================
 Cause                                       ``snoop_ready`` low for at most
-==========================================  ================================================
-one-page snoop or remap                     6 cycles (high again in the cycle of ``snoop_ack``)
-2 MB remap that matches every entry         64 + 2 x 128 + 10 = 330 cycles
-eviction for a commit                       10 cycles
-flush                                       until the clear is done
-core reset                                  until the end of the reset (see Resets)
-==========================================  ================================================
+==========================================  ==================================================
+one-page snoop or remap                     6 cycles, high again in the cycle of ``snoop_ack``
+2 MB remap                                  68 cycles, plus 1 for each set with one match and
+                                            3 for each set with two, 260 cycles at most
+eviction for a commit                       0 cycles
+flush                                       5 cycles after any open snoop is done
+core reset                                  from the first reset cycle until R+3 (see Resets)
+==========================================  ==================================================
 
-A one-page snoop that waits behind a 2 MB remap is therefore acknowledged at most about 340 cycles after it is first driven. The 10-cycle limit counts from acceptance and is met in every case.
+A one-page snoop that waits behind a 2 MB remap is therefore acknowledged by cycle 268 after the remap's acceptance. The 10-cycle limit counts from acceptance and is met in every case. The plan allowed 64 + 2 x 128 + 10 = 330 cycles for the remap and 10 for an eviction, and the testbench checks against those bounds.
 
 Ordering rules
 --------------
@@ -203,10 +230,10 @@ These rules make invalidation safe. The protocol models check them.
 
 1. Every line whose valid bit is set has, for each of its pages, a valid page table entry whose back-pointer row holds the line's bit.
 2. A commit sets its back-pointer bits at an earlier edge than its valid bit.
-3. From the cycle in which a snoop, remap or flush is accepted until its acknowledge or completion, every line in the builder, in the queue and in a commit that has not yet set its valid bit is dropped, and groups arriving at the build port are dropped too. The top raises ``fill_drop`` from the cycle after acceptance, and a bank abandons a buffered fill while its registered copy of ``fill_drop`` is high.
+3. From the cycle in which a snoop, remap or flush is accepted until its acknowledge or completion, every line in the builder, in the queue and in a commit that has not yet set its valid bit is dropped, and groups arriving at the build port are dropped too. The top raises ``fill_drop`` from the cycle after acceptance up to the acknowledge cycle, and drops groups for one cycle longer, to cover a group still in the build port register. A bank abandons a buffered fill while its registered copy of ``fill_drop`` is high.
 4. Valid bits are cleared before the acknowledge is driven.
 
-Here is why they are enough. Take a snoop of page P accepted in cycle 0 and a line L that depends on P. If L's valid bit was set at the end of cycle 1 or earlier, then by rule 2 its bit was in the back-pointer row by the end of cycle 0, and by rule 1 P had a valid entry, which the compare in cycle 2 finds. The bank reads that row at the end of cycle 4 or 5 and clears L. If L had not set its valid bit by the end of cycle 1, the bank sees ``fill_drop`` from cycle 2 on and never sets it. Either way L is invalid by the end of cycle 6, before ``snoop_ack`` in cycle 7. A lookup driven in the acknowledge cycle or later reads the valid flops in its cycle 3, so it cannot hit L. Lookups accepted before the acknowledge may still hit, and the L2 allows that.
+Here is why they are enough. Take a snoop of page P accepted in cycle 0 and a line L that depends on P. If L's valid bit was set at the end of cycle 1 or earlier, then by rule 2 its bit was in the back-pointer row by the end of cycle 0, and by rule 1 P had a valid entry, which the compare in cycle 2 finds. The bank reads that row at the end of cycle 4 or 5 and clears L. If L had not set its valid bit by the end of cycle 1, the bank sees ``fill_drop`` from cycle 2 on and never sets it. Either way L is invalid by the end of cycle 6, before ``snoop_ack`` in cycle 7. A lookup driven in the acknowledge cycle or later reads the valid flops in its cycle 3, so it cannot hit L. Lookups accepted before the acknowledge may still hit, as the requirements allow.
 
 Rule 1 is why an eviction never picks an entry that the committing line uses. Two ways always leave one to take, and because commits are serial no other unfinished commit can own the victim.
 
@@ -224,23 +251,26 @@ While the reset is asserted every pipeline and queue is emptied, every line and 
 
 ``snoop_ready`` is low from the cycle in which the synchronised reset asserts, so no handshake completes at the edge that enters reset. A snoop accepted before the reset and not yet acknowledged is acknowledged in the first cycle of the synchronised reset. That is safe because the reset clears every line.
 
-The table counts from cycle A, at whose end the first synchroniser flop samples ``rst_n`` low, and from cycle R, at whose end it samples ``rst_n`` high.
+The table counts from cycle A, the first cycle in which ``rst_n`` is low, and from cycle R, the first in which it is high again. Both are sampled at the end of the cycle.
 
 =============================================================  ===========
 Event                                                          Cycle
 =============================================================  ===========
 last lookup that is answered (driven on ``fetch_*``)           A-2
-top core reset and bank ``rst_n`` asserted                     A+3
+top core reset and bank ``rst_n`` asserted, ``snoop_ready``    A+3
+low, ``snoop_ack`` for an open snoop
 bank internal reset asserted                                   A+4
 ``rst_n_sync`` high                                            R+2
 top core reset released, bank ``rst_n`` high                   R+3
-first lookup accepted (driven on ``fetch_*``)                  R+3
+first lookup and first build group accepted                    R+3
 first APB request served in the core domain                    R+3
 bank internal reset and top lookup reset released              R+4
+first snoop accepted (``snoop_ready`` high)                    R+4
 output register reset released                                 R+5
+first back-pointer access of a fill after the sweep            R+260
 =============================================================  ===========
 
-A lookup driven in cycle A-1 or later, up to cycle R+2, gets no response. The first lookup after reset, driven in cycle R+3, is answered in cycle R+10.
+A lookup driven in cycle A-1 or later, up to cycle R+2, gets no response. The first lookup after reset, driven in cycle R+3, is answered in cycle R+10. Lookups miss until lines are committed, and no line can become valid before the back-pointer sweep has ended.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
