@@ -1,7 +1,6 @@
 # Scan chain stitching by location, run after the first global placement
 
 set block [ord::get_db_block]
-set max_length 600
 
 namespace eval uoc_scan {}
 
@@ -122,6 +121,7 @@ if {![dict size $domains]} {
 
 # chains per domain
 # Domains get chains of their own, because their shift clocks are not balanced against each other.
+set max_length 600
 set chain_count [llength $free_chains]
 set shares {}
 set needed 0
