@@ -85,7 +85,7 @@ module uoc_bank_backptr
   assign clear_low = second;
   assign clear_mask = rdata;
 
-  assert property (@(posedge clk) disable iff (reset) !(first_read && second));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(first_read && second));
 
   // fill read-modify-write
   assign line = {line_set, line_way};

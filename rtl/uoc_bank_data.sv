@@ -53,7 +53,7 @@ module uoc_bank_data
     );
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(read && data_write));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read && data_write));
 
   // Every slot's off + disp is formed beside the search for the first two taken micro-ops, whose sums
   // are the run offsets. For a slot that is no branch the sum is replaced by its own disp, which is then

@@ -116,7 +116,7 @@ module uoc_bank_tag
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) (hit_way & (hit_way - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (hit_way & (hit_way - 4'd1)) == 4'd0);
 
   // answer stage
   always_ff @(posedge clk) begin

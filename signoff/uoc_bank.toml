@@ -24,6 +24,14 @@ output_ns = [0.0, 0.95]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.95]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # macros
 
 [[macro]]

@@ -14,6 +14,42 @@ sdc = ["constraints/uoc_top.sdc"]
 name = "shift"
 sdc = ["constraints/uoc_top.sdc"]
 
+# shift mode keeps the functional port budgets
+
+[[timing.port]]
+name = ["fetch_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["build_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["uop_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["snoop_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# west edge, scan: the tester's budget, half of the shift period is far more than it needs
+
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
 # macros
 
 [[macro]]
