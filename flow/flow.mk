@@ -1,0 +1,207 @@
+# Implementation flow for uoc_bank and uoc_top, stage by stage
+
+FLOW_THREADS ?= 6
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+FLOW_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLOW_LEF_DIR := $(PLATFORM_DIR)/lef
+FLOW_MODE ?= func
+
+# Stages rerun on a change of their inputs' content, not of their dates.
+# Each stage depends on a stamp that holds a hash of its inputs and settings,
+# and the stamp is rewritten only when that hash changes.
+.PHONY: flow-force
+flow-force:
+
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# approved cells
+FLOW_CELL_DIR := build/cells
+CELL_LIST := $(FLOW_CELL_DIR)/cells.txt
+
+$(FLOW_CELL_DIR)/stamp.sha256: flow/cell_list.py flow-force
+	$(call flow_stamp,$(filter-out flow-force,$^),$(FLOW_LIB_DIR) $(FLOW_LEF_DIR))
+
+$(CELL_LIST): $(FLOW_CELL_DIR)/stamp.sha256
+	python3 flow/cell_list.py $(FLOW_CELL_DIR)
+
+# libraries
+FLOW_VTS ?= RVT LVT
+flow_cell_libs = $(foreach vt,$(FLOW_VTS), \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+flow_vt_tag = $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(1))))
+FLOW_CELL_LEFS := $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(FLOW_VTS),$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(call flow_vt_tag,$(vt))_1x_220121a.lef)
+FLOW_CELL_GDS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call flow_vt_tag,$(vt))_220121a.gds)
+
+# macros of each level; the top also takes the bank's views
+MACROS_uoc_bank := fakeram_256x128 fakeram7_64x256
+MACROS_uoc_top := fakeram7_64x28 fakeregfile_64x64
+BLOCK_VIEWS_uoc_bank :=
+BLOCK_VIEWS_uoc_top := build/uoc_bank/uoc_bank.lef build/uoc_bank/uoc_bank_slow.lib build/uoc_bank/uoc_bank_fast.lib \
+  build/uoc_bank/uoc_bank_typical.lib
+BLOCK_GDS_uoc_bank :=
+BLOCK_GDS_uoc_top := build/uoc_bank/6_final.gds
+
+flow_slow_libs = $(call flow_cell_libs,SS) $(foreach m,$(MACROS_$(1)),$(FLOW_LIB_DIR)/$(m).lib) \
+  $(filter %_slow.lib,$(BLOCK_VIEWS_$(1)))
+flow_fast_libs = $(call flow_cell_libs,FF) $(foreach m,$(MACROS_$(1)),$(FLOW_LIB_DIR)/$(m).lib) \
+  $(filter %_fast.lib,$(BLOCK_VIEWS_$(1)))
+flow_typical_libs = $(call flow_cell_libs,TT) $(foreach m,$(MACROS_$(1)),$(FLOW_LIB_DIR)/$(m).lib) \
+  $(filter %_typical.lib,$(BLOCK_VIEWS_$(1)))
+flow_lefs = $(FLOW_CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(FLOW_LEF_DIR)/$(m).lef) $(filter %.lef,$(BLOCK_VIEWS_$(1)))
+
+# sources
+RTL_FILES := rtl/uoc_pkg.sv $(sort $(filter-out rtl/uoc_pkg.sv,$(wildcard rtl/*.sv)))
+SDC_uoc_bank := constraints/uoc_bank.sdc
+SDC_uoc_top := constraints/uoc_top.sdc
+SCAN_SWAP ?= flow/scan/swap.tcl
+SCAN_STITCH ?= flow/scan/stitch.tcl
+
+# what every layout step is given
+flow_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) \
+  SLOW_LIBS="$(strip $(call flow_slow_libs,$(1)))" FAST_LIBS="$(strip $(call flow_fast_libs,$(1)))" \
+  TYPICAL_LIBS="$(strip $(call flow_typical_libs,$(1)))" \
+  LEF_FILES="$(strip $(call flow_lefs,$(1)))" CELL_LIST=$(CELL_LIST) \
+  SDC_FILE=$(SDC_$(1)) SIGNOFF_MODE=$(FLOW_MODE) SCAN_EN_FREE=1 \
+  SCAN_SWAP=$(SCAN_SWAP) SCAN_STITCH=$(SCAN_STITCH) $(PNR_ENV)
+
+FLOW_STAGES := 2_floorplan 3_1_global 3_2_detail 4_cts 5_1_groute 5_2_route 6_final
+FLOW_INPUT_2_floorplan := 1_synth.v
+FLOW_INPUT_3_1_global := 2_floorplan.odb
+FLOW_INPUT_3_2_detail := 3_1_global.odb
+FLOW_INPUT_4_cts := 3_2_detail.odb
+FLOW_INPUT_5_1_groute := 4_cts.odb
+FLOW_INPUT_5_2_route := 5_1_groute.odb
+FLOW_INPUT_6_final := 5_2_route.odb
+FLOW_LEVEL_FILES_2_floorplan := floorplan.tcl pins.tcl pdn.tcl
+FLOW_SCAN_2_floorplan := $(SCAN_SWAP)
+FLOW_SCAN_3_1_global := $(SCAN_STITCH)
+FLOW_TREE_5_1_groute := 1
+FLOW_TREE_5_2_route := 1
+FLOW_TREE_6_final := 1
+
+# synthesis, stages and views of one level
+define flow_level
+build/$(1)/stamps/1_synth.sha256: $(RTL_FILES) $(SDC_$(1)) $(SYNTH_SCRIPT) $(CELL_LIST) \
+    $(filter %.lib,$(BLOCK_VIEWS_$(1))) flow-force
+	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(SYNTH_VERSION) $(FLOW_VTS) $(call flow_slow_libs,$(1)))
+
+build/$(1)/1_synth.v build/$(1)/1_synth.sdc &: build/$(1)/stamps/1_synth.sha256
+	@mkdir -p build/$(1)/logs
+	@echo "flow: $(1) synthesis"
+	@$(call synth_command,$(1)) > build/$(1)/logs/1_synth.log 2>&1 || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
+	@cp $(SDC_$(1)) build/$(1)/1_synth.sdc
+	@awk '$$$$1 ~ /^[A-Za-z][A-Za-z0-9_]*$$$$/ && $$$$1 !~ /^(module|input|output|inout|wire|assign|endmodule)$$$$/ && $$$$3 == "(" { \
+	    name = $$$$2; sub(/^\\/, "", name); unit = index(name, ".") ? substr(name, 1, index(name, ".") - 1) : "(top)"; \
+	    cells[unit]++; total++ } \
+	  END { for (unit in cells) printf "%-14s %7d\n", unit, cells[unit]; printf "%-14s %7d\n", "total", total }' \
+	  build/$(1)/1_synth.v | sort -k2 -n -r > build/$(1)/1_synth.units.rpt
+	@cat build/$(1)/1_synth.units.rpt
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-check-global
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-global: build/$(1)/3_1_global.odb
+$(1)-place: build/$(1)/3_2_detail.odb
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_2_route.odb
+$(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds
+$(1)-views: build/$(1)/$(1).lef
+
+# GDS: the final DEF with the kit's cell layouts; macros without one stay empty
+build/$(1)/stamps/6_final_gds.sha256: build/$(1)/6_final.def flow/common/gds_merge.py $(BLOCK_GDS_$(1)) flow-force
+	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(FLOW_CELL_GDS) $(call flow_lefs,$(1)))
+
+build/$(1)/6_final.gds: build/$(1)/stamps/6_final_gds.sha256
+	@echo "flow: $(1) GDS"
+	@klayout -zz -r flow/common/gds_merge.py -rd design=build/$(1)/6_final.def -rd gds=$$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(strip $(call flow_lefs,$(1)))" \
+	  -rd cells="$(strip $(FLOW_CELL_GDS) $(BLOCK_GDS_$(1)))" -rd empty="fake*" \
+	  > build/$(1)/logs/6_final_gds.log 2>&1 || { tail -5 build/$(1)/logs/6_final_gds.log; exit 1; }
+
+# abstract and timing views, one corner a session, from constraints without a driving cell
+build/$(1)/stamps/7_views.sha256: build/$(1)/6_final.odb build/$(1)/6_final.def $(SDC_$(1)) \
+    flow/common/setup.tcl flow/common/7_views.tcl flow-force
+	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS))
+
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib &: \
+    build/$(1)/stamps/7_views.sha256
+	@for corner in slow typical fast; do \
+	  echo "flow: $(1) views, $$$$corner"; \
+	  $(call flow_env,$(1)) NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 VIEW_CORNER=$$$$corner \
+	    VIEW_SPEF=build/$(1)/6_final.spef VIEW_DIR=build/$(1) STAGE_IN=build/$(1)/6_final.odb \
+	    STAGE_OUT=build/$(1)/7_views_$$$$corner $(PNR) flow/common/7_views.tcl \
+	    > build/$(1)/logs/7_views_$$$$corner.log 2>&1 || { tail -5 build/$(1)/logs/7_views_$$$$corner.log; exit 1; }; \
+	done
+
+# checks on the globally placed level, in both modes
+$(1)-check-global: build/$(1)/3_1_global.odb $(CELL_LIST)
+	@for mode in func shift; do \
+	  $(call flow_env,$(1)) SIGNOFF_MODE=$$$$mode STAGE_IN=build/$(1)/3_1_global.odb \
+	    $(PNR) flow/common/checks.tcl > build/$(1)/logs/checks_$$$$mode.log 2>&1 \
+	    || { grep -E '^check' build/$(1)/logs/checks_$$$$mode.log; exit 1; }; \
+	done
+	@echo "$(1): constraint, macro and supply checks passed"
+endef
+
+define flow_stage
+build/$(1)/stamps/$(2).sha256: build/$(1)/$(FLOW_INPUT_$(2)) $(SDC_$(1)) $(CELL_LIST) \
+    flow/common/setup.tcl flow/common/$(2).tcl flow/$(1)/settings.tcl \
+    $(addprefix flow/$(1)/,$(FLOW_LEVEL_FILES_$(2))) $(FLOW_SCAN_$(2)) $(wildcard $(HOOK_DIR)/*.tcl) \
+    $(BLOCK_VIEWS_$(1)) flow-force
+	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS) $(FLOW_MODE) $(FLOW_THREADS))
+
+build/$(1)/$(2).odb build/$(1)/$(2).def build/$(1)/$(2).v build/$(1)/$(2).sdc &: build/$(1)/stamps/$(2).sha256
+	@mkdir -p build/$(1)/logs
+	@echo "flow: $(1) $(2)"
+	@$(call flow_env,$(1)) STAGE_IN=build/$(1)/$(FLOW_INPUT_$(2)) STAGE_OUT=build/$(1)/$(2) \
+	  $(if $(FLOW_TREE_$(2)),CLOCK_TREE_BUILT=1) \
+	  $(PNR) flow/common/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
+	@grep -E '^(worst slack|tns|Design area)' build/$(1)/logs/$(2).log || true
+endef
+
+FLOW_LEVELS := uoc_bank uoc_top
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+
+# pictures of a checkpoint, drawn from its DEF
+build/%.png: build/%.def
+	@$(call flow_env,$(firstword $(subst /, ,$*))) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS) flow/common/image.tcl \
+	  > $(basename $@).image.log 2>&1
+
+# equivalence of the synthesized and globally placed netlists with the RTL
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,1_synth 3_1_global 6_final,$(eval $(call eq_stage,$(level),$(stage)))))
+
+.PHONY: $(foreach level,$(FLOW_LEVELS),$(level)-eq-synth $(level)-eq-global $(level)-eq-final) uoc_bank-ci
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)-eq-synth: build/$(level)/eq/1_synth.pass))
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)-eq-global: build/$(level)/eq/3_1_global.pass))
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)-eq-final: build/$(level)/eq/6_final.pass))
+
+# The checks above must fail on each damaged case.
+FLOW_CHECK_CASES := SDC_FILE=tests/cases/pd_unmatched.sdc SDC_FILE=tests/cases/pd_unconstrained.sdc \
+  CHECK_CASE=tests/cases/pd_rotated_macro.tcl CHECK_CASE=tests/cases/pd_open_supply.tcl
+.PHONY: flow-check-cases
+flow-check-cases: build/uoc_bank/3_1_global.odb $(CELL_LIST)
+	@for case in $(FLOW_CHECK_CASES); do \
+	  if $(call flow_env,uoc_bank) STAGE_IN=build/uoc_bank/3_1_global.odb env $$case \
+	      $(PNR) flow/common/checks.tcl > build/uoc_bank/logs/check_case.log 2>&1; then \
+	    echo "flow-check-cases: $$case passed the checks"; exit 1; \
+	  fi; \
+	  echo "$$case: $$(grep -m1 '^check' build/uoc_bank/logs/check_case.log)"; \
+	done
+
+# CI: the bank through global placement, its checks and their failing cases,
+# then equivalence of that netlist with the RTL
+uoc_bank-ci: uoc_bank-check-global
+	@$(MAKE) --no-print-directory flow-check-cases
+	@$(MAKE) --no-print-directory uoc_bank-eq-global
