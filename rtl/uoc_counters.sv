@@ -26,7 +26,9 @@ module uoc_counters
   logic [4:0]          build_event;
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_reset;
-  logic [31:0]         count [COUNTERS];
+  logic [15:0]         count_low [COUNTERS];
+  logic [15:0]         count_high [COUNTERS];
+  logic [COUNTERS-1:0] low_full;
 
   // event registers
   always_ff @(posedge clk) begin
@@ -50,12 +52,19 @@ module uoc_counters
   assign counter_event = {build_event, response_event};
   assign counter_reset = {{5{core_reset}}, {2{return_reset}}};
 
+  // The upper half counts on a registered carry, so no 32-bit carry chain
+  // sits in one cycle. low_full is set exactly when the lower half is all
+  // ones, so the two halves always read as one 32-bit value.
   always_ff @(posedge clk) begin
     for (int k = 0; k < COUNTERS; k++) begin
       if (counter_reset[k]) begin
-        count[k] <= '0;
+        count_low[k] <= '0;
+        count_high[k] <= '0;
+        low_full[k] <= 1'b0;
       end else begin
-        count[k] <= count[k] + 32'(counter_event[k]);
+        count_low[k] <= count_low[k] + 16'(counter_event[k]);
+        count_high[k] <= count_high[k] + 16'(counter_event[k] & low_full[k]);
+        low_full[k] <= counter_event[k] ? (count_low[k] == 16'hFFFE) : low_full[k];
       end
     end
   end
@@ -64,7 +73,7 @@ module uoc_counters
   always_comb begin
     value = '0;
     for (int k = 0; k < COUNTERS; k++) begin
-      value = value | (count[k] & {32{select == 4'(k + FIRST_WORD)}});
+      value = value | ({count_high[k], count_low[k]} & {32{select == 4'(k + FIRST_WORD)}});
     end
   end
 

@@ -1,4 +1,8 @@
 // First level of the return mux: OR of the responses of two banks
+
+// Kept as a module so that synthesis does not fold both OR levels into one
+// four-input gate, which would pull all four bank buses to the output register.
+(* keep_hierarchy *)
 module uoc_return_pair
   import uoc_pkg::*;
 (
