@@ -9,6 +9,7 @@ module uoc_apb_bridge
   input  logic        request,
   input  logic [3:0]  request_word,
   input  logic        request_value,
+  input  logic        request_write,
   output logic        acknowledge,
   output logic [31:0] read_data,
 
@@ -37,8 +38,8 @@ module uoc_apb_bridge
   // request is high, so they are read here without a synchroniser.
   assign start = request_seen & !acknowledge & !flush_req;
   assign is_ctrl = request_word == 4'd1;
-  assign is_flush = request_word == 4'd2;
-  assign is_read = !is_ctrl & !is_flush;
+  assign is_flush = request_write & (request_word == 4'd2);
+  assign is_read = !request_write;
   assign counter_select = request_word;
 
   // Four-phase handshake. A flush is acknowledged on flush_done only while
@@ -54,13 +55,13 @@ module uoc_apb_bridge
       acknowledge <= request_seen & (acknowledge | (start & !is_flush) | (flush_waiting & flush_done));
       flush_req <= (flush_req | (start & is_flush)) & !flush_done;
       flush_waiting <= request_seen & (flush_waiting | (start & is_flush)) & !flush_done;
-      if (start & is_ctrl) begin
+      if (start & is_ctrl & request_write) begin
         enable <= request_value;
       end
     end
   end
 
-  // counter read, held until the next read
+  // CTRL and counter reads, held until the next read
   uoc_icg u_read_gate (
     .clk    (clk),
     .en     ((start & is_read) | core_reset),
@@ -69,7 +70,7 @@ module uoc_apb_bridge
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= counter_value;
+    read_data <= is_ctrl ? {31'd0, enable} : counter_value;
   end
 
 endmodule

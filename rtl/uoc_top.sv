@@ -370,6 +370,7 @@ module uoc_top
   logic        request;
   logic [3:0]  request_word;
   logic        request_value;
+  logic        request_write;
   logic        acknowledge;
   logic [31:0] read_data;
 
@@ -380,6 +381,7 @@ module uoc_top
     .request       (request),
     .request_word  (request_word),
     .request_value (request_value),
+    .request_write (request_write),
     .acknowledge   (acknowledge),
     .read_data     (read_data),
     .enable        (enable),
@@ -404,6 +406,7 @@ module uoc_top
     .request      (request),
     .request_word (request_word),
     .request_value(request_value),
+    .request_write(request_write),
     .acknowledge  (acknowledge),
     .read_data    (read_data)
   );
