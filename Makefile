@@ -7,6 +7,7 @@ LEVELS := uoc_bank uoc_top
 SIGNOFF_OUT := build/signoff
 
 -include tools/tools.mk
+-include tools/sim.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include model/protocol/model.mk
@@ -18,8 +19,29 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's checks"
 	@echo "make model     protocol models (outside CI)"
 
-# sign-off of the sources: lock, design and bench at both levels
-bench-signoff:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
-	done
+# sign-off of the sources at one level: lock, design and bench
+SOURCE_CHECKS ?= lock,design,bench
+bench-signoff-%:
+	signoff run signoff/$*.toml --only $(SOURCE_CHECKS) -j 4 --out $(SIGNOFF_OUT)/$*.sources
+
+bench-signoff: $(addprefix bench-signoff-,$(LEVELS))
+
+# CI: the bank through placement with its checks, the top from its netlist
+.PHONY: ci ci-place-uoc_bank ci-eq-uoc_bank ci-targets-uoc_bank ci-early-uoc_bank ci-early-uoc_top
+ci:
+	scripts/ci.sh
+
+ci-place-uoc_bank: uoc_bank-ci flow-check-cases
+
+ci-eq-uoc_bank: uoc_bank-eq-global
+
+ci-targets-uoc_bank: uoc_bank-place
+	$(MAKE) --no-print-directory check-targets-uoc_bank TARGETS_STAGE=3_2_detail
+
+ci-early-uoc_bank: uoc_bank-place
+	signoff run signoff/uoc_bank.toml --early build/uoc_bank/3_2_detail.def --out $(SIGNOFF_OUT)/uoc_bank.early
+
+# CI does not build the bank's views, so the top is synthesized with the bank as a black box from its RTL ports.
+ci-early-uoc_top:
+	$(MAKE) --no-print-directory uoc_top-synth BLOCK_VIEWS_uoc_top=
+	signoff run signoff/uoc_top.toml --early build/uoc_top/1_synth.v --out $(SIGNOFF_OUT)/uoc_top.early
