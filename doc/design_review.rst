@@ -86,4 +86,4 @@ The review also worked these cases through the plan and found no fault: lookup h
 Status
 ------
 
-None of the runs above has been made yet. The testbench, the protocol models and the flow are being written, and this table gets its results as they land.
+The testbench runs named above exist and run on the RTL, but none passes yet on a landed state of the design, and the protocol model properties, the four-state reset simulation and every flow run are not yet run. The table gets its results as they are made.

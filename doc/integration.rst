@@ -6,21 +6,21 @@ Kangasala-UOC is delivered as one hard block, ``uoc_top``, which contains four p
 Deliverables
 ------------
 
-Every view is built by the Makefile from the repository and the installed tools. Nothing below is committed.
+Every view is built by the Makefile from the repository and the installed tools, and none of them is committed. ``LEVEL`` is ``uoc_top`` or ``uoc_bank``. The chip needs the top's views, and the bank's are there for flat timing and debug.
 
-==========================  ===========================================================================
-View                        Contents
-==========================  ===========================================================================
-databases                   routed top and bank layouts (DEF), with the bank placed four times in the top
-GDS                         ``uoc_top`` merged with the banks and the macros' layouts
-LEF                         abstract of ``uoc_top``: outline, pins, obstructions on M1 to M7, power pins
-Liberty                     timing model of ``uoc_top`` at the slow, typical and fast corners
-netlist                     Verilog of the top and of the bank, with scan chains stitched
-SPEF                        extracted parasitics of each level at each corner
-SDC                         one file for each mode, ``func`` and ``shift``
-cell list                   the script that writes the approved cell list from the installed libraries
-Vt mix                      instances by threshold voltage, for each level
-==========================  ===========================================================================
+==========================  ================================================  ====================================================
+View                        Files (for each level under ``build/LEVEL/``)     Contents
+==========================  ================================================  ====================================================
+database                    ``6_final.odb``, ``6_final.def``                  routed layout, the bank placed four times in the top
+GDS                         ``6_final.gds``                                   ``uoc_top`` merged with the banks and the macros
+LEF                         ``LEVEL.lef``                                     outline, pins, obstructions and power pins
+Liberty                     ``LEVEL_slow.lib``, ``_typical``, ``_fast``       timing model at each corner
+netlist                     written from ``6_final.odb``                      Verilog with the scan chains stitched
+SPEF                        ``6_final.spef``                                  extracted parasitics
+SDC                         ``constraints/LEVEL.sdc``                         one file, read with ``SIGNOFF_MODE`` set to ``func`` or ``shift``
+cell list                   ``flow/cell_list.py``                             writes the approved cell list from the installed libraries
+Vt mix                      sign-off report of each level                     instances by threshold voltage
+==========================  ================================================  ====================================================
 
 The slow corner is SS at 0.63 V and 100 C with 5% OCV, and the fast corner is FF. The macro views are the kit's typical-only views, derated by 10% at the other corners, so every figure that rests on them is an estimate.
 
