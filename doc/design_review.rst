@@ -75,7 +75,7 @@ Findings
    * - 12
      - Banks of 167 x 129 um at the corners of a 420 x 280 um top leave 22 um between the bank rows, against the 12 um allowed.
      - minor
-     - The top outline is about 414 x 270 um, with an 80 um spine and a 12 um channel.
+     - The top outline follows from the banks: 411.6 x 269.2 um, with an 80 um spine and an 11.93 um channel.
      - The floorplan check measures every plain channel against 12 um.
 
 Cases found sound

@@ -321,50 +321,49 @@ Floorplan
 Top
 ~~~
 
-The top is about 414 x 270 um (1.53:1). The banks sit at its four corners and a spine 80 um wide runs north to south between them, with a 12 um channel between the north and south bank rows. No other gap is wider than 12 um, and the channels hold repeaters only.
+The top is 411.6 x 269.2 um (1.53:1). The banks sit at its four corners and a spine 80 um wide runs north to south between them, with an 11.93 um channel between the north and south bank rows. The width is two banks, two core margins of 0.54 um and the spine (411.6 um after rounding to the site grid), and the height follows from the aspect ratio. The bank stack (2 x 124.2 + 12 um) leaves bands of 4.2 um and 4.6 um along the south and north edges. No plain channel is wider than 12 um, and soft blockages keep everything but repeaters out of the channel and the bands.
 
-==========  ============  ===============  ==============
+==========  ============  ===============  =================
 Instance    Corner        Orientation      Origin (um)
-==========  ============  ===============  ==============
-u_bank0     north-west    N                (0, 141)
-u_bank1     north-east    FN               (247, 141)
-u_bank2     south-west    N                (0, 0)
-u_bank3     south-east    FN               (247, 0)
-==========  ============  ===============  ==============
+==========  ============  ===============  =================
+u_bank0     north-west    N                (0.54, 140.35)
+u_bank1     north-east    FN               (245.81, 140.35)
+u_bank2     south-west    N                (0.54, 4.22)
+u_bank3     south-east    FN               (245.81, 4.22)
+==========  ============  ===============  =================
 
-The west banks are placed as drawn and the east banks mirrored about the vertical axis, so every bank has its pins on the edge that faces the spine. No placement is rotated. The width is two banks and the spine (2 x 167 + 80 = 414 um) and the height two banks and the channel (2 x 129 + 12 = 270 um).
+The west banks are placed as drawn and the east banks mirrored about the vertical axis, so every bank has its pins on the edge that faces the spine. No placement is rotated. The bank origins sit on a 0.192 um grid in y, the common pitch of the M4 and M6 tracks, so every bank pin lands on a track of the top. The south banks keep the north orientation, so their macro rows face the channel.
 
 The spine holds, from north to south:
 
 1. the ``clk`` root, the fetch register and the steering logic,
-2. the page table, the sequencer and the snoop and APB logic beside the channel,
-3. the line builder, with the build queue macros in two columns of four,
-4. the return mux and the output register at the south edge.
+2. the page table at the channel, with its two macros facing each other across a 10 um gap that holds the compare,
+3. the sequencer and the snoop and APB logic beside the channel,
+4. the build queue in two rows of four macros between the channel and the south banks' response pins, each row two facing pairs around 15 um channels, with the builder and commit logic around them,
+5. the return mux and the output register at the south edge.
 
-The first OR level of each bank pair sits beside that pair's response pins.
+The build queue stays north of the south banks' response pins because the response buses cross the spine there on M4 and M6. The first OR level of each bank pair sits beside that pair's response pins.
 
-==========  ======================  ===========  ==========
-Edge        Interface               Pins         Layers
-==========  ======================  ===========  ==========
-north       ``fetch_``, ``clk``,    64           M5, M7 (spine only)
-            ``rst_n``
-south       ``uop_``, ``build_``    1,123        M5, M7 (spine only)
-east        ``snoop_``, ``apb_``    114          M4, M6 (channel only)
-west        ``scan_``               65           M4, M6 (channel only)
-==========  ======================  ===========  ==========
+==========  ======================  ===========  ============================
+Edge        Interface               Pins         Place and layers
+==========  ======================  ===========  ============================
+north       ``fetch_``, ``clk``,    64           spine, M5 and M7, with
+            ``rst_n``                            ``clk`` and ``rst_n`` at its middle
+south       ``uop_``, ``build_``    1,123        spine, M5 and M7
+east        ``snoop_``, ``apb_``    114          channel, M4 and M6
+west        ``scan_``               65           channel, M4 and M6
+==========  ======================  ===========  ============================
 
-The top routes signals on M1 to M7 and carries power on M8 and M9, with M7 straps over the banks joining the top grid to the banks' M6 straps.
+The top routes signals on M2 to M7. Its grid has M1 and M2 rails, M5 straps at a 5.4 um pitch, M6 straps at 21.6 um (four times sparser, to leave M6 to the response buses), M7 straps at 10.8 um that also cross the banks' M6 supply pins, and M8 and M9 straps at 21.6 um. The supply pins are on M9.
 
 Bank
 ~~~~
 
-A bank is about 167 x 129 um (1.3:1) at 54% utilization, with 8,580 um2 of macros and about 3,000 um2 of cells. Every macro has its pins on one edge (84 um on the 256x128, 46.8 um on the 64x256) on M4 and blocks M1 to M4, so M5 and M6 route over it.
+A bank is 165.24 x 124.2 um (1.33:1). Every macro has its pins on one edge (84 um on the 256x128, 46.8 um on the 64x256) on M4 and blocks M1 to M4, so M5 and M6 route over it.
 
-The six macros stand unrotated in a row along the bank's north edge, starting at its outer corner. They are mirrored in pairs (FN then N) so that two pin edges face one shared channel of about 15 um, with rows for the hold buffers of the macro inputs. From the outer corner inward the row holds data macros 0 and 1, data macros 2 and 3, and then the back-pointer and tag macros, with the tag macro nearest the lookup pins. The logic takes the strip between the row and the spine-facing edge and the 45 um strip below the row, which widens to 82 um under the shorter tag macro.
+The six macros stand unrotated in a row whose tops are flush with the bank's north core edge. From west to east the row holds data macros 0 and 1 facing each other across a 15 um channel, data macros 2 and 3 in the same way, the back-pointer macro facing an 8 um channel, and the tag macro with its pin edge facing east toward the lookup pins. The channels have rows for the hold buffers of the macro inputs. Macros that stand back to back are 0.216 um apart, because M4 obstructions 20 nm apart would break the spacing rule. A macro whose end would half cover an M5 strap moves east by one site, since the strap would otherwise get no via to the macro's M4 supply rails.
 
-All signal pins are on the spine-facing edge, on M4 and M6, with the lookup and fill pins in its upper half and the response pins in its lower half. The bank routes on M1 to M6 and has its supply pins on M6. The south banks keep the north orientation, so their macro rows face the channel.
-
-These sizes are first estimates and are set again from the first synthesis.
+The logic takes the 39 um strip below the row, the strip east of the tag macro and the 37 um under the shorter tag macro. All signal pins are on the east edge (the spine-facing edge in every placement) on M4 and M6: ``clk`` and ``rst_n`` at its north end, the lookup, fill and invalidation pins in its upper half, the scan pins at its middle and the response pins in its lower half. The bank routes signals on M2 to M6. Its grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and its supply pins are the M6 straps.
 
 Clock tree
 ----------
@@ -396,7 +395,7 @@ Macro                        mW      Per bank         Top
 total                                12.6 mW          6.4 mW
 ===========================  ======  ===============  ===============
 
-The top takes the larger share because the current of all four banks, 50.4 mW of macros alone, flows through its M9, M8 and M7 grid, while a bank's own grid spans only 129 um of M6 straps.
+The top takes the larger share because the current of all four banks, 50.4 mW of macros alone, flows through its M9, M8 and M7 grid, while a bank's own grid is only about 165 um across.
 
 Sizes and margins
 -----------------
@@ -413,9 +412,11 @@ fakeregfile_64x64      8.36 x 28.0            8       234.1           1,873
 fakeram7_64x28         14.63 x 6.0            2       87.8            176
 =====================  =============  ======  ======  ==============  ===========
 
-That is 6 macros of 8,578 um2 in each bank and 10 of 2,049 um2 at the top, 34 in all. A bank of 167 x 129 um is 21,543 um2. At 54% it holds 11,633 um2, which leaves about 3,050 um2 for the bank's 21,000 cells.
+That is 6 macros of 8,578 um2 in each bank and 10 of 2,049 um2 at the top, 34 in all.
 
-The row of macros is 5 x 16.72 + 33.25 = 116.9 um of macros and three 15 um channels, 161.9 um in all, which just fits the bank's 167 um width. The strip below it is 129 - 84 = 45 um high.
+The bank outline was set from its first synthesis (12,019 cells before placement, about 2,500 um2). A bank of 165.24 x 124.2 um is 20,523 um2, so at 54% it holds 11,082 um2, which leaves 2,504 um2 for cells after the macros' 8,578 um2. The first routed bank came out at 11,096 um2 of cells and macros with 17,211 placed cells, hold buffers and clock tree included.
+
+The macro row is 116.9 um of macros, two 15 um channels, one 8 um channel and two 0.216 um gaps, 155.3 um in all, which leaves about 9 um of the 164.2 um core width east of the tag macro. The strip below the row is 124.2 - 0.54 - 84 = 39.7 um high (39.1 um after the row is snapped to the track grid).
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -431,7 +432,7 @@ fakeregfile_64x64      78              8 at the top     624
 fakeram7_64x28         36              2 at the top     72
 =====================  ==============  ===============  ==========================
 
-A bank has 954 inputs to hold, so 1,900 to 4,800 buffers, and the top 696, so 1,400 to 3,500. The wrapper ties the build queue's write mask to ones, so its 64 mask pins need tie cells only. The cell estimates of 21,000 a bank and 15,000 at the top must hold these buffers.
+A bank has 954 inputs to hold, so 1,900 to 4,800 buffers, and the top 696, so 1,400 to 3,500. The first routed bank needed 1,173 hold buffers once each macro clock pin was driven by its own buffer from the nearest tree cell, against 2,454 with the macros as plain sinks of the tree. The wrapper ties the build queue's write mask to ones, so its 64 mask pins need tie cells only. The cell estimates of 21,000 a bank and 15,000 at the top must hold these buffers.
 
 Spine wires
 ~~~~~~~~~~~
