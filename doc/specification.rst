@@ -8,7 +8,7 @@ The block is closed on ASAP7 at 800 MHz as a top level (``uoc_top``) with four c
 Organisation
 ------------
 
-The 1,024 lines are held in four banks of 64 sets and 4 ways. Address bits 7:6 select the bank and bits 13:8 the set, so the sixteen 64-byte blocks of a 1 KB region land in different banks and consecutive fetch blocks spread over all four.
+The 1,024 lines are held in four banks of 64 sets and 4 ways. Address bits 7:6 select the bank and bits 13:8 the set, so four consecutive 64-byte fetch blocks land in four different banks.
 
 ======================================  =======  ==========================================
 Unit                                    Level    Storage
@@ -35,7 +35,7 @@ Every macro is reached through a wrapper in ``rtl/``. Macro reads are registered
 Stored line
 ~~~~~~~~~~~
 
-A line is kept in the four data macros of its bank at address ``{set, way}``. Slot ``k`` is a stored micro-op (the 64-bit format of the Interface document) and sits in data macro ``k/2``, in bits 63:0 for even ``k`` and 127:64 for odd ``k``. Slots at and above the line's count hold whatever the builder padded them with and are never returned. The line's count, context, branch count and directions are in its tag entry, not in the data.
+A line is kept in the four data macros of its bank at address ``{set, way}``. Slot ``k`` is a stored micro-op (the 64-bit format of the Interface document) and sits in data macro ``k/2``, in bits 63:0 for even ``k`` and 127:64 for odd ``k``. Slots at and above the line's count are written as zero and never returned. The line's count, context, branch count and directions are in its tag entry, not in the data.
 
 Tag row
 ~~~~~~~
@@ -47,7 +47,7 @@ Back-pointer rows
 
 A bank's back-pointer macro holds, for every page table entry ``e``, one bit for each of the bank's 256 lines. The line index is ``{set, way}`` (8 bits). Row ``2*e + line[7]`` holds the line's bit at position ``line[6:0]``. For example, line 0x93 (set 36, way 3) of page table entry 5 is bit 19 of row 11.
 
-A bit that is set means that the line may depend on the entry's page. Bits are never cleared one at a time: a line that is replaced leaves its bit behind, and a freed entry keeps its rows until it is allocated again, when the first fill that uses it writes each row afresh. Such stale bits can only cause extra invalidations.
+A bit that is set means that the line may depend on the entry's page. Bits are never cleared one at a time. A line that is replaced leaves its bit behind, and a freed entry keeps its rows until it is allocated again, when the first fill that uses it writes each row afresh. Such stale bits can only cause extra invalidations.
 
 After every reset the bank writes all 256 rows to zero, one row a cycle, before any other access to the macro. The macro then never returns a row that was not written. Fills wait for the sweep to end, and an invalidation that arrives during the sweep is ignored by the bank, which is safe because none of its lines can be valid yet.
 
@@ -91,7 +91,7 @@ Cycle  Unit                 Register loaded at the end           Work in the cyc
 2      bank                 tag macro address                    set is address bits 13:8
 3      bank                 data macro address                   tag compare of four ways with valid bits, context and
                                                                  directions, way select, address ``{set, way}``
-4      bank                 data register                        data macro read, start of expansion
+4      bank                 expansion registers                  data macro read, start of expansion
 5      bank                 bank output register (``resp_*``)    PC and branch target rebuild
 6      top, spine south     top output register (``uop_*``)      return mux of the four banks
 7      top                                                       response valid at the ports
@@ -101,11 +101,11 @@ A way hits when its valid bit is set, its tag and context equal the lookup's and
 
 On a hit the bank rebuilds the PCs. Run 0 starts at the lookup address, and each taken branch starts the next run at its target, so for slot ``k`` the PC is the run start plus twice the offset. A line holds at most three runs. Slots at and above the count are driven as zero, and a miss returns a zero count and zero data.
 
-Every lookup that a bank takes gets exactly one response, a hit or a miss. A bank that is not answering drives every ``resp_`` output to zero, so the return mux is an OR of four buses. It is built in two levels: the two north banks are ORed beside their response pins, the two south banks beside theirs, and only the two merged buses reach the output register. The register loads ``uop_valid``, ``uop_hit``, ``uop_count`` and ``uop_data`` at the end of cycle 6.
+Every lookup that a bank takes gets exactly one response, a hit or a miss. A bank that is not answering drives every ``resp_`` output to zero, so the return mux is an OR of four buses. It is built in two levels. The two north banks are ORed beside their response pins and the two south banks beside theirs, so only the two merged buses reach the output register. The register loads ``uop_valid``, ``uop_hit``, ``uop_count`` and ``uop_data`` at the end of cycle 6.
 
 Back-to-back lookups to one bank, or to different banks, need no stall, because each response comes a fixed seven cycles after its request. A lookup to a bank that is writing a fill can be answered as a miss (see Fills in the bank).
 
-With ``CTRL.ENABLE`` clear, every lookup is still accepted and answered, but as a miss.
+With ``CTRL.ENABLE`` clear, every lookup is still accepted and answered, but as a miss. The steering then sends it to no bank, and a token that runs beside the bank pipeline becomes the miss in the output register.
 
 Line build
 ----------
@@ -145,16 +145,15 @@ Fills in the bank
 The bank keeps the two beats in a fill buffer, which also serves as the fill bus input register, and then uses its tag macro in two slots. A tag macro slot is a cycle in which no lookup is in the bank's tag stage. After 16 cycles of waiting for one, the fill takes the next cycle anyway, and the lookup that loses its tag access is answered as a miss. The table counts from cycle F, in which beat 0 is on the fill bus, and shows a fill that finds both slots free and updates one back-pointer row that is not new.
 
 =====  =============================================================================
-Edge   Action at the end of the cycle
+Cycle  Registered at the end of the cycle
 =====  =============================================================================
 F      beat 0 and the line's fields registered
 F+1    beat 1 registered
-F+2    first slot: the set's tag row is read
+F+2    first slot, the set's tag row read
 F+3    victim chosen, its valid bit cleared and the pseudo-LRU state moved off it, merged row registered
-F+4    second slot: the merged row is written, back-pointer row of page 0 read
+F+4    second slot, the merged row written, back-pointer row of page 0 read
 F+5    data macros written at ``{set, way}``, back-pointer row written with the line's bit
-F+6    valid bit set
-F+7    ``fill_done`` high in this cycle
+F+6    valid bit set, ``fill_done`` (high in F+7)
 =====  =============================================================================
 
 The victim is a valid way whose entry equals the incoming one in tag, context, directions and branch count, or else the pseudo-LRU way. A row flagged new is written at once, without a read, with only this line's bit, so it drops the bits of the entry's earlier use. A row that is not new is read and written back in the next cycle. For a line on two pages the second row follows the first, so the valid bit is set up to two cycles later (at F+8). The back-pointer accesses wait while an invalidation holds the macro, and a row that was read is read again if an invalidation comes between the read and the write.
@@ -208,7 +207,7 @@ Writing 1 to ``FLUSH`` clears every line and every page table entry. The request
 How long snoop_ready stays low
 ------------------------------
 
-Requests are accepted one at a time, so a request that arrives behind another waits. The figures below count the cycles in which ``snoop_ready`` is low after an acceptance. The bench measures each of them.
+Requests are accepted one at a time, so a request that arrives behind another waits. The figures below count the cycles in which ``snoop_ready`` is low after an acceptance. The testbench measures each of them.
 
 ==========================================  ==================================================
 Cause                                       ``snoop_ready`` low for at most
@@ -221,7 +220,7 @@ flush                                       5 cycles after any open snoop is don
 core reset                                  from the first reset cycle until R+3 (see Resets)
 ==========================================  ==================================================
 
-A one-page snoop that waits behind a 2 MB remap is therefore acknowledged by cycle 268 after the remap's acceptance. The 10-cycle limit counts from acceptance and is met in every case. The plan allowed 64 + 2 x 128 + 10 = 330 cycles for the remap and 10 for an eviction, and the testbench checks against those bounds.
+A one-page snoop that waits behind a 2 MB remap is therefore acknowledged by cycle 268 after the remap's acceptance. The 10-cycle limit counts from acceptance and is met in every case.
 
 Ordering rules
 --------------
@@ -275,7 +274,7 @@ A lookup driven in cycle A-1 or later, up to cycle R+2, gets no response. The fi
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset returns ``CTRL`` as read over APB to 1, clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, and drops the request to the core domain, so an access in progress ends without a response. The core domain is not touched: lookups, fills and snoops go on, and the core keeps the ``ENABLE`` value that it last received until the next write of ``CTRL`` reaches it.
+The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset returns ``CTRL`` as read over APB to 1, clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, and drops the request to the core domain, so an access in progress ends without a response. The core domain is not touched. Lookups, fills and snoops go on, and the core keeps the ``ENABLE`` value that it last received until the next write of ``CTRL`` reaches it.
 
 A flush that had already reached the core domain runs to its end there. The core answers a request only while it is still up, so the flush's acknowledge is not given to the APB side, and a new request waits until the flush is done. The four-phase handshake returns to idle before a new request is raised, so a request that was cut short by the reset can never be answered by a stale acknowledge.
 
@@ -363,7 +362,7 @@ A bank is 165.24 x 124.2 um (1.33:1). Every macro has its pins on one edge (84 u
 
 The six macros stand unrotated in a row whose tops are flush with the bank's north core edge. From west to east the row holds data macros 0 and 1 facing each other across a 15 um channel, data macros 2 and 3 in the same way, the back-pointer macro facing an 8 um channel, and the tag macro with its pin edge facing east toward the lookup pins. The channels have rows for the hold buffers of the macro inputs. Macros that stand back to back are 0.216 um apart, because M4 obstructions 20 nm apart would break the spacing rule. A macro whose end would half cover an M5 strap moves east by one site, since the strap would otherwise get no via to the macro's M4 supply rails.
 
-The logic takes the 39 um strip below the row, the strip east of the tag macro and the 37 um under the shorter tag macro. All signal pins are on the east edge (the spine-facing edge in every placement) on M4 and M6: ``clk`` and ``rst_n`` at its north end, the lookup, fill and invalidation pins in its upper half, the scan pins at its middle and the response pins in its lower half. The bank routes signals on M2 to M6. Its grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and its supply pins are the M6 straps.
+The logic takes the 39 um strip below the row, the strip east of the tag macro and the 37 um high space under the shorter tag macro. All signal pins are on the east edge (the spine-facing edge in every placement) on M4 and M6. ``clk`` and ``rst_n`` sit at its north end, the lookup, fill and invalidation pins in its upper half, the scan pins at its middle and the response pins in its lower half. The bank routes signals on M2 to M6. Its grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and its supply pins are the M6 straps.
 
 Clock tree
 ----------
@@ -378,12 +377,12 @@ bank clock pin to bank registers       270
 total                                  520 of 595
 =====================================  =============
 
-The top's own registers are balanced to the bank registers' total, and the macros' clock pins are put on the register tree, so that macro and flop arrivals do not drift apart and inflate hold repair.
+The top's own registers are balanced to the bank registers' total. Each macro clock pin gets its own buffer from the nearest cell of the register tree, so macro and flop arrivals stay close and hold repair stays small. The tag macro hangs on the root buffer and is clocked early, which helps hold at its inputs and costs setup on its address path. The first routed bank reads 274 ps at the slow corner, 4 ps over its share, which the 75 ps left in the total covers.
 
 Power
 -----
 
-The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add: 1.0% inside a bank and 1.5% at the top. The drop analysis uses the customer's per-macro estimates, and the totals below are estimates because they rest on them.
+The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add. A bank gets 1.0% and the top 1.5%. The drop analysis uses the customer's per-macro estimates, and the totals below are estimates because they rest on them.
 
 ===========================  ======  ===============  ===============
 Macro                        mW      Per bank         Top
@@ -468,7 +467,7 @@ bank register to top register     0.95 ns (wire, two OR levels,          0.26 ns
                                   setup)
 ================================  =====================================  =====================================
 
-Every bank input goes straight to a register and every output comes straight from one, so the bank's share is a buffer and a short wire. The top's share covers the longest wires of the design. The north banks' response pins are about 140 um to 200 um from the output register.
+Every bank input goes straight to a register and every output comes straight from one, so the bank's share is a buffer and a short wire. The top's share covers the longest wires of the design. The north banks' response pins are about 135 um to 195 um north of the output register.
 
 Tag compare to data address
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,4 +484,4 @@ setup uncertainty                        40
 left for logic and wire                  915
 =======================================  ===========
 
-The logic is an XNOR of 53 bits for each way (tag, context and directions masked by the branch count), an AND tree with the valid bit, a two-bit encode of the hit way and the mux with the fill's address, then a buffer tree that takes the two way bits to the four data macros across the row. Without AOI/OAI gates that have a three-input group, the AND tree uses NAND4 and NOR4 levels. Our estimate is about 650 ps at the slow corner, which leaves about 265 ps. The figure rests on the typical-only SRAM view and is an estimate.
+The logic compares 51 bits of tag and context for each way, with the direction bits that the entry's branch count asks for and the valid bit, encodes the hit way in two bits and selects between the lookup's and the fill's address. A buffer tree then takes the two way bits and the chip enable (a read happens only on a hit) to the four data macros across the row. Each match is a tree of two-input terms, since the list has no AO or OA gates with a three-input group. Our estimate is about 650 ps at the slow corner, which leaves about 265 ps, and the tag macro is clocked early by its place on the root buffer, which adds to that. These figures rest on the typical-only SRAM view and are estimates. The first routed bank meets setup with a worst slack of +37.5 ps at sign-off.
