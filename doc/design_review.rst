@@ -10,73 +10,86 @@ Findings
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 34 7 30 26
+   :widths: 3 30 7 25 20 15
 
    * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
      - Test or run
+     - Result
    * - 1
      - A line spans pages P and P+64, which share page table set S. S holds P (older) and W. The commit misses on P+64 and evicts the older entry, P. The line becomes valid with no entry for P, so a later snoop of P clears nothing and a lookup after the acknowledge hits stale micro-ops.
      - critical
      - The victim is never an entry that the committing line uses. Commits are serial, so no unfinished commit can own the victim either.
      - ``+test=shared_set_evict`` (both pages in one full set, then a snoop of P and a lookup that must miss). Protocol model property that every valid line has a valid entry for each page whose row holds its bit.
+     - Passes. Model not yet run.
    * - 2
      - A flush reaches the core while a commit waits for its bank slot. The flush clears every valid bit, then the commit sets its own while its page entry is gone, so a later snoop of the page clears nothing. Lines in the builder and queue also commit after the flush.
      - critical
      - The flush applies the snoop's drop rule from its arrival in the core domain until the clear is done, and the APB write completes only after that.
      - ``+test=flush_sweep`` (flush arrival swept over every cycle of a commit, then a snoop and lookups). Flush as a message in the protocol model.
+     - bench passes. Model not yet run.
    * - 3
      - A lookup reads the tag macro at edge F-1 and the data macros at F. A fill that takes the tag macro at F and F+1 and writes data at F collides with it, so the lookup hits with wrong data or the fill loses slots 0 to 3.
      - critical
      - The fill's data write comes one edge after its second tag slot, on the data slot of a lookup that was already answered as a miss. All four data macros are written at once from the fill buffer.
      - ``+test=fill_collide`` (a lookup to one bank every cycle with fills forced into it, every hit checked against the model). Bank assertion that no data macro edge carries a read and a write.
+     - Fails (``LINES`` 32 of 64, misses in the all-hit window). The assertion held.
    * - 4
      - A loop misses on block A several times before A's first commit, so several copies of A are queued. Each fill picks a victim without comparing tags, two to four ways hold A, and the way encoder addresses a wrong way on the multiple hit.
      - major
      - The fill reads the tag row first and reuses a way that already holds the same line. A bank assertion checks that at most one valid way matches.
      - ``+test=repeat_miss`` (a loop that misses repeatedly before its first commit). The one-hot assertion in every run.
+     - Passes. The assertion held in every run.
    * - 5
      - At eight slots a queued line fills its whole queue row, so its metadata (about 130 bits) has no place. Holding it in flops for 64 lines costs about 8,300 flops and a 64:1 mux, more than the whole top estimate.
      - major
      - Each queued line uses two rows, one for the micro-ops and one for the metadata, so the queue holds 32 lines and keeps no metadata in flops.
      - First synthesis of the top, with cells reported by unit against the 15,000 estimate.
+     - Line build unit 7,957 cells. Whole top not yet reported.
    * - 6
      - With a core reset alone, a snoop accepted just before the reset loses its acknowledge and the L2 hangs. A handshake can complete at the edge that enters reset. Lookups in the first cycles after ``rst_n`` rises get no response, and nothing says so.
      - critical
      - ``snoop_ready`` is low from the cycle in which the synchronised reset asserts, and an outstanding snoop is acknowledged in the first reset cycle. The specification gives the first cycle in which a lookup is accepted.
      - ``+test=reset_core`` (``rst_n`` asserted in each cycle of a snoop and during a handshake, lookups in each of the first four cycles after reset). ``+test=reset_apb`` for the APB domain alone.
+     - ``reset_core`` fails (``HITS`` reads 0). ``reset_apb`` fails on the earlier ``CTRL`` rule.
    * - 7
      - Register groups behind a closed clock gate never see the synchronous reset, so random power-up valid bits survive it and a lookup can hit on an unwritten tag row.
      - major
      - Every gate's functional enable is its group enable ORed with the domain's synchronised reset, and for valid bits also with the flush.
      - Four-state reset simulation from all X and from all ones: every control output known after reset, and the first lookup to every set misses.
+     - Passes from all X. From all ones not yet run.
    * - 8
      - Counted from the request, a second one-page snoop behind the first is acknowledged in 13 cycles, and one behind a 2 MB remap in about 270, against the 10 required.
      - major
      - Latency counts from acceptance. The specification bounds how long ``snoop_ready`` stays low (one-page snoop, 2 MB remap, eviction), and the bench measures it.
      - ``+test=snoop_back_to_back`` and ``+test=remap_2mb`` (a remap that matches every entry, then a snoop behind it), printing ``snoop_ack_latency`` and the longest ``snoop_ready`` low time.
+     - One-page snoop 7 cycles. The remap run fails on ``LINES``.
    * - 9
      - Just north of the output register the 65 um spine carries two north response buses, most of two south ones and the build port, about 3,080 wires against about 3,130 usable tracks. The south edge must hold about 1,120 pins, 82% of its M5 tracks.
      - critical
-     - The first OR level of each bank pair sits beside its response pins, so only two merged buses reach the register (at most 1,897 wires, about half the tracks). The spine widens to 80 um, with the south pins on M5 and M7.
+     - The return mux ORs each bank pair first, so only two merged buses reach the register (at most 1,897 wires, about half the tracks). The spine widens to 80 um, with the south pins on M5 and M7.
      - Top floorplan with bank abstracts, pins by side and global route, with no overflow in the spine's south half.
+     - Passes at placement (no overflow, 12 gcell edges over the adjusted capacity).
    * - 10
      - Five 84 um macros side by side leave every inner macro's pin edge against its neighbour's back. Its 267 pins can only leave on M6 over the last macro, about 1,070 wires against about 845 free tracks, and there are no rows for hold buffers.
      - major
      - The macros are mirrored in pairs around shared channels of about 15 um (8 um for a single pin edge) with rows for hold buffers, all unrotated. The outline is checked again at first placement.
      - Bank placement with its six macros, global route and pin access check. The floorplan check of keep-outs and orientation.
+     - Passes (routed with no violation).
    * - 11
      - The list has no delay cells, so each of about 950 macro inputs in a bank and 1,200 at the top needs two to five hold buffers, 2,000 to 6,000 cells a level that the estimates did not show.
      - major
      - The estimates must hold these buffers, and the macro channels have rows for them. The top's count is 696 inputs once the tied write mask of the build queue is left out.
      - Hold repair at the fast corner on each placed level, counting the buffers on macro inputs.
+     - Bank 1,173 buffers, hold +8.4 ps. Top not yet run.
    * - 12
      - Banks of 167 x 129 um at the corners of a 420 x 280 um top leave 22 um between the bank rows, against the 12 um allowed.
      - minor
      - The top outline follows from the banks: 411.6 x 269.2 um, with an 80 um spine and an 11.93 um channel.
      - The floorplan check measures every plain channel against 12 um.
+     - Passes at placement (11.93 um).
 
 Cases found sound
 -----------------
@@ -86,4 +99,4 @@ The review also worked these cases through the plan and found no fault: lookup h
 Status
 ------
 
-The testbench runs named above exist and run on the RTL, but none passes yet on a landed state of the design, and the protocol model properties, the four-state reset simulation and every flow run are not yet run. The table gets its results as they are made.
+The testbench results are for the landed RTL and testbench, each run once with seed 1 in the simulator. The testbench still expects ``CTRL`` on the APB side, where it was before it moved to the core domain. The protocol model properties, the top's hold repair and every top run past placement are not yet made.

@@ -204,7 +204,7 @@ APB access and a reset of either domain
 
 An APB reset ends any access in progress without a response, and ``apb_pready`` stays low while the reset is asserted. An access that starts in the first cycle after ``apb_rst_n`` is high is held with ``apb_pready`` low until the synchronised APB reset is released and then completes normally.
 
-A core reset does not end an APB access. An access that crosses to the core domain (a write of ``CTRL``, a write of 1 to ``FLUSH`` or a counter read) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the count since the reset, and a ``FLUSH`` write runs its clear on the already empty cache. Every other access is answered on the APB side as usual. After a core reset alone the core's ``ENABLE`` is 1 while ``CTRL`` reads back the value last written, until the next write of ``CTRL``.
+A core reset does not end an APB access. An access that crosses to the core domain (a read or write of ``CTRL``, a write of 1 to ``FLUSH`` or a counter read) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the count since the reset, a ``CTRL`` read returns 1 unless a write has followed, and a ``FLUSH`` write runs its clear on the already empty cache. Every other access is answered on the APB side as usual. An APB reset leaves ``CTRL`` as it is, because the register lives in the core domain.
 
 Two lookups in consecutive cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -101,7 +101,7 @@ A way hits when its valid bit is set, its tag and context equal the lookup's and
 
 On a hit the bank rebuilds the PCs. Run 0 starts at the lookup address, and each taken branch starts the next run at its target, so for slot ``k`` the PC is the run start plus twice the offset. A line holds at most three runs. Slots at and above the count are driven as zero, and a miss returns a zero count and zero data.
 
-Every lookup that a bank takes gets exactly one response, a hit or a miss. A bank that is not answering drives every ``resp_`` output to zero, so the return mux is an OR of four buses. It is built in two levels. The two north banks are ORed beside their response pins and the two south banks beside theirs, so only the two merged buses reach the output register. The register loads ``uop_valid``, ``uop_hit``, ``uop_count`` and ``uop_data`` at the end of cycle 6.
+Every lookup that a bank takes gets exactly one response, a hit or a miss. A bank that is not answering drives every ``resp_`` output to zero, so the return mux is an OR of four buses. It is built in two levels, the two north banks and the two south banks first, and the two merged buses then meet at the output register. The register loads ``uop_valid``, ``uop_hit``, ``uop_count`` and ``uop_data`` at the end of cycle 6.
 
 Back-to-back lookups to one bank, or to different banks, need no stall, because each response comes a fixed seven cycles after its request. A lookup to a bank that is writing a fill can be answered as a miss (see Fills in the bank).
 
@@ -246,7 +246,7 @@ Core reset alone
 
 The top synchronises ``rst_n`` in two flops (``rst_n_sync``) and registers the result twice over: once as the top's own core reset and once, in a copy beside each bank, as that bank's ``rst_n``. The bank registers its ``rst_n`` once more and uses that as its internal reset. Two further registers repeat the bank's internal reset for the top's lookup pipeline (the miss tokens of disabled lookups) and, one edge later, for the output register, so that the top drops exactly the lookups that the banks drop.
 
-While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working. An APB access that needs the core waits until the core is out of reset (see APB reset alone for the handshake). The core's copy of ``ENABLE`` returns to 1, while ``CTRL`` as read over APB keeps the value last written, until the next write of ``CTRL`` reaches the core.
+While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working. An APB access that needs the core waits until the core is out of reset (see APB reset alone for the handshake). ``CTRL`` lives in the core domain, so the reset returns ``ENABLE`` to 1 and a later read of ``CTRL`` shows it.
 
 ``snoop_ready`` is low from the cycle in which the synchronised reset asserts, so no handshake completes at the edge that enters reset. A snoop accepted before the reset and not yet acknowledged is acknowledged in the first cycle of the synchronised reset. That is safe because the reset clears every line.
 
@@ -274,7 +274,7 @@ A lookup driven in cycle A-1 or later, up to cycle R+2, gets no response. The fi
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset returns ``CTRL`` as read over APB to 1, clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, and drops the request to the core domain, so an access in progress ends without a response. The core domain is not touched. Lookups, fills and snoops go on, and the core keeps the ``ENABLE`` value that it last received until the next write of ``CTRL`` reaches it.
+The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` and drops the request to the core domain, so an access in progress ends without a response. The core domain is not touched. Lookups, fills and snoops go on, and ``CTRL``, which lives in the core domain, keeps its value.
 
 A flush that had already reached the core domain runs to its end there. The core answers a request only while it is still up, so the flush's acknowledge is not given to the APB side, and a new request waits until the flush is done. The four-phase handshake returns to idle before a new request is raised, so a request that was cut short by the reset can never be answered by a stale acknowledge.
 
@@ -283,7 +283,7 @@ The port takes an access in whichever phase first finds it idle. An access whose
 Register access
 ---------------
 
-``ID``, reads of ``CTRL`` and ``FLUSH``, writes of 0 to ``FLUSH``, writes to the read-only registers and every access to an unmapped offset are answered on the APB side alone, with no wait state. Writes of ``CTRL``, writes of 1 to ``FLUSH`` and reads of the counters cross to the core domain over a four-phase request and acknowledge handshake.
+``ID``, reads of ``FLUSH``, writes of 0 to ``FLUSH``, writes to the read-only registers and every access to an unmapped offset are answered on the APB side alone, with no wait state. Reads and writes of ``CTRL``, writes of 1 to ``FLUSH`` and reads of the counters cross to the core domain over a four-phase request and acknowledge handshake.
 
 =======================================  ================================================
 Access                                   ``apb_pready`` high
@@ -294,7 +294,7 @@ crossing, right after another crossing   1 or 2 wait states more, while the hand
 ``FLUSH`` write of 1                     as a crossing, once the clear is done
 =======================================  ================================================
 
-A counter is read in the core domain at the edge that takes the request and held until the next read. A write of ``CTRL`` changes the core's ``ENABLE`` at that edge, and the first lookup that sees the new value is the one driven in the cycle after that edge.
+A counter or ``CTRL`` is read in the core domain at the edge that takes the request and held until the next read. A write of ``CTRL`` changes the core's ``ENABLE`` at that edge, and the first lookup that sees the new value is the one driven in the cycle after that edge.
 
 Note that every access to an unmapped offset, a write as well as a read, ends with ``apb_pslverr`` set.
 
@@ -308,7 +308,7 @@ core              ``clk``      1.25 ns (800 MHz)      10 ns
 APB               ``apb_clk``  10 ns, asynchronous    10 ns
 ================  ===========  =====================  ====================
 
-The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word and value and the counter read data cross without one, because each is held stable while the handshake that qualifies it is up.
+The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word, direction and value and the read data cross without one, because each is held stable while the handshake that qualifies it is up.
 
 Register groups with an enable (the wide data pipeline registers, the fill buffer and the output registers) are clock-gated through ``uoc_icg``, whose test enable is ``scan_en``, so every gate is open in shift. The functional enable of each gate is the group's enable ORed with the synchronised reset, and for valid bits also with the flush.
 
@@ -341,7 +341,7 @@ The spine holds, from north to south:
 4. the build queue in two rows of four macros between the channel and the south banks' response pins, each row two facing pairs around 15 um channels, with the builder and commit logic around them,
 5. the return mux and the output register at the south edge.
 
-The build queue stays north of the south banks' response pins because the response buses cross the spine there on M4 and M6. The first OR level of each bank pair sits beside that pair's response pins.
+The build queue stays north of the south banks' response pins because the response buses cross the spine there on M4 and M6. The two OR levels and the output register have no fence, because fencing them crowded the spine, and the placer keeps them along the response buses.
 
 ==========  ======================  ===========  ============================
 Edge        Interface               Pins         Place and layers
@@ -436,7 +436,7 @@ A bank has 954 inputs to hold, so 1,900 to 4,800 buffers, and the top 696, so 1,
 Spine wires
 ~~~~~~~~~~~
 
-The busiest cut of the spine is just north of the output register. It carries the north pair's merged response bus (774 wires), the build port on its way to the builder (349) and, at most, the south pair's merged bus (774), so 1,897 wires. Across the 80 um spine the vertical layers give 2,222 tracks on M3, 1,666 on M5 and 1,250 on M7. With a quarter of them taken by power, vias and cell pins, about 3,850 are usable, and the cut uses about half of them.
+The busiest cut of the spine is just north of the output register. It carries the north pair's merged response bus (774 wires), the build port on its way to the builder (349) and, at most, the south pair's merged bus (774), so 1,897 wires. Across the 80 um spine the vertical layers give 2,222 tracks on M3, 1,666 on M5 and 1,250 on M7. With a quarter of them taken by power, vias and cell pins, about 3,850 are usable, and the cut uses about half of them. At the top's first placement the global route had no overflow, with 12 gcell edges above the adjusted capacity and M6, the busiest layer, at 33%.
 
 The south edge holds 1,123 pins (774 of ``uop_`` and 349 of ``build_``). On every second track of M5 and M7 the 80 um edge offers 1,458 pin sites.
 
