@@ -29,7 +29,7 @@ Findings
      - critical
      - The flush applies the snoop's drop rule from its arrival in the core domain until the clear is done, and the APB write completes only after that.
      - ``+test=flush_sweep`` (flush arrival swept over every cycle of a commit, then a snoop and lookups). Flush as a message in the protocol model.
-     - bench passes. Model not yet run.
+     - Passes. Model not yet run.
    * - 3
      - A lookup reads the tag macro at edge F-1 and the data macros at F. A fill that takes the tag macro at F and F+1 and writes data at F collides with it, so the lookup hits with wrong data or the fill loses slots 0 to 3.
      - critical
