@@ -54,12 +54,12 @@ top, chain ``c``                 ``scan_in[24+c]``,      8
                                  ``scan_out[24+c]``
 ===============================  ======================  =================
 
-The chain lengths of each build are reported with the netlist.
+The chain lengths of each build are reported with the netlist. In the first routed bank the six chains hold 482 or 483 flops each.
 
 Pins and layers
 ---------------
 
-Pins sit on the edge that faces the unit they connect to. Signal pins are on M4 to M7, and the block routes its signals on M1 to M7 over its whole area. M8 and M9 carry the block's power grid, so chip signals cannot cross the block.
+Pins sit on the edge that faces the unit they connect to. Signal pins are on M4 to M7, and the block routes its signals on M2 to M7 over its whole area. M8 and M9 carry the block's power grid, so the chip has no routing layer over the block.
 
 ==========  =================================  ==================
 Edge        Pins                               Neighbour
@@ -70,7 +70,7 @@ east        ``snoop_``, ``apb_``               L2 and APB bridge
 west        ``scan_``                          scan controller
 ==========  =================================  ==================
 
-The north and south pins are placed within the 80 um spine in the middle of those edges, and the east and west pins within the 12 um channel between the bank rows.
+The north and south pins are placed within the 80 um spine in the middle of those edges, and the east and west pins within the 11.93 um channel between the bank rows.
 
 Power
 -----
@@ -108,4 +108,4 @@ The L2
   The snoop port uses a valid and ready handshake. Keep ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` stable until ``snoop_ready`` is high, and expect exactly one ``snoop_ack`` for each accepted request, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 260 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.
 
 The APB bridge
-  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and an access waits while the core domain is in reset. Reads of unmapped offsets set ``apb_pslverr``.
+  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and an access to ``CTRL``, ``FLUSH`` or a counter waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set.
