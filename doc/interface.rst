@@ -160,7 +160,7 @@ Offset            Name    Access  Meaning
 0x028             EVICTS  RO      page table entries evicted by commits
 ================  ======  ======  ==================================================================
 
-Counters are 32 bits, wrap, and are cleared by the core reset. Reads of other offsets return zero with ``apb_pslverr`` set; writes to read-only registers are ignored without an error.
+Counters are 32 bits, wrap, and are cleared by the core reset. Reads of other offsets return zero with ``apb_pslverr`` set; writes to read-only registers are ignored without an error. Writes to other offsets are ignored and also end with ``apb_pslverr`` set. ``CTRL`` is kept in the core domain, so only the core reset returns it to its reset value.
 
 Where requests meet
 -------------------
@@ -177,7 +177,7 @@ A fill waits at most 16 cycles for each tag slot, so under a lookup to its bank 
 Snoop and commit
 ~~~~~~~~~~~~~~~~
 
-A snoop never waits for a commit. A commit that has set its valid bit by the end of cycle 1 after the snoop's acceptance is a valid line when the banks read the back-pointer rows, so the snoop clears it if it depends on the page. A commit that had not set its valid bit by then is dropped: its ``fill_done`` pulses, its valid bit is never set and ``LINES`` does not count it. Every line in the builder and the queue is dropped as well, and so is every build group driven from the cycle of acceptance up to and including the cycle of ``snoop_ack`` (counted in ``DROPS``). A lookup driven in the cycle of ``snoop_ack`` or later never hits a line that depends on the snooped page.
+A snoop never waits for a commit. A commit that has set its valid bit by the end of cycle 1 after the snoop's acceptance is a valid line when the banks read the back-pointer rows, so the snoop clears it if it depends on the page. A commit that had not set its valid bit by then is dropped. Its ``fill_done`` still pulses, but its valid bit is never set and ``LINES`` does not count it. Every line in the builder and the queue is dropped as well, and so is every build group driven from the cycle of acceptance up to and including the cycle of ``snoop_ack`` (counted in ``DROPS``). A lookup driven in the cycle of ``snoop_ack`` or later never hits a line that depends on the snooped page.
 
 Flush and commit
 ~~~~~~~~~~~~~~~~
