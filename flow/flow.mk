@@ -157,7 +157,7 @@ build/$(1)/stamps/$(2).sha256: build/$(1)/$(FLOW_INPUT_$(2)) $(SDC_$(1)) $(CELL_
     flow/common/setup.tcl flow/common/$(2).tcl flow/$(1)/settings.tcl \
     $(addprefix flow/$(1)/,$(FLOW_LEVEL_FILES_$(2))) $(FLOW_SCAN_$(2)) $(wildcard $(HOOK_DIR)/*.tcl) \
     $(BLOCK_VIEWS_$(1)) flow-force
-	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS) $(FLOW_MODE) $(FLOW_THREADS))
+	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS) $(FLOW_MODE))
 
 build/$(1)/$(2).odb build/$(1)/$(2).def build/$(1)/$(2).v build/$(1)/$(2).sdc &: build/$(1)/stamps/$(2).sha256
 	@mkdir -p build/$(1)/logs

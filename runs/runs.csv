@@ -6,3 +6,5 @@ bank_macro_hung,uoc_bank,4_cts,0.0346,0,0.0040,,,11014
 bank_first_route,uoc_bank,6_final,0.0231,0,0.0051,0,2,11175
 bank_route,uoc_bank,6_final,0.0238,0,0.0076,0,0,11096
 bank_route_signoff,uoc_bank,6_final,0.0375,0,0.0084,0,0,11008
+bank_gds_lef_pins,uoc_bank,6_final,0.0375,0,0.0084,0,112,11008
+bank_gds,uoc_bank,6_final,0.0375,0,0.0084,0,0,11008

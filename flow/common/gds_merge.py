@@ -10,7 +10,7 @@ technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(design, options)
