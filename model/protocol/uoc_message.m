@@ -1,0 +1,687 @@
+-- Invalidation and line commit, message level
+
+const
+  -- 0 as designed; 1 victim may be an entry the line uses; 2 bank ignores
+  -- fill_drop; 3 valid bit set before the back-pointer write; 4 core reset
+  -- loses the acknowledge of an accepted snoop
+  BROKEN: 0;
+
+  QUEUE_DEPTH: 1;
+  DOWN_DEPTH: 5;
+  UP_DEPTH: 3;
+
+type
+  Way: scalarset(2);
+  Entry: scalarset(2);
+  Page: scalarset(3);
+  Block: scalarset(2);
+
+  Line: record
+    block: Block;
+    page0: Page;
+    two: boolean;
+    page1: Page;
+    stale: boolean;
+  end;
+
+  Slot: record
+    valid: boolean;
+    tag: Block;
+    data: Block;
+    line: Line;
+  end;
+
+  TableEntry: record
+    valid: boolean;
+    page: Page;
+  end;
+
+  DownKind: enum { DOWN_FILL, DOWN_INVAL, DOWN_INVAL_ALL, DOWN_DROP_ON, DOWN_DROP_OFF, DOWN_MARK };
+  Down: record
+    kind: DownKind;
+    entry: Entry;
+  end;
+
+  UpKind: enum { UP_FILL_DONE, UP_INVAL_DONE };
+
+  CommitPhase: enum { COMMIT_IDLE, COMMIT_PAGE0, COMMIT_EVICT0, COMMIT_PAGE1, COMMIT_EVICT1,
+                      COMMIT_SEND, COMMIT_WAIT };
+  Commit: record
+    phase: CommitPhase;
+    line: Line;
+    entry0: Entry;
+    entry1: Entry;
+    new0: boolean;
+    new1: boolean;
+    victim: Entry;
+  end;
+
+  SnoopKind: enum { ONE_PAGE, TWO_MEG };
+  SequencerPhase: enum { SEQ_IDLE, SEQ_LOOKUP, SEQ_WAIT, SEQ_FLUSH };
+  Sequencer: record
+    phase: SequencerPhase;
+    kind: SnoopKind;
+    page: Page;
+    pending: 0..UP_DEPTH;
+    matched: array [Entry] of boolean;
+  end;
+
+  RequesterState: enum { L2_IDLE, L2_REQUEST, L2_ACCEPTED };
+  Requester: record
+    state: RequesterState;
+    kind: SnoopKind;
+    page: Page;
+  end;
+
+  FlushState: enum { FLUSH_IDLE, FLUSH_REQUEST, FLUSH_ACTIVE };
+
+  FillPhase: enum { FILL_NONE, FILL_BUFFERED, FILL_LINKED, FILL_WRITTEN, FILL_VALID_EARLY };
+  Fill: record
+    phase: FillPhase;
+    line: Line;
+    entry0: Entry;
+    entry1: Entry;
+    new0: boolean;
+    new1: boolean;
+    way: Way;
+  end;
+
+var
+  ways: array [Way] of Slot;
+  table: array [Entry] of TableEntry;
+  backptr: array [Entry] of array [Way] of boolean;
+
+  queue: array [0..QUEUE_DEPTH-1] of Line;
+  queue_count: 0..QUEUE_DEPTH;
+  commit: Commit;
+  drop: boolean;
+  sequencer: Sequencer;
+  requester: Requester;
+  ack_wire: boolean;
+  flush: FlushState;
+
+  down: array [0..DOWN_DEPTH-1] of Down;
+  down_count: 0..DOWN_DEPTH;
+  fill_message: Fill;
+  up: array [0..UP_DEPTH-1] of UpKind;
+  up_count: 0..UP_DEPTH;
+
+  fill: Fill;
+  drop_seen: boolean;
+
+-- helpers
+
+function uses_page(l: Line; p: Page): boolean;
+begin
+  return l.page0 = p | (l.two & l.page1 = p);
+end;
+
+-- a 2 MB remap covers every modelled page
+function depends(l: Line; kind: SnoopKind; p: Page): boolean;
+begin
+  return kind = TWO_MEG | uses_page(l, p);
+end;
+
+function entry_used(l: Line; e: Entry): boolean;
+begin
+  return table[e].valid & uses_page(l, table[e].page);
+end;
+
+procedure send_down(k: DownKind);
+begin
+  assert down_count < DOWN_DEPTH "down link overflow";
+  down[down_count].kind := k;
+  undefine down[down_count].entry;
+  down_count := down_count + 1;
+end;
+
+procedure send_inval(e: Entry);
+begin
+  assert down_count < DOWN_DEPTH "down link overflow";
+  down[down_count].kind := DOWN_INVAL;
+  down[down_count].entry := e;
+  down_count := down_count + 1;
+end;
+
+procedure pop_down();
+begin
+  for i: 0..DOWN_DEPTH-2 do
+    down[i] := down[i+1];
+  end;
+  undefine down[DOWN_DEPTH-1];
+  down_count := down_count - 1;
+end;
+
+procedure send_up(k: UpKind);
+begin
+  assert up_count < UP_DEPTH "up link overflow";
+  up[up_count] := k;
+  up_count := up_count + 1;
+end;
+
+procedure pop_up();
+begin
+  for i: 0..UP_DEPTH-2 do
+    if i + 1 < up_count then up[i] := up[i+1]; else undefine up[i]; endif;
+  end;
+  undefine up[UP_DEPTH-1];
+  up_count := up_count - 1;
+end;
+
+procedure clear_queue();
+begin
+  undefine queue;
+  queue_count := 0;
+end;
+
+procedure idle_commit();
+begin
+  undefine commit;
+  commit.phase := COMMIT_IDLE;
+end;
+
+procedure idle_sequencer();
+begin
+  undefine sequencer;
+  sequencer.phase := SEQ_IDLE;
+end;
+
+procedure idle_fill();
+begin
+  undefine fill;
+  fill.phase := FILL_NONE;
+end;
+
+-- Tag and data of an invalid way are dropped to keep the state small, except
+-- on the way that a fill has already written.
+procedure invalidate(w: Way);
+begin
+  if (fill.phase = FILL_WRITTEN | fill.phase = FILL_VALID_EARLY) & fill.way = w then
+    ways[w].valid := false;
+    undefine ways[w].line;
+  else
+    undefine ways[w];
+    ways[w].valid := false;
+  endif;
+end;
+
+procedure free_entry(e: Entry);
+begin
+  undefine table[e];
+  table[e].valid := false;
+end;
+
+procedure set_backptr(e: Entry; fresh: boolean; w: Way);
+begin
+  if fresh then
+    for v: Way do backptr[e][v] := false; end;
+  endif;
+  backptr[e][w] := true;
+end;
+
+procedure next_page();
+begin
+  if commit.phase = COMMIT_PAGE0 & commit.line.two then
+    commit.phase := COMMIT_PAGE1;
+  else
+    commit.phase := COMMIT_SEND;
+  endif;
+end;
+
+procedure take_entry(e: Entry; fresh: boolean);
+begin
+  if commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_EVICT0 then
+    commit.entry0 := e;
+    commit.new0 := fresh;
+    commit.phase := COMMIT_PAGE0;
+  else
+    commit.entry1 := e;
+    commit.new1 := fresh;
+    commit.phase := COMMIT_PAGE1;
+  endif;
+  next_page();
+end;
+
+function current_page(): Page;
+begin
+  if commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_EVICT0 then
+    return commit.line.page0;
+  else
+    return commit.line.page1;
+  endif;
+end;
+
+-- a snoop or flush drops every line that is not yet valid
+procedure start_drop();
+begin
+  drop := true;
+  send_down(DOWN_DROP_ON);
+  clear_queue();
+  if commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_PAGE1 | commit.phase = COMMIT_SEND then
+    idle_commit();
+  endif;
+end;
+
+procedure mark_stale(kind: SnoopKind; p: Page);
+begin
+  for w: Way do
+    if ways[w].valid then
+      if depends(ways[w].line, kind, p) then ways[w].line.stale := true; endif;
+    endif;
+  end;
+  if fill.phase != FILL_NONE then
+    if depends(fill.line, kind, p) then fill.line.stale := true; endif;
+  endif;
+  if commit.phase != COMMIT_IDLE then
+    if depends(commit.line, kind, p) then commit.line.stale := true; endif;
+  endif;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if depends(queue[i], kind, p) then queue[i].stale := true; endif;
+    endif;
+  end;
+end;
+
+procedure core_reset();
+begin
+  idle_fill();
+  for w: Way do invalidate(w); end;
+  for e: Entry do free_entry(e); end;
+  clear_queue();
+  idle_commit();
+  drop := false;
+  idle_sequencer();
+  undefine down;
+  down_count := 0;
+  undefine fill_message;
+  undefine up;
+  up_count := 0;
+  drop_seen := false;
+end;
+
+startstate
+begin
+  for e: Entry do for w: Way do backptr[e][w] := false; end; end;
+  core_reset();
+  undefine requester;
+  requester.state := L2_IDLE;
+  ack_wire := false;
+  flush := FLUSH_IDLE;
+end;
+
+-- builder
+
+ruleset b: Block; p0: Page do
+  rule "build one-page line"
+    queue_count < QUEUE_DEPTH & !drop
+  ==>
+  begin
+    queue[queue_count].block := b;
+    queue[queue_count].page0 := p0;
+    queue[queue_count].two := false;
+    undefine queue[queue_count].page1;
+    queue[queue_count].stale := false;
+    queue_count := queue_count + 1;
+  end;
+end;
+
+ruleset b: Block; p0: Page; p1: Page do
+  rule "build two-page line"
+    queue_count < QUEUE_DEPTH & !drop & p0 != p1
+  ==>
+  begin
+    queue[queue_count].block := b;
+    queue[queue_count].page0 := p0;
+    queue[queue_count].two := true;
+    queue[queue_count].page1 := p1;
+    queue[queue_count].stale := false;
+    queue_count := queue_count + 1;
+  end;
+end;
+
+-- commit, page table step
+
+rule "commit start"
+  commit.phase = COMMIT_IDLE & queue_count > 0 & !drop & sequencer.phase = SEQ_IDLE
+==>
+begin
+  commit.phase := COMMIT_PAGE0;
+  commit.line := queue[0];
+  for i: 0..QUEUE_DEPTH-1 do
+    if i + 1 < queue_count then queue[i] := queue[i+1]; else undefine queue[i]; endif;
+  end;
+  queue_count := queue_count - 1;
+end;
+
+ruleset e: Entry do
+  rule "commit finds page"
+    (commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_PAGE1) & sequencer.phase = SEQ_IDLE
+    & table[e].valid & table[e].page = current_page()
+  ==>
+  begin
+    take_entry(e, false);
+  end;
+
+  rule "commit allocates free entry"
+    (commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_PAGE1) & sequencer.phase = SEQ_IDLE
+    & !(exists i: Entry do table[i].valid & table[i].page = current_page() end)
+    & !table[e].valid
+  ==>
+  begin
+    table[e].valid := true;
+    table[e].page := current_page();
+    take_entry(e, true);
+  end;
+
+  rule "commit evicts entry"
+    (commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_PAGE1) & sequencer.phase = SEQ_IDLE
+    & (forall i: Entry do table[i].valid & table[i].page != current_page() end)
+    & (BROKEN = 1 | !entry_used(commit.line, e))
+  ==>
+  begin
+    commit.victim := e;
+    send_inval(e);
+    if commit.phase = COMMIT_PAGE0 then commit.phase := COMMIT_EVICT0; else commit.phase := COMMIT_EVICT1; endif;
+  end;
+end;
+
+rule "commit sends fill"
+  commit.phase = COMMIT_SEND & !drop
+==>
+begin
+  fill_message.phase := FILL_BUFFERED;
+  fill_message.line := commit.line;
+  fill_message.entry0 := commit.entry0;
+  fill_message.new0 := commit.new0;
+  if commit.line.two then
+    fill_message.entry1 := commit.entry1;
+    fill_message.new1 := commit.new1;
+  else
+    undefine fill_message.entry1;
+    undefine fill_message.new1;
+  endif;
+  undefine fill_message.way;
+  send_down(DOWN_FILL);
+  commit.phase := COMMIT_WAIT;
+end;
+
+-- top receives from the bank
+
+rule "top receives"
+  up_count > 0
+==>
+begin
+  switch up[0]
+  case UP_FILL_DONE:
+    if commit.phase != COMMIT_WAIT then error "fill_done with no fill outstanding"; endif;
+    idle_commit();
+
+  case UP_INVAL_DONE:
+    if commit.phase = COMMIT_EVICT0 | commit.phase = COMMIT_EVICT1 then
+      -- the entry is reused only once its dependent lines are gone
+      table[commit.victim].page := current_page();
+      take_entry(commit.victim, true);
+      undefine commit.victim;
+
+    elsif sequencer.phase = SEQ_WAIT then
+      sequencer.pending := sequencer.pending - 1;
+      if sequencer.pending = 0 then
+        for e: Entry do
+          if sequencer.matched[e] then free_entry(e); endif;
+        end;
+        mark_stale(sequencer.kind, sequencer.page);
+        for w: Way do
+          if ways[w].valid then
+            assert !ways[w].line.stale "acknowledge while a dependent line is valid";
+          endif;
+        end;
+        ack_wire := true;
+        drop := false;
+        send_down(DOWN_DROP_OFF);
+        idle_sequencer();
+      endif;
+
+    elsif sequencer.phase = SEQ_FLUSH then
+      for e: Entry do free_entry(e); end;
+      for w: Way do
+        assert !ways[w].valid "flush completes with a valid line";
+      end;
+      flush := FLUSH_IDLE;
+      drop := false;
+      send_down(DOWN_DROP_OFF);
+      idle_sequencer();
+
+    else
+      error "inval_done with no invalidation outstanding";
+    endif;
+  endswitch;
+  pop_up();
+end;
+
+-- snoop port
+
+ruleset p: Page do
+  rule "L2 requests one-page snoop"
+    requester.state = L2_IDLE & !ack_wire
+  ==>
+  begin
+    requester.state := L2_REQUEST;
+    requester.kind := ONE_PAGE;
+    requester.page := p;
+  end;
+end;
+
+rule "L2 requests 2 MB remap"
+  requester.state = L2_IDLE & !ack_wire
+==>
+begin
+  requester.state := L2_REQUEST;
+  requester.kind := TWO_MEG;
+end;
+
+rule "snoop accepted"
+  requester.state = L2_REQUEST & sequencer.phase = SEQ_IDLE
+  & commit.phase != COMMIT_EVICT0 & commit.phase != COMMIT_EVICT1
+==>
+begin
+  requester.state := L2_ACCEPTED;
+  sequencer.phase := SEQ_LOOKUP;
+  sequencer.kind := requester.kind;
+  if requester.kind = ONE_PAGE then sequencer.page := requester.page; endif;
+  start_drop();
+end;
+
+rule "sequencer reads page table"
+  sequencer.phase = SEQ_LOOKUP
+==>
+var count: 0..2;
+begin
+  count := 0;
+  for e: Entry do
+    if table[e].valid & (sequencer.kind = TWO_MEG | table[e].page = sequencer.page) then
+      sequencer.matched[e] := true;
+      send_inval(e);
+      count := count + 1;
+    else
+      sequencer.matched[e] := false;
+    endif;
+  end;
+
+  -- With no match the acknowledge still waits for the drop to reach the
+  -- bank, which the fixed latency of the invalidation pipeline gives.
+  if count = 0 then
+    send_down(DOWN_MARK);
+    count := 1;
+  endif;
+  sequencer.pending := count;
+  sequencer.phase := SEQ_WAIT;
+end;
+
+rule "L2 receives acknowledge"
+  ack_wire
+==>
+begin
+  if requester.state != L2_ACCEPTED then error "snoop_ack with no snoop outstanding"; endif;
+  ack_wire := false;
+  undefine requester;
+  requester.state := L2_IDLE;
+end;
+
+-- APB flush
+
+rule "APB writes FLUSH"
+  flush = FLUSH_IDLE
+==>
+begin
+  flush := FLUSH_REQUEST;
+end;
+
+rule "flush reaches the core"
+  flush = FLUSH_REQUEST & sequencer.phase = SEQ_IDLE
+  & commit.phase != COMMIT_EVICT0 & commit.phase != COMMIT_EVICT1
+==>
+begin
+  flush := FLUSH_ACTIVE;
+  sequencer.phase := SEQ_FLUSH;
+  start_drop();
+  send_down(DOWN_INVAL_ALL);
+end;
+
+-- core reset
+
+rule "core reset"
+  true
+==>
+begin
+  if requester.state = L2_ACCEPTED & BROKEN != 4 then
+    ack_wire := true;
+  endif;
+  if flush = FLUSH_ACTIVE then flush := FLUSH_IDLE; endif;
+  core_reset();
+end;
+
+-- bank receives from the top
+
+rule "bank receives"
+  down_count > 0
+==>
+begin
+  switch down[0].kind
+  case DOWN_FILL:
+    if fill.phase != FILL_NONE then error "fill while a fill is buffered"; endif;
+    fill := fill_message;
+    undefine fill_message;
+
+  case DOWN_DROP_ON:
+    -- The fill goes at the first edge with the drop registered, not at a
+    -- later one, or a short flush can come and go under a buffered fill.
+    drop_seen := true;
+    if fill.phase != FILL_NONE & fill.phase != FILL_VALID_EARLY & BROKEN != 2 then
+      send_up(UP_FILL_DONE);
+      idle_fill();
+    endif;
+
+  case DOWN_DROP_OFF:
+    drop_seen := false;
+
+  case DOWN_INVAL:
+    for w: Way do
+      if backptr[down[0].entry][w] then invalidate(w); endif;
+    end;
+    send_up(UP_INVAL_DONE);
+
+  case DOWN_INVAL_ALL:
+    for w: Way do invalidate(w); end;
+    send_up(UP_INVAL_DONE);
+
+  case DOWN_MARK:
+    send_up(UP_INVAL_DONE);
+  endswitch;
+  pop_down();
+end;
+
+-- bank commit steps
+
+ruleset w: Way do
+  rule "bank slot 1: victim and back-pointers"
+    fill.phase = FILL_BUFFERED
+    & ((exists v: Way do ways[v].valid & ways[v].tag = fill.line.block end)
+       -> (ways[w].valid & ways[w].tag = fill.line.block))
+  ==>
+  begin
+    fill.way := w;
+    invalidate(w);
+    if BROKEN != 3 then
+      set_backptr(fill.entry0, fill.new0, w);
+      if fill.line.two then set_backptr(fill.entry1, fill.new1, w); endif;
+    endif;
+    fill.phase := FILL_LINKED;
+  end;
+end;
+
+rule "bank slot 2: tag and data write"
+  fill.phase = FILL_LINKED
+==>
+begin
+  ways[fill.way].tag := fill.line.block;
+  ways[fill.way].data := fill.line.block;
+  fill.phase := FILL_WRITTEN;
+end;
+
+rule "bank sets valid"
+  fill.phase = FILL_WRITTEN & (!drop_seen | BROKEN = 2)
+==>
+begin
+  ways[fill.way].valid := true;
+  ways[fill.way].line := fill.line;
+  if BROKEN = 3 then
+    fill.phase := FILL_VALID_EARLY;
+  else
+    send_up(UP_FILL_DONE);
+    idle_fill();
+  endif;
+end;
+
+rule "bank writes back-pointers late"
+  fill.phase = FILL_VALID_EARLY
+==>
+begin
+  set_backptr(fill.entry0, fill.new0, fill.way);
+  if fill.line.two then set_backptr(fill.entry1, fill.new1, fill.way); endif;
+  send_up(UP_FILL_DONE);
+  idle_fill();
+end;
+
+-- properties
+
+invariant "valid line is linked from every page"
+  forall w: Way do
+    ways[w].valid ->
+      ((exists e: Entry do table[e].valid & table[e].page = ways[w].line.page0 & backptr[e][w] end)
+       & (ways[w].line.two ->
+          exists e: Entry do table[e].valid & table[e].page = ways[w].line.page1 & backptr[e][w] end))
+  end;
+
+invariant "lookup hits one way only"
+  forall v: Way do forall w: Way do
+    (v != w & ways[v].valid & ways[w].valid) -> ways[v].tag != ways[w].tag
+  end end;
+
+invariant "hit returns the committed line"
+  forall w: Way do
+    ways[w].valid -> (ways[w].data = ways[w].tag & ways[w].data = ways[w].line.block)
+  end;
+
+invariant "no hit on a line whose page was acknowledged"
+  forall w: Way do
+    ways[w].valid -> !ways[w].line.stale
+  end;
+
+liveness "every snoop is acknowledged"
+  requester.state != L2_ACCEPTED;
+
+liveness "every commit finishes or is dropped"
+  commit.phase = COMMIT_IDLE;
+
+liveness "every flush completes"
+  flush != FLUSH_ACTIVE;
