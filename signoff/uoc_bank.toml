@@ -42,6 +42,16 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+# the top's macros, for the bench that tests the bank where it stands
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
 # scan
 
 [[inserted]]
