@@ -46,7 +46,7 @@ MACROS_uoc_bank := fakeram_256x128 fakeram7_64x256
 MACROS_uoc_top := fakeram7_64x28 fakeregfile_64x64
 BLOCK_VIEWS_uoc_bank :=
 BLOCK_VIEWS_uoc_top := build/uoc_bank/uoc_bank.lef build/uoc_bank/uoc_bank_slow.lib build/uoc_bank/uoc_bank_fast.lib \
-  build/uoc_bank/uoc_bank_typical.lib
+  build/uoc_bank/uoc_bank_typical.lib build/uoc_bank/uoc_bank_slow.latency
 BLOCK_GDS_uoc_bank :=
 BLOCK_GDS_uoc_top := build/uoc_bank/6_final.gds
 
@@ -70,6 +70,7 @@ flow_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) \
   SLOW_LIBS="$(strip $(call flow_slow_libs,$(1)))" FAST_LIBS="$(strip $(call flow_fast_libs,$(1)))" \
   TYPICAL_LIBS="$(strip $(call flow_typical_libs,$(1)))" \
   LEF_FILES="$(strip $(call flow_lefs,$(1)))" CELL_LIST=$(CELL_LIST) \
+  BLOCK_LATENCY="$(filter %.latency,$(BLOCK_VIEWS_$(1)))" \
   SDC_FILE=$(SDC_$(1)) SIGNOFF_MODE=$(FLOW_MODE) SCAN_EN_FREE=1 \
   SCAN_SWAP=$(SCAN_SWAP) SCAN_STITCH=$(SCAN_STITCH) $(PNR_ENV)
 
@@ -82,6 +83,7 @@ FLOW_INPUT_5_1_groute := 4_cts.odb
 FLOW_INPUT_5_2_route := 5_1_groute.odb
 FLOW_INPUT_6_final := 5_2_route.odb
 FLOW_LEVEL_FILES_2_floorplan := floorplan.tcl pins.tcl pdn.tcl
+FLOW_LEVEL_FILES_4_cts := clock.tcl
 FLOW_SCAN_2_floorplan := $(SCAN_SWAP)
 FLOW_SCAN_3_1_global := $(SCAN_STITCH)
 FLOW_TREE_5_1_groute := 1
@@ -127,12 +129,14 @@ build/$(1)/6_final.gds: build/$(1)/stamps/6_final_gds.sha256
 	  -rd cells="$(strip $(FLOW_CELL_GDS) $(BLOCK_GDS_$(1)))" -rd empty="fake*" \
 	  > build/$(1)/logs/6_final_gds.log 2>&1 || { tail -5 build/$(1)/logs/6_final_gds.log; exit 1; }
 
-# abstract and timing views, one corner a session, from constraints without a driving cell
+# abstract and timing views, one corner a session, from constraints without a driving cell, and the
+# register clock latency that the parent balances its tree against
 build/$(1)/stamps/7_views.sha256: build/$(1)/6_final.odb build/$(1)/6_final.def $(SDC_$(1)) \
     flow/common/setup.tcl flow/common/7_views.tcl flow-force
 	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS))
 
-build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib &: \
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib \
+    build/$(1)/$(1)_slow.latency &: \
     build/$(1)/stamps/7_views.sha256
 	@for corner in slow typical fast; do \
 	  echo "flow: $(1) views, $$$$corner"; \
@@ -155,7 +159,7 @@ endef
 define flow_stage
 build/$(1)/stamps/$(2).sha256: build/$(1)/$(FLOW_INPUT_$(2)) $(SDC_$(1)) $(CELL_LIST) \
     flow/common/setup.tcl flow/common/$(2).tcl flow/$(1)/settings.tcl \
-    $(addprefix flow/$(1)/,$(FLOW_LEVEL_FILES_$(2))) $(FLOW_SCAN_$(2)) $(wildcard $(HOOK_DIR)/*.tcl) \
+    $(wildcard $(addprefix flow/$(1)/,$(FLOW_LEVEL_FILES_$(2)))) $(FLOW_SCAN_$(2)) $(wildcard $(HOOK_DIR)/*.tcl) \
     $(BLOCK_VIEWS_$(1)) flow-force
 	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS) $(FLOW_MODE))
 
