@@ -19,7 +19,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# A level with hardened blocks brings its own trunk, which feeds the blocks'
+# clock pins and balances its registers against theirs.
+if {[file exists flow/$level/clock.tcl]} {
+  source flow/$level/clock.tcl
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+}
 
 # Each macro hangs on the tree through a buffer of its own beside its clock
 # pin, fed from the nearest ungated tree buffer, so that it is clocked with the

@@ -23,10 +23,14 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_trunk_buffer BUFx12_ASAP7_75t_R
+set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_balance_tolerance 10
+set clock_delay_limit 24
 
 # Repair
 set setup_margin 0
-set hold_margin 5
+set hold_margin 10
 
 # Routing
 set signal_layers M2-M7
