@@ -25,8 +25,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# bank supply pins on M6 meet the M7 straps that cross them
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells {uoc_bank}
+# Bank supply pins on M6 meet the M7 straps that cross them. The halo keeps
+# the spine's own straps clear of the bank pins, whose wires leave on M4 to M6
+# right at the bank edge.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {uoc_bank} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.08
 
 # memory supply rails on M4 meet the M5 straps that cross them
