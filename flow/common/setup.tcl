@@ -39,6 +39,10 @@ if {[info exists ::clock_tree_built]} {
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+# The platform gives M8 and M9 no resistance, which stops a power-grid
+# analysis of the top's straps there. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03
 
 # approved cells
 set list_file [open $::env(CELL_LIST)]
