@@ -7,7 +7,7 @@ read_def $::env(IMAGE_DEF)
 
 # At this width the viewer leaves out the cells unless the detailed view is on.
 save_image -width $::env(IMAGE_WIDTH) \
-  -display_option {Misc/Detailed view} true \
+  -display_option {{Misc/Detailed view} true} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_PNG)
