@@ -7,8 +7,8 @@ const
   BROKEN: 0;
 
   QUEUE_DEPTH: 1;
-  DOWN_DEPTH: 5;
-  UP_DEPTH: 3;
+  DOWN_DEPTH: 7;
+  UP_DEPTH: 5;
 
 type
   Way: scalarset(2);
@@ -44,8 +44,7 @@ type
 
   UpKind: enum { UP_FILL_DONE, UP_INVAL_DONE };
 
-  CommitPhase: enum { COMMIT_IDLE, COMMIT_PAGE0, COMMIT_EVICT0, COMMIT_PAGE1, COMMIT_EVICT1,
-                      COMMIT_SEND, COMMIT_WAIT };
+  CommitPhase: enum { COMMIT_IDLE, COMMIT_PAGE0, COMMIT_PAGE1, COMMIT_SEND, COMMIT_WAIT };
   Commit: record
     phase: CommitPhase;
     line: Line;
@@ -53,7 +52,6 @@ type
     entry1: Entry;
     new0: boolean;
     new1: boolean;
-    victim: Entry;
   end;
 
   SnoopKind: enum { ONE_PAGE, TWO_MEG };
@@ -95,6 +93,7 @@ var
   queue_count: 0..QUEUE_DEPTH;
   commit: Commit;
   drop: boolean;
+  evictions: 0..2;
   sequencer: Sequencer;
   requester: Requester;
   ack_wire: boolean;
@@ -230,21 +229,19 @@ end;
 
 procedure take_entry(e: Entry; fresh: boolean);
 begin
-  if commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_EVICT0 then
+  if commit.phase = COMMIT_PAGE0 then
     commit.entry0 := e;
     commit.new0 := fresh;
-    commit.phase := COMMIT_PAGE0;
   else
     commit.entry1 := e;
     commit.new1 := fresh;
-    commit.phase := COMMIT_PAGE1;
   endif;
   next_page();
 end;
 
 function current_page(): Page;
 begin
-  if commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_EVICT0 then
+  if commit.phase = COMMIT_PAGE0 then
     return commit.line.page0;
   else
     return commit.line.page1;
@@ -290,6 +287,7 @@ begin
   clear_queue();
   idle_commit();
   drop := false;
+  evictions := 0;
   idle_sequencer();
   undefine down;
   down_count := 0;
@@ -379,9 +377,12 @@ ruleset e: Entry do
     & (BROKEN = 1 | !entry_used(commit.line, e))
   ==>
   begin
-    commit.victim := e;
+    -- the victim goes to the bank ahead of the fill, and the new page is
+    -- written at once
     send_inval(e);
-    if commit.phase = COMMIT_PAGE0 then commit.phase := COMMIT_EVICT0; else commit.phase := COMMIT_EVICT1; endif;
+    evictions := evictions + 1;
+    table[e].page := current_page();
+    take_entry(e, true);
   end;
 end;
 
@@ -417,18 +418,13 @@ begin
     idle_commit();
 
   case UP_INVAL_DONE:
-    if commit.phase = COMMIT_EVICT0 | commit.phase = COMMIT_EVICT1 then
-      -- the entry is reused only once its dependent lines are gone
-      table[commit.victim].page := current_page();
-      take_entry(commit.victim, true);
-      undefine commit.victim;
+    -- replies come back in the order of the requests
+    if evictions > 0 then
+      evictions := evictions - 1;
 
     elsif sequencer.phase = SEQ_WAIT then
       sequencer.pending := sequencer.pending - 1;
       if sequencer.pending = 0 then
-        for e: Entry do
-          if sequencer.matched[e] then free_entry(e); endif;
-        end;
         mark_stale(sequencer.kind, sequencer.page);
         for w: Way do
           if ways[w].valid then
@@ -442,7 +438,6 @@ begin
       endif;
 
     elsif sequencer.phase = SEQ_FLUSH then
-      for e: Entry do free_entry(e); end;
       for w: Way do
         assert !ways[w].valid "flush completes with a valid line";
       end;
@@ -481,7 +476,6 @@ end;
 
 rule "snoop accepted"
   requester.state = L2_REQUEST & sequencer.phase = SEQ_IDLE
-  & commit.phase != COMMIT_EVICT0 & commit.phase != COMMIT_EVICT1
 ==>
 begin
   requester.state := L2_ACCEPTED;
@@ -501,6 +495,7 @@ begin
     if table[e].valid & (sequencer.kind = TWO_MEG | table[e].page = sequencer.page) then
       sequencer.matched[e] := true;
       send_inval(e);
+      free_entry(e);
       count := count + 1;
     else
       sequencer.matched[e] := false;
@@ -538,13 +533,13 @@ end;
 
 rule "flush reaches the core"
   flush = FLUSH_REQUEST & sequencer.phase = SEQ_IDLE
-  & commit.phase != COMMIT_EVICT0 & commit.phase != COMMIT_EVICT1
 ==>
 begin
   flush := FLUSH_ACTIVE;
   sequencer.phase := SEQ_FLUSH;
   start_drop();
   send_down(DOWN_INVAL_ALL);
+  for e: Entry do free_entry(e); end;
 end;
 
 -- core reset
@@ -654,9 +649,19 @@ end;
 
 -- properties
 
+-- A line whose entry is already freed or reused is still safe while an
+-- invalidation on its way to the bank will read its bit.
+function covered(w: Way): boolean;
+begin
+  return exists i: 0..DOWN_DEPTH-1 do
+    i < down_count
+    & (down[i].kind = DOWN_INVAL_ALL | (down[i].kind = DOWN_INVAL & backptr[down[i].entry][w]))
+  end;
+end;
+
 invariant "valid line is linked from every page"
   forall w: Way do
-    ways[w].valid ->
+    (ways[w].valid & !covered(w)) ->
       ((exists e: Entry do table[e].valid & table[e].page = ways[w].line.page0 & backptr[e][w] end)
        & (ways[w].line.two ->
           exists e: Entry do table[e].valid & table[e].page = ways[w].line.page1 & backptr[e][w] end))

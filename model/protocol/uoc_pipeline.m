@@ -20,20 +20,19 @@ type
   Block: 0..2;
   Wait: 0..WAIT_LIMIT;
 
-  BackptrStep: enum { BP_DONE, BP_READ, BP_WRITE };
+  BackptrStep: enum { BP_DONE, BP_READ, BP_WRITE, BP_FRESH };
 
-  CommitPhase: enum { COMMIT_IDLE, COMMIT_READ0, COMMIT_COMPARE0, COMMIT_READ1, COMMIT_COMPARE1,
-                      COMMIT_EVICT, COMMIT_BEAT0, COMMIT_BEAT1, COMMIT_WAIT };
+  CommitPhase: enum { COMMIT_IDLE, COMMIT_READ0, COMMIT_COMPARE0, COMMIT_WRITE0,
+                      COMMIT_READ1, COMMIT_COMPARE1, COMMIT_WRITE1,
+                      COMMIT_DATA, COMMIT_STAGE, COMMIT_BEAT0, COMMIT_BEAT1, COMMIT_WAIT };
   Commit: record
     phase: CommitPhase;
     kind: Kind;
-    second: boolean;
     entry0: Entry;
     entry1: Entry;
     new0: boolean;
     new1: boolean;
-    victim: Entry;
-    timer: 1..4;
+    evict: boolean;
   end;
 
   Sequencer: record
@@ -42,6 +41,7 @@ type
     page: Page;
     cycle: 1..8;
     matched: array [Entry] of boolean;
+    second: boolean;
   end;
 
   FillPhase: enum { FILL_NONE, FILL_BEAT0, FILL_SLOT1, FILL_PICK, FILL_WORK, FILL_LATE };
@@ -89,7 +89,7 @@ var
   table: array [Entry] of TableEntry;
   older: Entry;
   sequencer: Sequencer;
-  flush_cycle: 0..3;
+  flush_cycle: 0..5;
   inval_out: Inval;
   inval_all_out: boolean;
   drop_out: boolean;
@@ -139,7 +139,22 @@ end;
 
 function ready(): boolean;
 begin
-  return !sequencer.active & flush_cycle = 0 & commit.phase != COMMIT_EVICT;
+  return !sequencer.active & flush_cycle = 0;
+end;
+
+-- A valid line whose page entry is already freed or reused is still safe
+-- while an invalidation in flight will read its bit or a flush will clear it.
+function covered(w: Way): boolean;
+begin
+  return inval_all_out | inval_all_in
+         | (inval_out.valid & backptr[inval_out.entry][w])
+         | (inval_in.valid & backptr[inval_in.entry][w])
+         | (inval_row0.valid & inval_row0.bits[w]);
+end;
+
+function linked(w: Way; p: Page): boolean;
+begin
+  return exists e: Entry do table[e].valid & table[e].page = p & backptr[e][w] end;
 end;
 
 procedure clear_inval(var i: Inval);
@@ -209,7 +224,7 @@ end;
 ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
   rule "clock"
     snoop != 2 & (snoop = 0 | ready()) & (!flush | (ready() & snoop = 0))
-    & (build = 0 | (queue_count < QUEUE_DEPTH & !drop_out))
+    & (build = 0 | (queue_count < QUEUE_DEPTH & !drop_out & ready()))
   ==>
   var
     accept: boolean;
@@ -240,7 +255,7 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
     next_table: array [Entry] of TableEntry;
     next_older: Entry;
     next_sequencer: Sequencer;
-    next_flush_cycle: 0..3;
+    next_flush_cycle: 0..5;
     next_inval_out: Inval;
     next_inval_all_out: boolean;
     next_ack: boolean;
@@ -335,9 +350,9 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
       next_ways[victim].valid := false;
       next_plru := 1 - victim;
       next_fill.way := victim;
-      if fill.new0 then next_fill.step0 := BP_WRITE; else next_fill.step0 := BP_READ; endif;
+      if fill.new0 then next_fill.step0 := BP_FRESH; else next_fill.step0 := BP_READ; endif;
       if two_pages(fill.kind) then
-        if fill.new1 then next_fill.step1 := BP_WRITE; else next_fill.step1 := BP_READ; endif;
+        if fill.new1 then next_fill.step1 := BP_FRESH; else next_fill.step1 := BP_READ; endif;
       else
         next_fill.step1 := BP_DONE;
       endif;
@@ -347,30 +362,32 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
       next_fill.phase := FILL_WORK;
 
     elsif fill.phase = FILL_WORK | fill.phase = FILL_LATE then
-      -- back-pointer read-modify-write, page 0 row first
-      if !backptr_port then
-        if fill.step0 != BP_DONE then
-          backptr_port := true;
-          if fill.step0 = BP_READ then
-            next_fill.step0 := BP_WRITE;
-          else
-            if fill.new0 then
-              for w: Way do next_backptr[fill.entry0][w] := false; end;
-            endif;
-            next_backptr[fill.entry0][fill.way] := true;
-            next_fill.step0 := BP_DONE;
+      -- back-pointer read-modify-write, page 0 row first; a read that an
+      -- invalidation separates from its write is done again
+      if backptr_port then
+        if fill.step0 = BP_WRITE then next_fill.step0 := BP_READ; endif;
+        if fill.step1 = BP_WRITE then next_fill.step1 := BP_READ; endif;
+      elsif fill.step0 != BP_DONE then
+        backptr_port := true;
+        if fill.step0 = BP_READ then
+          next_fill.step0 := BP_WRITE;
+        else
+          if fill.step0 = BP_FRESH then
+            for w: Way do next_backptr[fill.entry0][w] := false; end;
           endif;
-        elsif fill.step1 != BP_DONE then
-          backptr_port := true;
-          if fill.step1 = BP_READ then
-            next_fill.step1 := BP_WRITE;
-          else
-            if fill.new1 then
-              for w: Way do next_backptr[fill.entry1][w] := false; end;
-            endif;
-            next_backptr[fill.entry1][fill.way] := true;
-            next_fill.step1 := BP_DONE;
+          next_backptr[fill.entry0][fill.way] := true;
+          next_fill.step0 := BP_DONE;
+        endif;
+      elsif fill.step1 != BP_DONE then
+        backptr_port := true;
+        if fill.step1 = BP_READ then
+          next_fill.step1 := BP_WRITE;
+        else
+          if fill.step1 = BP_FRESH then
+            for w: Way do next_backptr[fill.entry1][w] := false; end;
           endif;
+          next_backptr[fill.entry1][fill.way] := true;
+          next_fill.step1 := BP_DONE;
         endif;
       endif;
 
@@ -438,91 +455,85 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
 
     switch commit.phase
     case COMMIT_IDLE:
-      if queue_count > 0 & !drop_out & !accept & ready() then
+      if queue_count > 0 & !drop_out & !accept & ready() & !ack then
         next_commit.phase := COMMIT_READ0;
         next_commit.kind := queue[0];
-        next_commit.second := false;
         next_commit.new0 := false;
         next_commit.new1 := false;
       endif;
 
-    case COMMIT_READ0, COMMIT_READ1:
-      if commit.phase = COMMIT_READ0 then
-        next_commit.phase := COMMIT_COMPARE0;
-      else
-        next_commit.phase := COMMIT_COMPARE1;
-      endif;
+    case COMMIT_READ0:
+      next_commit.phase := COMMIT_COMPARE0;
+
+    case COMMIT_READ1:
+      next_commit.phase := COMMIT_COMPARE1;
 
     case COMMIT_COMPARE0, COMMIT_COMPARE1:
       if commit.phase = COMMIT_COMPARE0 then p := page0_of(commit.kind); else p := page1_of(commit.kind); endif;
       found := false;
-      free := false;
       for i: Entry do
         if table[i].valid & table[i].page = p then found := true; e := i; endif;
       end;
-      if !found then
+
+      if found then
+        if commit.phase = COMMIT_COMPARE0 then
+          next_commit.entry0 := e;
+          if two_pages(commit.kind) then next_commit.phase := COMMIT_READ1; else next_commit.phase := COMMIT_DATA; endif;
+        else
+          next_commit.entry1 := e;
+          next_commit.phase := COMMIT_DATA;
+        endif;
+      else
+        -- a free way, else the older entry unless this line uses it
+        free := false;
         for i: Entry do
           if !table[i].valid & !free then free := true; e := i; endif;
         end;
-      endif;
-
-      if found | free then
-        if free then
-          next_table[e].valid := true;
-          next_table[e].page := p;
-          next_older := 1 - e;
+        if !free then
+          e := older;
+          if BROKEN != 1 & uses_page(commit.kind, table[e].page) then e := 1 - e; endif;
         endif;
+        next_commit.evict := !free;
         if commit.phase = COMMIT_COMPARE0 then
           next_commit.entry0 := e;
-          next_commit.new0 := free;
-          if two_pages(commit.kind) then
-            next_commit.phase := COMMIT_READ1;
-          else
-            next_commit.phase := COMMIT_BEAT0;
-          endif;
+          next_commit.new0 := true;
+          next_commit.phase := COMMIT_WRITE0;
         else
           next_commit.entry1 := e;
-          next_commit.new1 := free;
-          next_commit.phase := COMMIT_BEAT0;
+          next_commit.new1 := true;
+          next_commit.phase := COMMIT_WRITE1;
         endif;
+      endif;
+
+    case COMMIT_WRITE0, COMMIT_WRITE1:
+      -- the victim goes to the banks at the edge that writes the new page
+      if commit.phase = COMMIT_WRITE0 then
+        e := commit.entry0;
+        p := page0_of(commit.kind);
       else
-        -- evict the older entry unless this line uses it
-        e := older;
-        if BROKEN != 1 & uses_page(commit.kind, table[e].page) then e := 1 - e; endif;
-        next_commit.victim := e;
-        next_commit.second := commit.phase = COMMIT_COMPARE1;
-        next_commit.timer := 1;
-        next_commit.phase := COMMIT_EVICT;
+        e := commit.entry1;
+        p := page1_of(commit.kind);
+      endif;
+      if commit.evict then
         next_inval_out.valid := true;
         next_inval_out.entry := e;
         undefine next_inval_out.bits;
       endif;
-
-    case COMMIT_EVICT:
-      -- the entry is rewritten at the edge that clears its last lines
-      if commit.timer = 4 then
-        if commit.second then p := page1_of(commit.kind); else p := page0_of(commit.kind); endif;
-        next_table[commit.victim].valid := true;
-        next_table[commit.victim].page := p;
-        next_older := 1 - commit.victim;
-        if commit.second then
-          next_commit.entry1 := commit.victim;
-          next_commit.new1 := true;
-          next_commit.phase := COMMIT_BEAT0;
-        else
-          next_commit.entry0 := commit.victim;
-          next_commit.new0 := true;
-          if two_pages(commit.kind) then
-            next_commit.phase := COMMIT_READ1;
-          else
-            next_commit.phase := COMMIT_BEAT0;
-          endif;
-        endif;
-        undefine next_commit.victim;
-        undefine next_commit.timer;
+      next_table[e].valid := true;
+      next_table[e].page := p;
+      next_older := 1 - e;
+      undefine next_commit.evict;
+      if commit.phase = COMMIT_WRITE0 & two_pages(commit.kind) then
+        next_commit.phase := COMMIT_READ1;
       else
-        next_commit.timer := commit.timer + 1;
+        next_commit.phase := COMMIT_DATA;
       endif;
+
+    case COMMIT_DATA:
+      next_commit.phase := COMMIT_STAGE;
+
+    case COMMIT_STAGE:
+      next_commit.phase := COMMIT_BEAT0;
 
     case COMMIT_BEAT0:
       assert !drop_out "fill started while fill_drop is high";
@@ -541,14 +552,11 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
       error "fill_done with no fill outstanding";
     endif;
 
-    -- a snoop or flush drops the queue and a commit that has not sent its line
+    -- A snoop or flush stops a commit before its beat 0 at once. A page
+    -- table write in the cycle of acceptance still happens.
     if accept then
-      if commit.phase = COMMIT_IDLE | commit.phase = COMMIT_READ0 | commit.phase = COMMIT_COMPARE0
-         | commit.phase = COMMIT_READ1 | commit.phase = COMMIT_COMPARE1 then
-        next_table := table;
-        next_older := older;
+      if commit.phase != COMMIT_BEAT0 & commit.phase != COMMIT_BEAT1 & commit.phase != COMMIT_WAIT then
         idle_commit(next_commit);
-        clear_inval(next_inval_out);
       endif;
     endif;
 
@@ -574,7 +582,7 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
 
     -- top: builder queue, which a snoop or flush empties
 
-    if accept | drop_out then
+    if accept | drop_out | sequencer.active | flush_cycle != 0 then
       undefine queue;
       queue_count := 0;
     else
@@ -610,28 +618,28 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
         for i: Entry do
           next_sequencer.matched[i] := table[i].valid & (sequencer.two_meg | table[i].page = sequencer.page);
         end;
-        -- matched entries go out one every second cycle
+        next_sequencer.second := next_sequencer.matched[0] & next_sequencer.matched[1];
+
+        -- entries are freed as they are sent, one every second cycle
         for i: Entry do
           if next_sequencer.matched[i] & !next_inval_out.valid then
             next_inval_out.valid := true;
             next_inval_out.entry := i;
-          endif;
-        end;
-      endif;
-      if sequencer.cycle = 4 & sequencer.matched[0] & sequencer.matched[1] then
-        next_inval_out.valid := true;
-        next_inval_out.entry := 1;
-      endif;
-
-      -- acknowledge register loads at the edge that clears the last row
-      if sequencer.cycle = 8 | (sequencer.cycle = 6 & !(sequencer.matched[0] & sequencer.matched[1])) then
-        next_ack := true;
-        for i: Entry do
-          if sequencer.matched[i] then
             undefine next_table[i];
             next_table[i].valid := false;
           endif;
         end;
+      endif;
+      if sequencer.cycle = 4 & sequencer.second then
+        next_inval_out.valid := true;
+        next_inval_out.entry := 1;
+        undefine next_table[1];
+        next_table[1].valid := false;
+      endif;
+
+      -- acknowledge register loads at the edge that clears the last row
+      if sequencer.cycle = 8 | (sequencer.cycle = 6 & !sequencer.second) then
+        next_ack := true;
         for w: Way do
           if sequencer.two_meg | (ways[w].tag != 0 & uses_page(ways[w].tag, sequencer.page)) then
             next_ways[w].stale := true;
@@ -645,22 +653,20 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
       endif;
     endif;
 
+    -- flush: page table cleared at the end of X+1 with inval_all sent,
+    -- banks clear at the end of X+3, acknowledge in X+5
     if flush then
       next_flush_cycle := 1;
     endif;
     if flush_cycle = 1 then
       next_inval_all_out := true;
-      next_flush_cycle := 2;
-    endif;
-    if flush_cycle = 2 then
-      next_flush_cycle := 3;
-    endif;
-    if flush_cycle = 3 then
-      -- page table cleared with the banks' valid bits
       for i: Entry do
         undefine next_table[i];
         next_table[i].valid := false;
       end;
+    endif;
+    if flush_cycle != 0 & flush_cycle < 5 then
+      next_flush_cycle := flush_cycle + 1;
     endif;
 
     -- bank input registers
@@ -691,7 +697,7 @@ ruleset lookup: 0..1; snoop: 0..4; flush: boolean; build: Kind do
     inval_out := next_inval_out;
     inval_all_out := next_inval_all_out;
     ack := next_ack;
-    drop_out := sequencer.active | flush_cycle != 0 | ack;
+    drop_out := sequencer.active | ack | (flush_cycle >= 2 & flush_cycle <= 4);
 
     -- an invalid way's contents only matter to a fill that has written them
     for w: Way do
@@ -709,10 +715,8 @@ end;
 
 invariant "valid line is linked from every page"
   forall w: Way do
-    ways[w].valid ->
-      ((exists e: Entry do table[e].valid & table[e].page = page0_of(ways[w].tag) & backptr[e][w] end)
-       & (two_pages(ways[w].tag) ->
-          exists e: Entry do table[e].valid & table[e].page = page1_of(ways[w].tag) & backptr[e][w] end))
+    (ways[w].valid & !covered(w)) ->
+      (linked(w, page0_of(ways[w].tag)) & (two_pages(ways[w].tag) -> linked(w, page1_of(ways[w].tag))))
   end;
 
 -- The acknowledge and the flush run on fixed counters, so only the commit
