@@ -1,0 +1,142 @@
+Protocol models
+===============
+
+Invalidation is safe only if a few ordering rules hold between the page table, the back-pointer rows, the valid bits and the commits in flight (see the Specification, "Ordering rules"). We check these rules with two small Murphi models before the RTL relies on them. The first model works on messages and lets every unit take any time. The second follows the bank and the sequencer cycle by cycle, with the timing of the Specification. Both run under the rumur model checker, and ``make model`` runs them outside CI.
+
+Message model
+-------------
+
+``model/protocol/uoc_message.m`` has the top (builder queue, commit, page table, sequencer), one bank and the L2 as separate units. The top and the bank talk over two ordered links, and every unit takes its next step whenever the checker chooses, so any delay of the bank is covered.
+
+======================  ==========  ==========================================================
+Message                 Direction   Meaning
+======================  ==========  ==========================================================
+fill                    top to bank  a line with its entries and new flags (both beats)
+drop on, drop off       top to bank  edges of ``fill_drop``
+inval                   top to bank  one page table entry, from a snoop, remap or eviction
+inval all               top to bank  flush
+fill done               bank to top  the fill set its valid bit or was abandoned
+inval done              bank to top  the valid bits under an entry are cleared
+snoop, ack              L2 and top   one-page snoop or 2 MB remap, and its acknowledge
+======================  ==========  ==========================================================
+
+A message that its receiver does not expect stops the check with an error: a fill while a fill is buffered, a ``fill done`` or ``inval done`` with nothing outstanding, and an acknowledge that the L2 did not ask for. The APB flush and the core reset are rules of their own. The reset is one atomic step that clears the core and acknowledges an accepted snoop.
+
+The victim way is chosen freely among the ways that the design allows (the way that holds the same line, or else any way), which covers every pseudo-LRU state. A lookup is an invariant over all states rather than a message, since it changes nothing that the protocol depends on.
+
+Pipeline model
+--------------
+
+``model/protocol/uoc_pipeline.m`` fires one rule per clock edge. The inputs of a cycle (a lookup, a snoop or remap, a flush, a built line) are chosen by the checker, and everything else is registered as in the Specification. Cycle numbers below count from the acceptance of a snoop (cycle 0), from the flush request (X) or from beat 0 on the fill bus (F).
+
+=============================  =====================================================================
+Unit                           Modelled registers and timing
+=============================  =====================================================================
+lookup                         fetch register, bank input, tag macro address, compare and data read
+                               at the end of cycle 3
+commit                         queue read, metadata, page table read, compare, write (only on a
+                               miss), again for page 1, data, beat 0 and beat 1 on the bus (F = 6)
+fill in the bank               slot 1 at F+2, victim and valid clear at F+3, slot 2 and first
+                               back-pointer access at F+4, data write at F+5, valid bit at F+6
+                               (F+8 for two read-modify-writes), ``fill_done`` in the next cycle
+one-page snoop                 entry register and entry freed at the end of 2, bank input 3, rows
+                               read 4 and 5, valid bits cleared 5 and 6, ``snoop_ack`` in 7
+2 MB remap                     second entry two cycles after the first, acknowledge five cycles
+                               after the last entry
+eviction                       victim sent and new page written at the end of the write cycle W
+flush                          page table cleared and ``inval_all`` sent at the end of X+1, valid
+                               bits cleared at the end of X+3, ``fill_drop`` high X+2 to X+4,
+                               acknowledge in X+5
+back-pointer macro             one access per edge, the invalidation first, a read-modify-write
+                               that an invalidation separates is read again
+=============================  =====================================================================
+
+The stalls are the ones the Specification states: a fill waits for a tag slot up to the limit and then takes it, the lookup that loses its tag access is answered as a miss, and a back-pointer access waits while an invalidation holds the macro. There are no other stalls or bypasses.
+
+Properties
+----------
+
+Both models check the following. Each line of the bank carries a shadow copy of its pages and a stale flag, which is set when a snoop or remap of one of its pages is acknowledged.
+
+===========================================  ============================================================
+Property                                     Checked as
+===========================================  ============================================================
+rule 1, the line is linked from each page    invariant: a valid line has, for each page, a valid entry
+                                             whose row holds its bit, unless an invalidation in flight
+                                             will still read its bit or a flush will clear it
+rule 2, back-pointer bits before valid bit   part of rule 1, and the valid bit waits for both writes
+rules 3 and 4, drop and acknowledge          assertion at the acknowledge: no valid line depends on the
+                                             page, and a later hit on a stale line is an error
+data                                         a hit returns the micro-ops written with the tag it matched
+one copy per set                             a lookup hits at most one way
+data macro port                              no edge carries a data read and a data write (pipeline)
+order of messages                            the unexpected-message errors above (message model)
+deadlock                                     liveness: every snoop is acknowledged, every commit ends,
+                                             every flush completes
+===========================================  ============================================================
+
+In the pipeline model the acknowledge and the flush run on fixed counters, so only the commit has a liveness check there. A liveness check in rumur asks that a state satisfying it can be reached again from every state.
+
+Sizes and results
+-----------------
+
+The models use the smallest size at which requests meet: one bank of one set with two ways, a page table of one set with two ways, three pages in that set, two blocks and one queued line. In the message model a 2 MB remap covers all three pages. The pipeline model has three line kinds: block 1 on page 0, block 2 on page 1, and block 1 again on pages 0 and 2 (same tag entry, other micro-ops). Its snoops are of page 0, page 2 and the 2 MB remap, because a snoop of page 1 repeats page 0 with the other block.
+
+The checks run on two threads. Times are wall clock on the project machine.
+
+================  ==========  ==============  ===========================================
+Model             States      Time            Result
+================  ==========  ==============  ===========================================
+message           4,053,326   141 s           no error, liveness proved
+pipeline          2,316,816   197 s           no error, liveness proved
+================  ==========  ==============  ===========================================
+
+The broken variants below stop within 14 s, except message variant 4, whose liveness failure shows only after the whole state space has been explored (206 s). A full ``make model`` takes about 11 minutes.
+
+Broken variants
+---------------
+
+Each model has a constant ``BROKEN`` that selects a known fault. ``make model`` runs every variant and passes only if the checker stops on the property that the fault breaks. Each counterexample is kept as a bench case description under ``tests/cases/``.
+
+=========================  =================================================  ==========================================  ==================================
+Variant                    Fault                                              Property that fails                          Bench case
+=========================  =================================================  ==========================================  ==================================
+message 1, pipeline 1      eviction may take an entry that the line uses      rule 1                                       ``protocol_evict_own_entry``
+message 2, pipeline 2      the bank ignores ``fill_drop`` (flush mid-commit)  rule 1                                       ``protocol_flush_mid_commit``
+pipeline 3                 data written at the edge of the tag write          data macro port                              ``protocol_fill_data_collision``
+pipeline 4                 no tag compare when picking the victim             one copy per set                             ``protocol_duplicate_line``
+message 3, pipeline 5      valid bit set before the back-pointer writes       rule 1                                       ``protocol_valid_before_backptr``
+message 4                  core reset drops the acknowledge of a snoop        liveness, every snoop is acknowledged        ``protocol_reset_snoop_ack``
+=========================  =================================================  ==========================================  ==================================
+
+Decisions and findings
+----------------------
+
+The Specification leaves a few edge relations to the implementation. These are the ones the models fix, and the RTL must keep them.
+
+A bank abandons a buffered fill at the first edge at which its registered ``fill_drop`` is high, which is the end of cycle 2 for a snoop accepted at the end of cycle 0. Our first message model let the bank drop the fill at any later step while the drop was still high. It then found a flush short enough to come and go under a buffered fill, after which the line was committed with no page table entry. The bank must therefore test the drop in every cycle, not only on entering a state.
+
+Rule 1 does not hold at every edge as the Specification words it. A snoop frees its entry at the end of cycle 2 but clears the lines at the end of cycles 5 and 6, an eviction writes the new page at the edge that sends the victim, and a flush clears the table two edges before the banks clear their valid bits. In each window the line is already doomed, because an invalidation in flight will read its bit. The models check rule 1 in that form, and we suggest that the Specification states it so.
+
+An eviction relies on timing rather than a handshake. Its rows are read at the ends of W+2 and W+3, and the fill of the committing line can write the reused entry's row afresh at F+4 at the earliest, which is W+7. If the commit sequence is ever shortened by four cycles, the fresh write would wipe the bits of lines that the eviction has not yet cleared, and the pipeline model must be run again.
+
+When a valid bit is set and cleared at the same edge, the pipeline model lets the set win, which is the harsher order. The drop rule keeps the two apart: the bank's copy of ``fill_drop`` is high in every cycle in which a snoop's row clears or a flush's clear lands.
+
+In the message model a snoop that matches no entry still waits for its ``drop on`` to reach the bank before it is acknowledged, which the fixed seven-cycle latency gives in hardware.
+
+What the models leave out
+-------------------------
+
+- One bank and two lines, so row ``2*e+1`` holds no bits. Its read is modelled only to keep the back-pointer port busy. Several banks act alike on an invalidation, and a fill goes to one of them.
+- A fill waits at most 2 cycles for a tag slot instead of 16. A longer wait repeats waiting states and changes no order.
+- The pipeline model looks up block 1 only, and its pseudo-LRU state moves on fills only.
+- One queued line. The builder is one step, so a line that is half built when a snoop arrives is covered by the queue's drop, and the extra cycle of build-port drop is not modelled.
+- A flush is raised in a cycle in which no snoop is open, so a flush waiting behind a snoop is modelled as a later flush. Its drop then starts later, which is the harsher case.
+- The core reset is modelled only in the message model, as one step. The reset sequence's cycles, the APB crossing, the counters and ``CTRL.ENABLE`` are not modelled.
+- The lookup response after the data read (cycles 4 to 7) is a pure delay and is not modelled.
+- Rumur reports no coverage, so we do not know whether the correct design ever reaches the re-read of a back-pointer row.
+
+Running the models
+------------------
+
+``make model`` installs rumur from the system packages if it is missing, generates each verifier, compiles it with ``-O2 -mcx16`` and runs it on two threads with a limit of 300 seconds. Idle fields are left undefined in both models, which keeps the state count small. ``model/protocol/run.sh MODEL VARIANT [PROPERTY]`` runs one check and writes its log to ``build/protocol/``. ``PROTOCOL_THREADS`` and ``PROTOCOL_TIME_LIMIT`` override the thread count and the limit.
