@@ -81,3 +81,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# power of each macro for the drop analysis, the specification's estimates
+
+[power]
+macro_mw.fakeram7_64x28 = 0.4
+macro_mw.fakeregfile_64x64 = 0.7
