@@ -45,3 +45,32 @@ ci-early-uoc_bank: uoc_bank-place
 ci-early-uoc_top:
 	$(MAKE) --no-print-directory uoc_top-synth BLOCK_VIEWS_uoc_top=
 	signoff run signoff/uoc_top.toml --early build/uoc_top/1_synth.v --out $(SIGNOFF_OUT)/uoc_top.early
+
+# Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
+# Each sign-off runs alone, bank first, since the top's levels check reads the bank's run.
+.PHONY: layouts signoff signoff-uoc_bank signoff-uoc_top handoff
+layouts: uoc_bank-final uoc_bank-views uoc_top-final
+
+signoff-%:
+	signoff run signoff/$*.toml -j 8 --out $(SIGNOFF_OUT)/$*
+
+signoff: layouts
+	$(MAKE) --no-print-directory signoff-uoc_bank
+	$(MAKE) --no-print-directory signoff-uoc_top
+	$(MAKE) --no-print-directory checks
+
+# hand-off views for chip integration; the constraints of each mode are those that the last sign-off run read
+HANDOFF_DIR := build/handoff
+handoff: layouts
+	@mkdir -p $(HANDOFF_DIR)
+	cp build/uoc_top/6_final.gds build/uoc_top/6_final.def build/uoc_top/6_final.v build/uoc_top/6_final.spef $(HANDOFF_DIR)/
+	cp build/uoc_bank/6_final.gds $(HANDOFF_DIR)/uoc_bank.gds
+	cp build/uoc_bank/6_final.v $(HANDOFF_DIR)/uoc_bank.v
+	cp build/uoc_bank/6_final.spef $(HANDOFF_DIR)/uoc_bank.spef
+	cp build/uoc_bank/uoc_bank.lef build/uoc_bank/uoc_bank_slow.lib build/uoc_bank/uoc_bank_typical.lib \
+	  build/uoc_bank/uoc_bank_fast.lib $(HANDOFF_DIR)/
+	for mode in func shift; do \
+	  for level in $(LEVELS); do \
+	    cp $(SIGNOFF_OUT)/$$level/timing/$$mode/SS/effective.sdc $(HANDOFF_DIR)/$$level.$$mode.sdc || exit 1; \
+	  done; \
+	done

@@ -65,7 +65,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=build",
+   "+test=snoop_back_to_back",
+   "+test=remap_2mb",
+   "+test=shared_set_evict",
+   "+test=flush_sweep",
+   "+test=fill_collide",
+   "+test=repeat_miss",
+   "+test=reset_core",
+   "+test=reset_apb",
+   "+test=registers",
+   "+test=random"
   ]
  },
  "spec": "doc/specification.rst",
