@@ -196,9 +196,11 @@ module uoc_bank_fill
   // victim way and merged row
   assign choose = step == PICK_WAY;
 
+  // A way with the same entry point and context is reused whatever its
+  // directions, because two such lines could both hit one lookup.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      same[w] = set_valid[w] & (tag_rdata[ENTRY_W*w+9 +: ENTRY_W-9] == entry[ENTRY_W-1:9]);
+      same[w] = set_valid[w] & (tag_rdata[ENTRY_W*w+13 +: ENTRY_W-13] == entry[ENTRY_W-1:13]);
     end
     if (|same) begin
       victim = {same[3] | same[2], same[3] | same[1]};
