@@ -6,10 +6,10 @@ module uoc_apb_bridge
   input  logic        core_reset,
   input  logic        scan_en,
 
+  input  logic        apb_reset_n,
   input  logic        request,
   input  logic [3:0]  request_word,
   input  logic        request_value,
-  input  logic        request_write,
   output logic        acknowledge,
   output logic [31:0] read_data,
 
@@ -21,6 +21,7 @@ module uoc_apb_bridge
 );
 
   logic request_seen;
+  logic apb_running;
   logic start;
   logic is_ctrl;
   logic is_flush;
@@ -34,12 +35,18 @@ module uoc_apb_bridge
     .q  (request_seen)
   );
 
+  uoc_sync u_apb_reset_sync (
+    .clk(clk),
+    .d  (apb_reset_n),
+    .q  (apb_running)
+  );
+
   // request_word and request_value are held by the APB side while the
   // request is high, so they are read here without a synchroniser.
   assign start = request_seen & !acknowledge & !flush_req;
   assign is_ctrl = request_word == 4'd1;
-  assign is_flush = request_write & (request_word == 4'd2);
-  assign is_read = !request_write;
+  assign is_flush = request_word == 4'd2;
+  assign is_read = !is_ctrl & !is_flush;
   assign counter_select = request_word;
 
   // Four-phase handshake. A flush is acknowledged on flush_done only while
@@ -50,18 +57,24 @@ module uoc_apb_bridge
       acknowledge <= 1'b0;
       flush_req <= 1'b0;
       flush_waiting <= 1'b0;
-      enable <= 1'b1;
     end else begin
       acknowledge <= request_seen & (acknowledge | (start & !is_flush) | (flush_waiting & flush_done));
       flush_req <= (flush_req | (start & is_flush)) & !flush_done;
       flush_waiting <= request_seen & (flush_waiting | (start & is_flush)) & !flush_done;
-      if (start & is_ctrl & request_write) begin
-        enable <= request_value;
-      end
     end
   end
 
-  // CTRL and counter reads, held until the next read
+  // Only a reset of both domains together, as at power-up, sets ENABLE. A
+  // reset of either domain alone leaves the core with the value it last received.
+  always_ff @(posedge clk) begin
+    if (core_reset & !apb_running) begin
+      enable <= 1'b1;
+    end else if (!core_reset & start & is_ctrl) begin
+      enable <= request_value;
+    end
+  end
+
+  // counter read, held until the next read
   uoc_icg u_read_gate (
     .clk    (clk),
     .en     ((start & is_read) | core_reset),
@@ -70,7 +83,7 @@ module uoc_apb_bridge
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= is_ctrl ? {31'd0, enable} : counter_value;
+    read_data <= counter_value;
   end
 
 endmodule

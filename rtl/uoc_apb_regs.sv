@@ -13,10 +13,10 @@ module uoc_apb_regs
   output logic        apb_pready,
   output logic        apb_pslverr,
 
+  output logic        apb_reset_n,
   output logic        request,
   output logic [3:0]  request_word,
   output logic        request_value,
-  output logic        request_write,
   input  logic        acknowledge,
   input  logic [31:0] read_data
 );
@@ -28,6 +28,7 @@ module uoc_apb_regs
   logic        acknowledge_seen;
   logic        busy;
   logic        core_pending;
+  logic        ctrl_enable;
   logic [3:0]  word;
   logic        low_page;
   logic        is_id;
@@ -58,6 +59,7 @@ module uoc_apb_regs
   );
 
   assign reset = !reset_n;
+  assign apb_reset_n = reset_n;
 
   // address decode
   assign word = apb_paddr[5:2];
@@ -67,7 +69,7 @@ module uoc_apb_regs
   assign is_flush = low_page & (word == 4'd2);
   assign is_counter = low_page & (word >= 4'd4) & (word <= 4'd10);
   assign mapped = is_id | is_ctrl | is_flush | is_counter;
-  assign needs_core = apb_pwrite ? (is_ctrl | (is_flush & apb_pwdata[0])) : (is_ctrl | is_counter);
+  assign needs_core = apb_pwrite ? (is_ctrl | (is_flush & apb_pwdata[0])) : is_counter;
 
   // An access is taken in whichever phase first finds the port idle, so one
   // whose setup phase fell in the last cycle of an APB reset still completes.
@@ -81,13 +83,13 @@ module uoc_apb_regs
   assign core_done = request & acknowledge_seen;
 
   // read data
-  assign local_data = is_id ? ID_VALUE : '0;
+  assign local_data = is_id ? ID_VALUE : {31'd0, is_ctrl & ctrl_enable};
 
   always_comb begin
     response_data = '0;
     if (local_done & !apb_pwrite) begin
       response_data = local_data;
-    end else if (core_done & !request_write) begin
+    end else if (core_done & (request_word[3] | request_word[2])) begin
       response_data = read_data;
     end
   end
@@ -110,6 +112,15 @@ module uoc_apb_regs
     end
   end
 
+  // CTRL
+  always_ff @(posedge apb_clk) begin
+    if (reset) begin
+      ctrl_enable <= 1'b1;
+    end else if (core_start & is_ctrl) begin
+      ctrl_enable <= apb_pwdata[0];
+    end
+  end
+
   // The payload has no reset on purpose. An APB reset drops the request
   // while the core may still be sampling the payload, and a payload that
   // changed under it could turn a counter read into a flush.
@@ -117,7 +128,6 @@ module uoc_apb_regs
     if (core_start) begin
       request_word <= word;
       request_value <= apb_pwdata[0];
-      request_write <= apb_pwrite;
     end
   end
 

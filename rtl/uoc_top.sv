@@ -367,10 +367,10 @@ module uoc_top
   );
 
   // APB crossing, core side
+  logic        apb_reset_n;
   logic        request;
   logic [3:0]  request_word;
   logic        request_value;
-  logic        request_write;
   logic        acknowledge;
   logic [31:0] read_data;
 
@@ -378,10 +378,10 @@ module uoc_top
     .clk           (clk),
     .core_reset    (core_reset),
     .scan_en       (scan_en),
+    .apb_reset_n   (apb_reset_n),
     .request       (request),
     .request_word  (request_word),
     .request_value (request_value),
-    .request_write (request_write),
     .acknowledge   (acknowledge),
     .read_data     (read_data),
     .enable        (enable),
@@ -403,10 +403,10 @@ module uoc_top
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
+    .apb_reset_n  (apb_reset_n),
     .request      (request),
     .request_word (request_word),
     .request_value(request_value),
-    .request_write(request_write),
     .acknowledge  (acknowledge),
     .read_data    (read_data)
   );
