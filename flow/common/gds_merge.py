@@ -2,6 +2,7 @@
 # klayout -zz -r gds_merge.py -rd design=DEF -rd gds=OUT -rd lyt=LYT -rd lefs="..." -rd cells="..." -rd empty="PATTERNS"
 
 import fnmatch
+import os
 import sys
 
 import pya
@@ -9,7 +10,14 @@ import pya
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# The reader looks for a relative LEF path from the DEF's folder and goes on
+# without a file that it can't find, so every path is made absolute and checked.
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+absent = [path for path in lef_paths if not os.path.isfile(path)]
+if absent:
+    print("gds_merge: no LEF file " + ", ".join(absent))
+    sys.exit(1)
+options.lefdef_config.lef_files = lef_paths
 options.lefdef_config.macro_resolution_mode = 2
 
 layout = pya.Layout()
