@@ -162,15 +162,21 @@ def trace(module, partitions):
 
 
 def scan_enable_reaches(graph, instance):
-    """Whether the SE pin of a flop is driven from the scan_en port through buffers alone."""
+    """Whether the SE pin of a flop is driven from the scan_en port through buffers and pairs of inverters."""
     net = graph.pin_net(instance, "SE")
+    inverted = False
     for depth in range(64):
         if net is None:
             return False
         if "scan_en" in graph.port_of.get(net, []):
-            return True
+            return not inverted
         driver = graph.driver.get(net)
-        if driver is None or not BUFFER.match(graph.cells[driver[0]]):
+        if driver is None:
+            return False
+        cell = graph.cells[driver[0]]
+        if INVERTER.match(cell):
+            inverted = not inverted
+        elif not BUFFER.match(cell):
             return False
         net = graph.pin_net(driver[0], "A")
     return False
