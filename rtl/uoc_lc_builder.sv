@@ -1,8 +1,8 @@
 // Line builder. Each decoder group is registered, rebased and written straight into the
 // build queue row of its line, slot k in queue macro k, so no micro-op is held in flops.
 // The line in progress keeps only its metadata here, and a line's metadata row is written
-// in the cycle that closes it. A group whose writes do not fit the queue in one cycle is
-// dropped together with the line in progress.
+// in the cycle that closes it. A dropped group takes the line in progress with it, and
+// every later group is dropped too until one with build_start opens a line again.
 module uoc_lc_builder
   import uoc_pkg::*;
 (
@@ -85,6 +85,10 @@ module uoc_lc_builder
   logic [VA_W-1:1]    line_start;
   logic [CTX_W-1:0]   line_ctx;
   logic [6:0]         line_run;
+  logic               line_taken;
+  logic [VA_W-1:9]    line_target;
+  logic [8:1]         run_low;
+  logic               skip;
 
   // micro-op fields
   logic [3:0] present;
@@ -92,6 +96,7 @@ module uoc_lc_builder
   logic [3:0] is_tk;
   logic [6:0] offset [4];
   logic [6:0] target [4];
+  logic [23:0] jump [4];
   logic [1:0] br_before [4];
   logic [2:0] br_total;
 
@@ -102,12 +107,152 @@ module uoc_lc_builder
       is_tk[j]   = present[j] & in_uops[UOP_W*j+30];
       offset[j]  = in_uops[UOP_W*j+23 +: 7];
       target[j]  = offset[j] + in_uops[UOP_W*j +: 7];
+      jump[j]    = {17'b0, offset[j]} + {in_uops[UOP_W*j+22], in_uops[UOP_W*j +: 23]};
     end
     br_before[0] = 2'd0;
     br_before[1] = {1'b0, is_br[0]};
     br_before[2] = br_before[1] + {1'b0, is_br[1]};
     br_before[3] = br_before[2] + {1'b0, is_br[2]};
     br_total     = {1'b0, br_before[3]} + {2'b0, is_br[3]};
+  end
+
+  // start of the run after the group's last taken branch
+  logic [23:0]     last_jump;
+  logic            group_taken;
+  logic [VA_W-1:1] group_target;
+
+  always_comb begin
+    last_jump   = '0;
+    group_taken = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (is_tk[j]) begin
+        last_jump   = jump[j];
+        group_taken = 1'b1;
+      end
+    end
+  end
+
+  assign group_target = in_addr + {{23{last_jump[23]}}, last_jump};
+
+  // An offset holds 0 to 127 halfwords, so a micro-op further from its run start closes the
+  // line. The wide part of that distance is worked out at the port: the next group's
+  // 256-halfword block is compared with every run start that the current group can leave
+  // (the same run, a start at this group, or its last target), and the group cycle picks one.
+
+  // sum == base + addend, without a carry chain
+  function automatic logic sum_equals(logic [38:0] sum, logic [38:0] base, logic [38:0] addend);
+    logic [38:0] carry;
+    carry = {(base[37:0] & addend[37:0]) | ((base[37:0] | addend[37:0]) & ~sum[37:0]), 1'b0};
+    return (sum ^ base ^ addend) == carry;
+  endfunction
+
+  logic [38:0]     port_block;
+  logic [38:0]     run_block;
+  logic [38:0]     group_block;
+  logic [38:0]     target_block;
+
+  assign port_block   = build_addr[VA_W-1:9];
+  assign run_block    = line_taken ? line_target : line_start[VA_W-1:9];
+  assign group_block  = in_addr[VA_W-1:9];
+  assign target_block = group_target[VA_W-1:9];
+
+  // micro-ops after a taken branch of the same group
+  logic [3:0]  port_present;
+  logic [3:0]  port_tk;
+  logic [6:0]  port_offset [4];
+  logic [22:0] port_disp [4];
+  logic        run_near;
+  logic [3:0]  port_taken_before;
+  logic [3:0]  port_group_far;
+  logic [8:0]  port_pc_low [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      port_present[j] = build_count > 3'(j);
+      port_tk[j]      = port_present[j] & build_uops[UOP_W*j+30];
+      port_offset[j]  = build_uops[UOP_W*j+23 +: 7];
+      port_disp[j]    = build_uops[UOP_W*j +: 23];
+      port_pc_low[j]  = {1'b0, build_addr[8:1]} + {2'b0, port_offset[j]};
+    end
+    for (int k = 0; k < 4; k++) begin
+      port_taken_before[k] = 1'b0;
+      run_near             = 1'b1;
+      for (int j = 0; j < k; j++) begin
+        if (port_tk[j]) begin
+          port_taken_before[k] = 1'b1;
+          run_near             = ((port_disp[j][22:8] == '0) | (port_disp[j][22:8] == '1))
+                               & (({3'b0, port_offset[k]} - {3'b0, port_offset[j]} - port_disp[j][9:0]) < 10'd128);
+        end
+      end
+      port_group_far[k] = port_present[k] & port_taken_before[k] & ~run_near;
+    end
+  end
+
+  // next group's block against each run start: {one before, equal, one after}
+  logic [2:0] run_relation;
+  logic [3:0] group_relation;
+  logic [2:0] target_relation;
+  logic [3:0] taken_before;
+  logic [3:0] group_far;
+  logic [8:0] pc_low [4];
+  logic       group_bit9;
+
+  always_ff @(posedge clk) begin
+    run_relation    <= {sum_equals(run_block, port_block, 39'd1),
+                        port_block == run_block,
+                        sum_equals(port_block, run_block, 39'd1)};
+    group_relation  <= {sum_equals(group_block, port_block, 39'd1),
+                        port_block == group_block,
+                        sum_equals(port_block, group_block, 39'd1),
+                        sum_equals(port_block, group_block, 39'd2)};
+    target_relation <= {sum_equals(target_block, port_block, 39'd1),
+                        port_block == target_block,
+                        sum_equals(port_block, target_block, 39'd1)};
+    taken_before    <= port_taken_before;
+    group_far       <= port_group_far;
+    pc_low          <= port_pc_low;
+    group_bit9      <= in_addr[9];
+  end
+
+  // A start at the last group lies in its block or the next one.
+  logic       run_moved;
+  logic       start_carry;
+  logic [2:0] block_relation;
+
+  assign start_carry = line_start[9] ^ group_bit9;
+
+  always_comb begin
+    if (!run_moved) begin
+      block_relation = run_relation;
+    end else if (line_taken) begin
+      block_relation = target_relation;
+    end else if (start_carry) begin
+      block_relation = group_relation[2:0];
+    end else begin
+      block_relation = group_relation[3:1];
+    end
+  end
+
+  // run distance of each micro-op
+  logic [9:0] line_distance [4];
+  logic [3:0] line_near;
+  logic [3:0] far_line;
+  logic [2:0] far_first;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      line_distance[k] = {1'b0, pc_low[k]} - {2'b0, run_low};
+      line_near[k]     = ((line_distance[k][9:7] == 3'b000) & block_relation[1])
+                       | ((line_distance[k][9:7] == 3'b110) & block_relation[0])
+                       | ((line_distance[k][9:7] == 3'b010) & block_relation[2]);
+      far_line[k]      = group_far[k] | (present[k] & ~taken_before[k] & ~line_near[k]);
+    end
+    far_first = 3'd4;
+    for (int k = 3; k >= 0; k--) begin
+      if (far_line[k]) begin
+        far_first = 3'(k);
+      end
+    end
   end
 
   // close before the group
@@ -127,7 +272,7 @@ module uoc_lc_builder
   assign third_page         = line_two & ~same_page0 & ~same_page1;
   assign third_branch_first = line_nbr[1] & is_br[0];
   assign close_before       = line_closed
-                            | (line_open & in_valid & (in_start | region_differs | third_page | third_branch_first));
+                            | (line_open & in_valid & (in_start | region_differs | third_page | third_branch_first | far_line[0]));
   assign fresh              = close_before | ~line_open;
 
   // Both cases are worked out before close_before is known, because the page compare
@@ -158,6 +303,9 @@ module uoc_lc_builder
     take_line = group_size;
     if (third_line < take_line) begin
       take_line = third_line;
+    end
+    if (far_first < take_line) begin
+      take_line = far_first;
     end
     if (space < {1'b0, take_line}) begin
       take_line = space[2:0];
@@ -190,15 +338,18 @@ module uoc_lc_builder
   logic room_two;
   logic fresh_bad;
   logic line_bad;
+  logic rest_far;
   logic group_drop;
   logic group_ok;
   logic full;
 
   assign room_one   = used != 6'd32;
   assign room_two   = used < 6'd31;
-  assign fresh_bad  = (third_fresh < group_size) | ~(close_before ? room_two : room_one);
-  assign line_bad   = split_line & (~room_two | ({1'b0, rest} > line_count) | (rest_br > 3'd2));
-  assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (fresh ? fresh_bad : line_bad);
+  assign rest_far   = |(group_far & ~((4'd1 << take_line) - 4'd1));
+  assign fresh_bad  = (third_fresh < group_size) | (group_far != '0) | ~(close_before ? room_two : room_one);
+  assign line_bad   = split_line & (~room_two | ({1'b0, rest} > line_count) | (rest_br > 3'd2) | rest_far);
+  assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (skip & ~in_start)
+                    | (fresh ? fresh_bad : line_bad);
   assign group_ok   = in_valid & ~group_drop;
   assign full       = ~fresh & ((line_count + {1'b0, take_line}) == COUNT_W'(SLOTS));
   assign grp_close  = group_ok & (split | full | in_last);
@@ -309,8 +460,27 @@ module uoc_lc_builder
 
   // next line in progress
   logic [VA_W-1:1] rest_start;
+  logic            rest_taken;
 
   assign rest_start = in_addr + {40'b0, offset[take_line[1:0]]};
+
+  always_comb begin
+    rest_taken = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (is_tk[j] && 3'(j) >= take_line) begin
+        rest_taken = 1'b1;
+      end
+    end
+  end
+
+  // skip to the next line start after a drop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip <= 1'b0;
+    end else if (in_valid) begin
+      skip <= ~group_ok;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (purge) begin
@@ -319,24 +489,50 @@ module uoc_lc_builder
       line_nbr    <= 2'd0;
       line_dirs   <= 2'b00;
       line_two    <= 1'b0;
+      line_taken  <= 1'b0;
     end else if (group_ok && split) begin
       line_count  <= {1'b0, rest};
       line_closed <= in_last;
       line_nbr    <= rest_br[1:0];
       line_dirs   <= rest_dirs;
       line_two    <= 1'b0;
+      line_taken  <= rest_taken;
     end else if (group_ok && !grp_close) begin
       line_count  <= grp_count;
       line_closed <= 1'b0;
       line_nbr    <= grp_nbr;
       line_dirs   <= grp_dirs;
       line_two    <= grp_two;
+      line_taken  <= group_taken | (~fresh & line_taken);
     end else if (in_valid || line_closed) begin
       line_count  <= '0;
       line_closed <= 1'b0;
       line_nbr    <= 2'd0;
       line_two    <= 1'b0;
+      line_taken  <= 1'b0;
     end
+  end
+
+  // block of the run start after the line's last taken branch
+  always_ff @(posedge clk) begin
+    if (group_ok && group_taken) begin
+      line_target <= group_target[VA_W-1:9];
+    end
+  end
+
+  // low bits of the run start, kept apart to spare the group cycle a select
+  always_ff @(posedge clk) begin
+    if (group_ok && split) begin
+      run_low <= rest_taken ? group_target[8:1] : rest_start[8:1];
+    end else if (group_ok && group_taken) begin
+      run_low <= group_target[8:1];
+    end else if (group_ok && fresh) begin
+      run_low <= in_addr[8:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_moved <= group_ok & (split | fresh | group_taken);
   end
 
   always_ff @(posedge clk) begin
