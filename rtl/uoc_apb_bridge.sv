@@ -6,7 +6,6 @@ module uoc_apb_bridge
   input  logic        core_reset,
   input  logic        scan_en,
 
-  input  logic        apb_reset_n,
   input  logic        request,
   input  logic [3:0]  request_word,
   input  logic        request_value,
@@ -21,7 +20,6 @@ module uoc_apb_bridge
 );
 
   logic request_seen;
-  logic apb_running;
   logic start;
   logic is_ctrl;
   logic is_flush;
@@ -33,12 +31,6 @@ module uoc_apb_bridge
     .clk(clk),
     .d  (request),
     .q  (request_seen)
-  );
-
-  uoc_sync u_apb_reset_sync (
-    .clk(clk),
-    .d  (apb_reset_n),
-    .q  (apb_running)
   );
 
   // request_word and request_value are held by the APB side while the
@@ -57,20 +49,14 @@ module uoc_apb_bridge
       acknowledge <= 1'b0;
       flush_req <= 1'b0;
       flush_waiting <= 1'b0;
+      enable <= 1'b1;
     end else begin
       acknowledge <= request_seen & (acknowledge | (start & !is_flush) | (flush_waiting & flush_done));
       flush_req <= (flush_req | (start & is_flush)) & !flush_done;
       flush_waiting <= request_seen & (flush_waiting | (start & is_flush)) & !flush_done;
-    end
-  end
-
-  // Only a reset of both domains together, as at power-up, sets ENABLE. A
-  // reset of either domain alone leaves the core with the value it last received.
-  always_ff @(posedge clk) begin
-    if (core_reset & !apb_running) begin
-      enable <= 1'b1;
-    end else if (!core_reset & start & is_ctrl) begin
-      enable <= request_value;
+      if (start & is_ctrl) begin
+        enable <= request_value;
+      end
     end
   end
 

@@ -13,7 +13,6 @@ module uoc_apb_regs
   output logic        apb_pready,
   output logic        apb_pslverr,
 
-  output logic        apb_reset_n,
   output logic        request,
   output logic [3:0]  request_word,
   output logic        request_value,
@@ -59,7 +58,6 @@ module uoc_apb_regs
   );
 
   assign reset = !reset_n;
-  assign apb_reset_n = reset_n;
 
   // address decode
   assign word = apb_paddr[5:2];

@@ -68,6 +68,7 @@ module uoc_bank
   logic                    choose;
   logic [WAY_W-1:0]        lru_way;
   logic [WAY_W-1:0]        victim;
+  logic [WAYS-1:0]         victim_ways;
   logic [SET_W-1:0]        line_set;
   logic [WAY_W-1:0]        line_way;
   logic [2*BEAT_W-1:0]     line_data;
@@ -120,6 +121,7 @@ module uoc_bank
     .lru_way     (lru_way),
     .hit_way     (hit_way),
     .victim      (victim),
+    .victim_ways (victim_ways),
     .line_way    (line_way),
     .line_valid  (line_valid),
     .clear_low   (clear_low),
@@ -172,6 +174,7 @@ module uoc_bank
     .set_valid      (set_valid),
     .lru_way        (lru_way),
     .victim         (victim),
+    .victim_ways    (victim_ways),
     .line_set       (line_set),
     .line_way       (line_way),
     .line_data      (line_data),

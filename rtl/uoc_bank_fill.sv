@@ -35,6 +35,7 @@ module uoc_bank_fill
   input  logic [WAYS-1:0]           set_valid,
   input  logic [WAY_W-1:0]          lru_way,
   output logic [WAY_W-1:0]          victim,
+  output logic [WAYS-1:0]           victim_ways,
 
   // line write
   output logic [SET_W-1:0]          line_set,
@@ -74,6 +75,10 @@ module uoc_bank_fill
   logic                    abandon;
   logic [ENTRY_W-1:0]      entry;
   logic [WAYS-1:0]         same;
+  logic [ENTRY_W-1:0]      way_entry;
+  logic [1:0]              common;
+  logic                    first_apart;
+  logic                    second_apart;
   logic [BEAT_W-1:0]       upper;
   logic [BEAT_W-1:0]       lower;
   logic [WAYS*ENTRY_W-1:0] merged;
@@ -196,16 +201,27 @@ module uoc_bank_fill
   // victim way and merged row
   assign choose = step == PICK_WAY;
 
-  // A way with the same entry point and context is reused whatever its
-  // directions, because two such lines could both hit one lookup.
+  // A way with the same entry point and context is reused when a lookup could
+  // hit both lines, that is when their directions agree on every branch that
+  // both hold. Lines that part at a common branch stay side by side, and a
+  // shorter line can match two of those, so every matching way is cleared.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      same[w] = set_valid[w] & (tag_rdata[ENTRY_W*w+13 +: ENTRY_W-13] == entry[ENTRY_W-1:13]);
+      way_entry = tag_rdata[ENTRY_W*w +: ENTRY_W];
+      common = (way_entry[10:9] < entry[10:9]) ? way_entry[10:9] : entry[10:9];
+      first_apart = (common != 2'd0) & (way_entry[11] != entry[11]);
+      second_apart = (common == 2'd2) & (way_entry[12] != entry[12]);
+      same[w] = set_valid[w] & (way_entry[ENTRY_W-1:13] == entry[ENTRY_W-1:13]) & !first_apart & !second_apart;
     end
+    victim = lru_way;
+    victim_ways = WAYS'(1) << lru_way;
     if (|same) begin
-      victim = {same[3] | same[2], same[3] | same[1]};
-    end else begin
-      victim = lru_way;
+      victim_ways = same;
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (same[w]) begin
+          victim = WAY_W'(w);
+        end
+      end
     end
     for (int w = 0; w < WAYS; w++) begin
       if (victim == WAY_W'(w)) begin

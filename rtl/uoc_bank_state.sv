@@ -18,6 +18,7 @@ module uoc_bank_state
   // updates
   input  logic [WAYS-1:0]           hit_way,
   input  logic [WAY_W-1:0]          victim,
+  input  logic [WAYS-1:0]           victim_ways,
   input  logic [WAY_W-1:0]          line_way,
   input  logic                      line_valid,
   input  logic                      clear_low,
@@ -62,7 +63,7 @@ module uoc_bank_state
         end else begin
           cleared = clear_high & clear_mask[WAYS*(s-SETS/2)+w];
         end
-        valid[s][w] <= !reset & !flush & !cleared & !(choose & here) & (valid[s][w] | (line_valid & here));
+        valid[s][w] <= !reset & !flush & !cleared & !(choose & line_set == SET_W'(s) & victim_ways[w]) & (valid[s][w] | (line_valid & here));
       end
     end
   end

@@ -367,7 +367,6 @@ module uoc_top
   );
 
   // APB crossing, core side
-  logic        apb_reset_n;
   logic        request;
   logic [3:0]  request_word;
   logic        request_value;
@@ -378,7 +377,6 @@ module uoc_top
     .clk           (clk),
     .core_reset    (core_reset),
     .scan_en       (scan_en),
-    .apb_reset_n   (apb_reset_n),
     .request       (request),
     .request_word  (request_word),
     .request_value (request_value),
@@ -403,7 +401,6 @@ module uoc_top
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
-    .apb_reset_n  (apb_reset_n),
     .request      (request),
     .request_word (request_word),
     .request_value(request_value),
