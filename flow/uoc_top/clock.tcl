@@ -87,10 +87,13 @@ set spine_centre [list [expr {$load_x / [llength $spine_loads]}] [expr {$load_y 
 set spine_root [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [get_pins $spine_loads] -location $spine_centre \
   -buffer_name clk_spine_root -net_name clk_spine]
 
-# The spine tree is fed from a buffer at the hub, so the hub's own net stays
-# short and the same towards both bank pairs.
+# Each branch leaves the hub through a buffer of its own, so delay buffers
+# can go in front of either one at the hub and see a short wire.
 set spine_feed [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [get_pins [get_name $spine_root]/A] \
   -location $hub_location -buffer_name clk_spine_feed -net_name clk_spine_feed]
+set bank_feed [insert_buffer -buffer_cell $clock_trunk_buffer \
+  -load_pins [get_pins [list [get_name $bank_north]/A [get_name $bank_south]/A]] \
+  -location $hub_location -buffer_name clk_bank_feed -net_name clk_bank_feed]
 puts [format "clock: trunk from (%.1f, %.1f) to the hub at (%.1f, %.1f), banks at y = %.1f and %.1f, %d top sinks from (%.1f, %.1f)" \
   $port_x $port_y $spine_x $pin_middle_y $north_y $south_y [llength $spine_loads] {*}$spine_centre]
 
@@ -186,13 +189,13 @@ if {$deficit > 0} {
   set chain_front [get_name $spine_feed]
   set early_branch spine
 } else {
-  set chain_front [list [get_name $bank_north] [get_name $bank_south]]
+  set chain_front [get_name $bank_feed]
   set early_branch banks
 }
 set steps 0
 set step_delay 0.0
 while {abs($deficit) > max($clock_balance_tolerance, $step_delay / 2) && $steps < $clock_delay_limit} {
-  set chain_front [clock_delay [lmap name $chain_front {string cat $name /A}] $hub_location]
+  set chain_front [clock_delay $chain_front/A $hub_location]
   incr steps
   set balance [clock_balance]
   set step_delay [expr {abs($deficit) - abs([dict get $balance deficit])}]
