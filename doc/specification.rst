@@ -97,7 +97,7 @@ Cycle  Unit                 Register loaded at the end           Work in the cyc
 7      top                                                       response valid at the ports
 =====  ===================  ===================================  ===========================================================
 
-A way hits when its valid bit is set, its tag and context equal the lookup's and its first ``nbr`` direction bits equal the predicted ones. The bank asserts that at most one way hits. A fill never writes a second copy of a line into a set, so this holds by construction, and a simulation stops when it fails.
+A way hits when its valid bit is set, its tag and context equal the lookup's and its first ``nbr`` direction bits equal the predicted ones. The bank asserts that at most one way hits. A fill clears every way that one lookup could hit together with the new line (see Fills in the bank), so this holds by construction, and a simulation stops when it fails.
 
 On a hit the bank rebuilds the PCs. Run 0 starts at the lookup address, and each taken branch starts the next run at its target, so for slot ``k`` the PC is the run start plus twice the offset. A line holds at most three runs. Slots at and above the count are driven as zero, and a miss returns a zero count and zero data.
 
@@ -114,7 +114,20 @@ The decoder build port delivers a group of up to four micro-ops per cycle with t
 
 The line in progress is closed before a group when the group has ``build_start`` set, when its address bits 47:33 differ from the line's (a line never leaves its 8 GB region), when it comes from a third page, or when its first micro-op would be the line's third branch. A group that fills the line, or that holds the line's third branch, is split: the micro-ops that fit end the line, and the rest start a new line at the address of their first micro-op. The line also ends after a group with ``build_last`` set. For example, a line that holds five micro-ops and one branch, followed by a group of four with a branch in its second micro-op, takes three micro-ops of that group and is closed full, and the fourth micro-op starts the next line.
 
-A group is dropped when the queue cannot take all of its writes in that cycle (in particular when all 32 lines are in use), while the drop rule of a snoop, remap or flush applies, while ``CTRL.ENABLE`` is clear, and when a group that starts a line holds three branches. A dropped group is counted in ``DROPS`` and drops the line in progress with it. The next group that is taken starts a new line at its own address. Dropping only costs hit rate.
+A stored offset (``off``) has 7 bits, so a micro-op must lie 0 to 127 halfwords after the start of its run. A micro-op outside that range closes the line just before it, and within a group the line is split there in the same way. For example, in a line whose run starts at 0x1000, a micro-op at 0x10FE (127 halfwords on) is still taken, and one at 0x1100 closes the line and starts the next one at 0x1100.
+
+A group is dropped when:
+
+- the queue cannot take all of its writes in that cycle (in particular when all 32 lines are in use),
+- the drop rule of a snoop, remap or flush applies,
+- ``CTRL.ENABLE`` is clear,
+- it starts a line but cannot be taken whole in one cycle, because it holds three branches or would need a split at a micro-op too far from its run start,
+- it has ``build_count`` of zero, or
+- an earlier group was dropped and no group with ``build_start`` has been taken since.
+
+A dropped group drops the line in progress with it, and every later group is dropped as well until a group with ``build_start`` set is taken, so a line always begins at a lookup entry point. After a core reset the first group is taken whether or not it has ``build_start``. Dropping only costs hit rate.
+
+``DROPS`` counts every group that is driven with ``build_valid`` high outside a core reset and not taken, whatever the reason, including the groups skipped while the builder waits for ``build_start``. A line that is dropped later, in the queue or in its commit, is not counted there, and it is missing from ``LINES``.
 
 Commit
 ~~~~~~
@@ -137,6 +150,8 @@ Cycle  Step        Work in the cycle
 
 A page that is missing from the table adds a write cycle after its compare. The page takes a free way of its set if there is one, and otherwise the older way, which is then evicted. An entry that the committing line itself uses (its other page can fall into the same set) is never the victim. The eviction sends the old entry to the banks in the write cycle, exactly as a snoop's match is sent, and the new page number is written at the same edge. A line on two pages repeats the read and compare for page 1. The fill carries ``fill_new0`` or ``fill_new1`` for an entry that this commit has just allocated.
 
+Note that the eviction is kept safe by timing alone, with no handshake. With W the write cycle, the banks read the evicted entry's two back-pointer rows at the ends of W+2 and W+3, and beat 0 of the fill is on the bus at W+3 at the earliest, so the fill's fresh write of the reused entry's row comes at W+7 (F+4) at the earliest. If the commit sequence is ever shortened by four cycles or more, that fresh write would wipe the bits of lines that the eviction has not yet cleared, so any change to the commit timing must keep this margin and be checked again in the pipeline model.
+
 A commit therefore takes 14 cycles for a one-page line that is found in the table and up to 18 for a line on two pages, if the bank's tag macro is free. The drop rule stops a commit at once up to its beat 0. Once beat 0 is out, beat 1 follows and the commit still waits for ``fill_done``, which the bank gives for a dropped fill too. The top never starts a fill while ``fill_drop`` is high, and never starts the next fill before the previous one's ``fill_done``.
 
 Fills in the bank
@@ -150,17 +165,21 @@ Cycle  Registered at the end of the cycle
 F      beat 0 and the line's fields registered
 F+1    beat 1 registered
 F+2    first slot, the set's tag row read
-F+3    victim chosen, its valid bit cleared and the pseudo-LRU state moved off it, merged row registered
+F+3    victim chosen, the valid bits of the cleared ways reset and the pseudo-LRU state moved off the victim, merged row registered
 F+4    second slot, the merged row written, back-pointer row of page 0 read
 F+5    data macros written at ``{set, way}``, back-pointer row written with the line's bit
 F+6    valid bit set, ``fill_done`` (high in F+7)
 =====  =============================================================================
 
-The victim is a valid way whose entry equals the incoming one in tag, context, directions and branch count, or else the pseudo-LRU way. A row flagged new is written at once, without a read, with only this line's bit, so it drops the bits of the entry's earlier use. A row that is not new is read and written back in the next cycle. For a line on two pages the second row follows the first, so the valid bit is set up to two cycles later (at F+8). The back-pointer accesses wait while an invalidation holds the macro, and a row that was read is read again if an invalidation comes between the read and the write.
+A valid way is the same line as the incoming one when its tag and context are equal and the two lines' directions agree on every branch that both of them hold (the first ``min(nbr)`` direction bits). Exactly those are the ways that one lookup could hit together with the new line. Every such way is cleared at the victim choice and the new line is written into the lowest of them. When there is none, the victim is the pseudo-LRU way. Lines at one entry point that part at a common branch therefore stay side by side, and no lookup can hit two ways.
 
-The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss. Between the first slot and the valid bit's setting the victim way misses, because its valid bit is clear, while the other ways answer as usual. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
+For example, take a set that holds line A (no branch) and a new line B at the same entry point with one branch, taken. A and B agree on every common branch (there is none), so B replaces A. A second new line C at that entry point with its branch not taken parts from B at that branch and goes into the pseudo-LRU way, next to B. If a line D with no branch then arrives, it agrees with both B and C, so both ways are cleared and D is written into the lower of the two.
 
-While the bank's registered copy of ``fill_drop`` is high, a fill whose valid bit is not yet set is abandoned, and ``fill_done`` is pulsed in the next cycle.
+A row flagged new is written at once, without a read, with only this line's bit, so it drops the bits of the entry's earlier use. A row that is not new is read and written back in the next cycle. For a line on two pages the second row follows the first, so the valid bit is set up to two cycles later (at F+8). The back-pointer accesses wait while an invalidation holds the macro, and a row that was read is read again if an invalidation comes between the read and the write.
+
+The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss. Between the victim choice and the valid bit's setting every cleared way misses, while the other ways answer as usual. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
+
+The bank registers ``fill_drop`` and abandons a fill whose valid bit is not yet set at the first edge at which that registered copy is high. The fill makes no tag, data or back-pointer write and sets no valid bit in that cycle, and ``fill_done`` pulses in the next cycle. For a snoop accepted in cycle 0 that edge is the end of cycle 2. The bank tests the drop in every cycle of the fill, because a flush can raise and lower ``fill_drop`` within a few cycles.
 
 Invalidation
 ------------
@@ -197,7 +216,7 @@ The acknowledge comes five cycles after the last entry is sent, as for a one-pag
 Eviction
 ~~~~~~~~
 
-An eviction for a commit sends the victim entry to the banks on the same ``inval_`` wires. It does not touch ``snoop_ready``. A snoop accepted in the cycle of the eviction or later sends its own entry at least two cycles after the eviction's, so the banks see the two apart, and a snoop accepted earlier stops the commit before its page table write.
+An eviction for a commit sends the victim entry to the banks on the same ``inval_`` wires. It never lowers ``snoop_ready``, so the L2 sees no stall from it. A snoop accepted in the cycle of the eviction or later sends its own entry at least two cycles after the eviction's, so the banks see the two apart, and a snoop accepted earlier stops the commit before its page table write.
 
 Flush
 ~~~~~
@@ -217,7 +236,7 @@ one-page snoop or remap                     6 cycles, high again in the cycle of
                                             3 for each set with two, 260 cycles at most
 eviction for a commit                       0 cycles
 flush                                       5 cycles after any open snoop is done
-core reset                                  from the first reset cycle until R+3 (see Resets)
+core reset                                  from A+3 to R+3 (see Resets)
 ==========================================  ==================================================
 
 A one-page snoop that waits behind a 2 MB remap is therefore acknowledged by cycle 268 after the remap's acceptance. The 10-cycle limit counts from acceptance and is met in every case.
@@ -227,12 +246,14 @@ Ordering rules
 
 These rules make invalidation safe. The protocol models check them.
 
-1. Every line whose valid bit is set has, for each of its pages, a valid page table entry whose back-pointer row holds the line's bit.
+1. Every line whose valid bit is set has, for each of its pages, a valid page table entry whose back-pointer row holds the line's bit, except while an invalidation in flight will still read the line's bit or an ``inval_all`` in flight will clear it.
 2. A commit sets its back-pointer bits at an earlier edge than its valid bit.
 3. From the cycle in which a snoop, remap or flush is accepted until its acknowledge or completion, every line in the builder, in the queue and in a commit that has not yet set its valid bit is dropped, and groups arriving at the build port are dropped too. The top raises ``fill_drop`` from the cycle after acceptance up to the acknowledge cycle, and drops groups for one cycle longer, to cover a group still in the build port register. A bank abandons a buffered fill while its registered copy of ``fill_drop`` is high.
 4. Valid bits are cleared before the acknowledge is driven.
 
-Here is why they are enough. Take a snoop of page P accepted in cycle 0 and a line L that depends on P. If L's valid bit was set at the end of cycle 1 or earlier, then by rule 2 its bit was in the back-pointer row by the end of cycle 0, and by rule 1 P had a valid entry, which the compare in cycle 2 finds. The bank reads that row at the end of cycle 4 or 5 and clears L. If L had not set its valid bit by the end of cycle 1, the bank sees ``fill_drop`` from cycle 2 on and never sets it. Either way L is invalid by the end of cycle 6, before ``snoop_ack`` in cycle 7. A lookup driven in the acknowledge cycle or later reads the valid flops in its cycle 3, so it cannot hit L. Lookups accepted before the acknowledge may still hit, as the requirements allow.
+Rule 1 needs its exception because the table runs ahead of the banks. A snoop frees its entry at the end of cycle 2 but clears the lines at the ends of cycles 5 and 6, an eviction writes the new page at the edge that sends the victim, and a flush clears the table two edges before the banks clear their valid bits. In each of these windows the line is already doomed.
+
+Here is why the rules are enough. Take a snoop of page P accepted in cycle 0 and a line L that depends on P. If L's valid bit was set at the end of cycle 1 or earlier, then by rule 2 its bit was in the back-pointer row by the end of cycle 0, and by rule 1 P had a valid entry, which the compare in cycle 2 finds. The bank reads that row at the end of cycle 4 or 5 and clears L. If L had not set its valid bit by the end of cycle 1, the bank sees ``fill_drop`` from cycle 2 on and never sets it. Either way L is invalid by the end of cycle 6, before ``snoop_ack`` in cycle 7. A lookup driven in the acknowledge cycle or later reads the valid flops in its cycle 3, so it cannot hit L. Lookups accepted before the acknowledge may still hit, as the requirements allow.
 
 Rule 1 is why an eviction never picks an entry that the committing line uses. Two ways always leave one to take, and because commits are serial no other unfinished commit can own the victim.
 
@@ -241,14 +262,21 @@ Resets
 
 Each clock domain has its own active-low reset, synchronised inside the domain and used as a synchronous reset, because the library's scan flops have no asynchronous reset. A gated register group opens its clock gate while the reset is asserted, so every register sees the reset.
 
+Power-up
+~~~~~~~~
+
+At power-up both resets must be asserted together, with both clocks running, and ``rst_n`` must stay low until the APB reset has taken effect, that is for at least three ``apb_clk`` edges with ``apb_rst_n`` low (two for its synchroniser and one for the registers). Until then the APB side's request to the core holds its power-up value, and a core that already ran would take it for a request with an unknown payload, a ``CTRL`` write or a flush for example. After a reset of both domains ``CTRL.ENABLE`` is 1 on both sides.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 The top synchronises ``rst_n`` in two flops (``rst_n_sync``) and registers the result twice over: once as the top's own core reset and once, in a copy beside each bank, as that bank's ``rst_n``. The bank registers its ``rst_n`` once more and uses that as its internal reset. Two further registers repeat the bank's internal reset for the top's lookup pipeline (the miss tokens of disabled lookups) and, one edge later, for the output register, so that the top drops exactly the lookups that the banks drop.
 
-While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working. An APB access that needs the core waits until the core is out of reset (see APB reset alone for the handshake). ``CTRL`` lives in the core domain, so the reset returns ``ENABLE`` to 1 and a later read of ``CTRL`` shows it.
+While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working. An APB access that needs the core waits until the core is out of reset (see APB reset alone for the handshake).
 
-``snoop_ready`` is low from the cycle in which the synchronised reset asserts, so no handshake completes at the edge that enters reset. A snoop accepted before the reset and not yet acknowledged is acknowledged in the first cycle of the synchronised reset. That is safe because the reset clears every line.
+The core keeps its own copy of ``ENABLE``, and the reset returns that copy to 1. The ``CTRL`` register on the APB side keeps the value last written, so after a write of 0 a read still shows 0 while the core runs with 1. Software must write ``CTRL`` again after a core reset alone.
+
+``snoop_ready`` falls in cycle A+3, the first cycle of the synchronised reset, so no handshake completes at the edge that enters reset. A snoop accepted before the reset and not yet acknowledged is acknowledged in cycle A+3. That is safe because the reset clears every line.
 
 The table counts from cycle A, the first cycle in which ``rst_n`` is low, and from cycle R, the first in which it is high again. Both are sampled at the end of the cycle.
 
@@ -274,7 +302,7 @@ A lookup driven in cycle A-1 or later, up to cycle R+2, gets no response. The fi
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` and drops the request to the core domain, so an access in progress ends without a response. The core domain is not touched. Lookups, fills and snoops go on, and ``CTRL``, which lives in the core domain, keeps its value.
+The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` and drops the request to the core domain, so an access in progress ends without a response. The reset also returns ``CTRL`` to 1. The core domain is not touched. Lookups, fills and snoops go on, and the core keeps the ``ENABLE`` that it last received, so a ``CTRL`` read then shows 1 while the core may still run with 0. Software that needs the two to agree writes ``CTRL`` after an APB reset alone.
 
 A flush that had already reached the core domain runs to its end there. The core answers a request only while it is still up, so the flush's acknowledge is not given to the APB side, and a new request waits until the flush is done. The four-phase handshake returns to idle before a new request is raised, so a request that was cut short by the reset can never be answered by a stale acknowledge.
 
@@ -283,18 +311,18 @@ The port takes an access in whichever phase first finds it idle. An access whose
 Register access
 ---------------
 
-``ID``, reads of ``FLUSH``, writes of 0 to ``FLUSH``, writes to the read-only registers and every access to an unmapped offset are answered on the APB side alone, with no wait state. Reads and writes of ``CTRL``, writes of 1 to ``FLUSH`` and reads of the counters cross to the core domain over a four-phase request and acknowledge handshake.
+``CTRL`` is a register of the APB domain, and the core keeps its own copy of ``ENABLE``. Reads of ``ID`` and ``CTRL``, reads of ``FLUSH``, writes of 0 to ``FLUSH``, writes to the read-only registers and every access to an unmapped offset are answered on the APB side alone, with no wait state. Writes of ``CTRL``, writes of 1 to ``FLUSH`` and reads of the counters cross to the core domain over a four-phase request and acknowledge handshake.
 
 =======================================  ================================================
 Access                                   ``apb_pready`` high
 =======================================  ================================================
 answered on the APB side                 in the access phase, no wait state
-crossing to the core                     after 3 or 4 wait states, set by the clock phase
+crossing to the core                     after 3 wait states, 4 when a synchroniser resolves late
 crossing, right after another crossing   1 or 2 wait states more, while the handshake returns to idle
 ``FLUSH`` write of 1                     as a crossing, once the clear is done
 =======================================  ================================================
 
-A counter or ``CTRL`` is read in the core domain at the edge that takes the request and held until the next read. A write of ``CTRL`` changes the core's ``ENABLE`` at that edge, and the first lookup that sees the new value is the one driven in the cycle after that edge.
+A counter is read in the core domain at the edge that takes the request and held until the next read. A write of ``CTRL`` loads the APB register when the access is taken and the core's ``ENABLE`` at the core edge that takes the request. The first lookup that sees the new value is the one driven in the cycle after that edge.
 
 Note that every access to an unmapped offset, a write as well as a read, ends with ``apb_pslverr`` set.
 
@@ -308,7 +336,7 @@ core              ``clk``      1.25 ns (800 MHz)      10 ns
 APB               ``apb_clk``  10 ns, asynchronous    10 ns
 ================  ===========  =====================  ====================
 
-The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word, direction and value and the read data cross without one, because each is held stable while the handshake that qualifies it is up.
+The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word and value and the read data cross without one, because each is held stable while the handshake that qualifies it is up.
 
 Register groups with an enable (the wide data pipeline registers, the fill buffer and the output registers) are clock-gated through ``uoc_icg``, whose test enable is ``scan_en``, so every gate is open in shift. The functional enable of each gate is the group's enable ORed with the synchronised reset, and for valid bits also with the flush.
 
