@@ -149,18 +149,20 @@ APB registers
 Offset            Name    Access  Meaning
 ================  ======  ======  ==================================================================
 0x000             ID      RO      0x554F4301
-0x004             CTRL    RW      bit 0 ENABLE (reset 1): when clear, every lookup misses and build groups are dropped
-0x008             FLUSH   WO      writing 1 to bit 0 clears every line and page table entry; the write completes when the clear is done
+0x004             CTRL    RW      bit 0 ENABLE (reset 1), bits 31:1 read as zero. With ENABLE clear every lookup misses and build groups are dropped
+0x008             FLUSH   WO      writing 1 to bit 0 clears every line and page table entry, and the write completes when the clear is done. Reads return zero
 0x010             HITS    RO      lookups answered as hits
 0x014             MISSES  RO      lookups answered as misses
 0x018             LINES   RO      lines whose valid bit was set by a commit
-0x01C             DROPS   RO      build groups dropped (queue full or drop rule)
+0x01C             DROPS   RO      build groups driven outside a core reset that the builder did not take, for any reason
 0x020             SNOOPS  RO      one-page snoops and remaps accepted
 0x024             REMAPS  RO      2 MB remaps accepted
 0x028             EVICTS  RO      page table entries evicted by commits
 ================  ======  ======  ==================================================================
 
-Counters are 32 bits, wrap, and are cleared by the core reset. Reads of other offsets return zero with ``apb_pslverr`` set; writes to read-only registers are ignored without an error. Writes to other offsets are ignored and also end with ``apb_pslverr`` set. ``CTRL`` is kept in the core domain, so only the core reset returns it to its reset value.
+Counters are 32 bits, wrap, and are cleared by the core reset. Writes to read-only registers are ignored without an error. A read of any other offset returns zero and a write to one is ignored, and both end with ``apb_pslverr`` set.
+
+``CTRL`` is a register of the APB domain and is read without wait states. A write also crosses to the core, which keeps its own copy of ``ENABLE``. Each reset returns only its own domain's copy to 1, so after a reset of one domain alone a ``CTRL`` read can differ from the value that the core runs with until ``CTRL`` is written again (see the specification's section on resets).
 
 Where requests meet
 -------------------
@@ -170,14 +172,18 @@ This section gives the outcome wherever two requests can meet on one address or 
 Lookup and fill on one bank and set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lookup sees the set either as it was before the fill or as it is after it, or it misses. It never returns the old line's data for the new line's tag, or a mix of the two. A lookup whose tag read comes before the fill's first tag slot can hit the old line. A lookup whose tag read falls in one of the fill's two tag slots is answered as a miss. Between the first slot and the setting of the valid bit the victim way misses, while the other three ways answer as usual. From the cycle after the valid bit is set the new line can hit.
+A lookup sees the set either as it was before the fill or as it is after it, or it misses. It never returns the old line's data for the new line's tag, or a mix of the two, and it never hits two ways.
+
+The fill treats a valid way as the same line when its tag and context equal the new line's and the directions of the two lines agree on every branch that both hold. It clears every such way when it picks the victim and writes the new line into the lowest of them, and otherwise it replaces the pseudo-LRU way. Two lines at one entry point that part at a common branch stay side by side. For example, lines with one branch taken and one branch not taken can both be held, and a later line with no branch at that entry point replaces both.
+
+A lookup whose tag read comes before the fill's first tag slot can hit the old line. A lookup whose tag read falls in one of the fill's two tag slots is answered as a miss. From the victim choice to the setting of the valid bit every way that the fill cleared misses, while the other ways answer as usual. From the cycle after the valid bit is set the new line can hit.
 
 A fill waits at most 16 cycles for each tag slot, so under a lookup to its bank in every cycle it still completes, and at most two lookups are answered as misses because of it.
 
 Snoop and commit
 ~~~~~~~~~~~~~~~~
 
-A snoop never waits for a commit. A commit that has set its valid bit by the end of cycle 1 after the snoop's acceptance is a valid line when the banks read the back-pointer rows, so the snoop clears it if it depends on the page. A commit that had not set its valid bit by then is dropped. Its ``fill_done`` still pulses, but its valid bit is never set and ``LINES`` does not count it. Every line in the builder and the queue is dropped as well, and so is every build group driven from the cycle of acceptance up to and including the cycle of ``snoop_ack`` (counted in ``DROPS``). A lookup driven in the cycle of ``snoop_ack`` or later never hits a line that depends on the snooped page.
+A snoop never waits for a commit. A commit that has set its valid bit by the end of cycle 1 after the snoop's acceptance is a valid line when the banks read the back-pointer rows, so the snoop clears it if it depends on the page. A commit that had not set its valid bit by then is dropped. Its ``fill_done`` still pulses, but its valid bit is never set and ``LINES`` does not count it. Every line in the builder and the queue is dropped as well, and so is every build group driven from the cycle of acceptance up to and including the cycle of ``snoop_ack``, and, once a group has been dropped, every later group up to the next one with ``build_start`` (all counted in ``DROPS``). A lookup driven in the cycle of ``snoop_ack`` or later never hits a line that depends on the snooped page.
 
 Flush and commit
 ~~~~~~~~~~~~~~~~
@@ -204,7 +210,9 @@ APB access and a reset of either domain
 
 An APB reset ends any access in progress without a response, and ``apb_pready`` stays low while the reset is asserted. An access that starts in the first cycle after ``apb_rst_n`` is high is held with ``apb_pready`` low until the synchronised APB reset is released and then completes normally.
 
-A core reset does not end an APB access. An access that crosses to the core domain (a read or write of ``CTRL``, a write of 1 to ``FLUSH`` or a counter read) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the count since the reset, a ``CTRL`` read returns 1 unless a write has followed, and a ``FLUSH`` write runs its clear on the already empty cache. Every other access is answered on the APB side as usual. An APB reset leaves ``CTRL`` as it is, because the register lives in the core domain.
+A core reset does not end an APB access. An access that crosses to the core domain (a write of ``CTRL``, a write of 1 to ``FLUSH`` or a counter read) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the count since the reset, a ``CTRL`` write sets the core's ``ENABLE`` and a ``FLUSH`` write runs its clear on the already empty cache. Every other access, a ``CTRL`` read included, is answered on the APB side as usual.
+
+A core reset alone returns the core's ``ENABLE`` to 1 and leaves the ``CTRL`` register with the value last written. An APB reset alone returns ``CTRL`` to 1 and leaves the core's ``ENABLE`` as last written. In both cases software writes ``CTRL`` again to bring the two together.
 
 Two lookups in consecutive cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +222,7 @@ Both are accepted and answered in order, in consecutive cycles, seven cycles aft
 Build group while the queue is full
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The group is dropped and counted in ``DROPS``, and the line in progress is dropped with it, so a line with a gap is never built. The next group that the queue can take starts a new line at its own address, whether or not it has ``build_start`` set. Lookups and snoops are not affected.
+The group is dropped and counted in ``DROPS``, and the line in progress is dropped with it, so a line with a gap is never built. Every later group is dropped and counted too until a group with ``build_start`` set is taken, which starts the next line at its own address. The same holds after a group dropped for any other reason. Lookups and snoops are not affected.
 
 Lookup and reset
 ~~~~~~~~~~~~~~~~
