@@ -8,17 +8,17 @@ Message model
 
 ``model/protocol/uoc_message.m`` has the top (builder queue, commit, page table, sequencer), one bank and the L2 as separate units. The top and the bank talk over two ordered links, and every unit takes its next step whenever the checker chooses, so any delay of the bank is covered.
 
-======================  ==========  ==========================================================
-Message                 Direction   Meaning
-======================  ==========  ==========================================================
-fill                    top to bank  a line with its entries and new flags (both beats)
-drop on, drop off       top to bank  edges of ``fill_drop``
-inval                   top to bank  one page table entry, from a snoop, remap or eviction
-inval all               top to bank  flush
-fill done               bank to top  the fill set its valid bit or was abandoned
-inval done              bank to top  the valid bits under an entry are cleared
-snoop, ack              L2 and top   one-page snoop or 2 MB remap, and its acknowledge
-======================  ==========  ==========================================================
+======================  ============  ==========================================================
+Message                 Direction     Meaning
+======================  ============  ==========================================================
+fill                    top to bank   a line with its entries and new flags (both beats)
+drop on, drop off       top to bank   edges of ``fill_drop``
+inval                   top to bank   one page table entry, from a snoop, remap or eviction
+inval all               top to bank   flush
+fill done               bank to top   the fill set its valid bit or was abandoned
+inval done              bank to top   the valid bits under an entry are cleared
+snoop, ack              L2 and top    one-page snoop or 2 MB remap, and its acknowledge
+======================  ============  ==========================================================
 
 A message that its receiver does not expect stops the check with an error: a fill while a fill is buffered, a ``fill done`` or ``inval done`` with nothing outstanding, and an acknowledge that the L2 did not ask for. The APB flush and the core reset are rules of their own. The reset is one atomic step that clears the core and acknowledges an accepted snoop.
 
@@ -116,9 +116,9 @@ The Specification leaves a few edge relations to the implementation. These are t
 
 A bank abandons a buffered fill at the first edge at which its registered ``fill_drop`` is high, which is the end of cycle 2 for a snoop accepted at the end of cycle 0. Our first message model let the bank drop the fill at any later step while the drop was still high. It then found a flush short enough to come and go under a buffered fill, after which the line was committed with no page table entry. The bank must therefore test the drop in every cycle, not only on entering a state.
 
-Rule 1 does not hold at every edge as the Specification words it. A snoop frees its entry at the end of cycle 2 but clears the lines at the end of cycles 5 and 6, an eviction writes the new page at the edge that sends the victim, and a flush clears the table two edges before the banks clear their valid bits. In each window the line is already doomed, because an invalidation in flight will read its bit. The models check rule 1 in that form, and we suggest that the Specification states it so.
+Rule 1 does not hold at every edge as the Specification words it. A snoop frees its entry at the end of cycle 2 but clears the lines at the end of cycles 5 and 6, an eviction writes the new page at the edge that sends the victim, and a flush clears the table two edges before the banks clear their valid bits. In each window the line is already doomed, because an invalidation in flight will read its bit or the flush's ``inval_all`` will clear it. The models check rule 1 in that form, and the Specification now states it so.
 
-An eviction relies on timing rather than a handshake. Its rows are read at the ends of W+2 and W+3, and the fill of the committing line can write the reused entry's row afresh at F+4 at the earliest, which is W+7. If the commit sequence is ever shortened by four cycles, the fresh write would wipe the bits of lines that the eviction has not yet cleared, and the pipeline model must be run again.
+An eviction relies on timing rather than a handshake. Its rows are read at the ends of W+2 and W+3, and the fill of the committing line can write the reused entry's row afresh at F+4 at the earliest, which is W+7. If the commit sequence is ever shortened by four cycles, the fresh write would wipe the bits of lines that the eviction has not yet cleared, and the pipeline model must be run again. An eviction never lowers ``snoop_ready``, and both models accept a snoop in any cycle of a commit, its eviction included.
 
 When a valid bit is set and cleared at the same edge, the pipeline model lets the set win, which is the harsher order. The drop rule keeps the two apart: the bank's copy of ``fill_drop`` is high in every cycle in which a snoop's row clears or a flush's clear lands.
 
@@ -130,6 +130,7 @@ What the models leave out
 - One bank and two lines, so row ``2*e+1`` holds no bits. Its read is modelled only to keep the back-pointer port busy. Several banks act alike on an invalidation, and a fill goes to one of them.
 - A fill waits at most 2 cycles for a tag slot instead of 16. A longer wait repeats waiting states and changes no order.
 - The pipeline model looks up block 1 only, and its pseudo-LRU state moves on fills only.
+- A line is known by its block alone, and directions are not modelled. Lines that part at a common branch and a fill that clears two matching ways are left to the testbench (``test=build`` and ``test=repeat_miss``).
 - One queued line. The builder is one step, so a line that is half built when a snoop arrives is covered by the queue's drop, and the extra cycle of build-port drop is not modelled.
 - A flush is raised in a cycle in which no snoop is open, so a flush waiting behind a snoop is modelled as a later flush. Its drop then starts later, which is the harsher case.
 - The core reset is modelled only in the message model, as one step. The reset sequence's cycles, the APB crossing, the counters and ``CTRL.ENABLE`` are not modelled.
