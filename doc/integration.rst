@@ -6,21 +6,21 @@ Kangasala-UOC is delivered as one hard block, ``uoc_top``, which contains four p
 Deliverables
 ------------
 
-Every view is built by the Makefile from the repository and the installed tools, and none of them is committed. ``LEVEL`` is ``uoc_top`` or ``uoc_bank``. The chip needs the top's views, and the bank's are there for flat timing and debug.
+Every view is built by the Makefile from the repository and the installed tools, and none of them is committed. ``make handoff`` builds both layouts and copies the views below into ``build/handoff/``. It takes the constraints from the last sign-off run, so ``make signoff`` must have run first, and it stops if a file is missing.
 
-==========================  ================================================  ====================================================
-View                        Files (for each level under ``build/LEVEL/``)     Contents
-==========================  ================================================  ====================================================
-database                    ``6_final.odb``, ``6_final.def``                  routed layout, the bank placed four times in the top
-GDS                         ``6_final.gds``                                   ``uoc_top`` merged with the banks and the macros
-LEF                         ``LEVEL.lef``                                     outline, pins, obstructions and power pins
-Liberty                     ``LEVEL_slow.lib``, ``_typical``, ``_fast``       timing model at each corner
-netlist                     written from ``6_final.odb``                      Verilog with the scan chains stitched
-SPEF                        ``6_final.spef``                                  extracted parasitics
-SDC                         ``constraints/LEVEL.sdc``                         one file, read with ``SIGNOFF_MODE`` set to ``func`` or ``shift``
-cell list                   ``flow/cell_list.py``                             writes the approved cell list from the installed libraries
-Vt mix                      sign-off report of each level                     instances by threshold voltage
-==========================  ================================================  ====================================================
+=========  =======================================================  ================================================================
+View       Files in ``build/handoff/``                              Contents
+=========  =======================================================  ================================================================
+GDS        ``6_final.gds``, ``uoc_bank.gds``                        the top merged with the banks and the macros, and the bank alone
+DEF        ``6_final.def``                                          routed top, the bank placed four times
+netlist    ``6_final.v``, ``uoc_bank.v``                            Verilog of each level with the scan chains stitched
+SPEF       ``6_final.spef``, ``uoc_bank.spef``                      extracted parasitics of each level
+LEF        ``uoc_bank.lef``                                         the bank's outline, pins, obstructions and power pins
+Liberty    ``uoc_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``   the bank's timing model at each corner
+SDC        ``LEVEL.MODE.sdc``                                       the constraints of each level (``uoc_top``, ``uoc_bank``) and mode (``func``, ``shift``) as the last sign-off run read them
+=========  =======================================================  ================================================================
+
+The bank's LEF and Liberty serve flat timing and debug of the top. The routed bank's DEF stays under ``build/uoc_bank/`` and is not copied, and the hand-off has no abstract or timing model of the whole top yet. Two more deliverables stay in the repository: ``flow/cell_list.py``, which writes the approved cell list from the installed libraries, and the Vt mix of each level, which is in its sign-off report.
 
 The slow corner is SS at 0.63 V and 100 C with 5% OCV, and the fast corner is FF. The macro views are the kit's typical-only views, derated by 10% at the other corners, so every figure that rests on them is an estimate.
 
@@ -38,7 +38,7 @@ Port            Requirement
 
 The ``clk`` pin is the root of the block's tree, at the north edge. Insertion delay from that pin to every register and macro is at most 595 ps and skew at most 100 ps, so the chip's tree can drive the pin as it drives the predictor's and the decoders' roots.
 
-Both resets are synchronised inside their own domain and act synchronously, so the clocks must run while a reset is asserted. Hold each reset low for at least two cycles of its own clock. The domains can be reset in either order or alone, and the specification gives what each reset alone does and the first cycle in which each port accepts a request again.
+Both resets are synchronised inside their own domain and act synchronously, so the clocks must run while a reset is asserted. At power-up both resets must be asserted together, and ``rst_n`` must stay low until the APB reset has taken effect, at least three ``apb_clk`` edges with ``apb_rst_n`` low. Otherwise the core can leave reset while the APB side still holds a power-up request and act on it. Later, either domain can be reset alone, for at least two cycles of its own clock. The specification gives what each reset alone does and the first cycle in which each port accepts a request again.
 
 Scan
 ----
@@ -102,10 +102,10 @@ The predictor
   The fetch port has no ready signal. Every cycle with ``fetch_valid`` high is a lookup, and every lookup accepted outside reset gets exactly one response on ``uop_valid`` seven cycles later, in order. Lookups driven during a core reset, and until the first accepted cycle that the specification gives, get no response, so the predictor must not wait for them.
 
 The decoders
-  The build port has no ready signal either. A group is dropped when the build queue is full, while a snoop, remap or flush is in progress, during a core reset, and when ``CTRL.ENABLE`` is clear. A dropped group costs only hit rate, because the lookup of that block misses and the decoders build it again. A line is framed by ``build_start`` and ``build_last``.
+  The build port has no ready signal either. A group is dropped when the build queue is full, while a snoop, remap or flush is in progress, during a core reset, and when ``CTRL.ENABLE`` is clear. A dropped group costs only hit rate, because the lookup of that block misses and the decoders build it again. A line is framed by ``build_start`` and ``build_last``. After a dropped group the builder takes nothing until a group with ``build_start``, so the decoders must set it on every group that begins at a lookup entry point.
 
 The L2
   The snoop port uses a valid and ready handshake. Keep ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` stable until ``snoop_ready`` is high, and expect exactly one ``snoop_ack`` for each accepted request, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 260 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.
 
 The APB bridge
-  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and an access to ``CTRL``, ``FLUSH`` or a counter waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set.
+  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and a ``CTRL`` write, a ``FLUSH`` write of 1 or a counter read waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set. After a reset of one domain alone, software writes ``CTRL`` again, because the APB register and the core's copy of ``ENABLE`` are each reset only with their own domain.
