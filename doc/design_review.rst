@@ -23,37 +23,37 @@ Findings
      - critical
      - The victim is never an entry that the committing line uses. Commits are serial, so no unfinished commit can own the victim either.
      - ``+test=shared_set_evict`` (both pages in one full set, then a snoop of P and a lookup that must miss). Protocol model property that every valid line has a valid entry for each page whose row holds its bit.
-     - Passes. Model not yet run.
+     - Passes. Both protocol models hold the property, and their variant that may evict the line's own entry fails it.
    * - 2
      - A flush reaches the core while a commit waits for its bank slot. The flush clears every valid bit, then the commit sets its own while its page entry is gone, so a later snoop of the page clears nothing. Lines in the builder and queue also commit after the flush.
      - critical
      - The flush applies the snoop's drop rule from its arrival in the core domain until the clear is done, and the APB write completes only after that.
      - ``+test=flush_sweep`` (flush arrival swept over every cycle of a commit, then a snoop and lookups). Flush as a message in the protocol model.
-     - Passes. Model not yet run.
+     - Passes. Both protocol models hold, and their variant in which the bank ignores ``fill_drop`` fails.
    * - 3
      - A lookup reads the tag macro at edge F-1 and the data macros at F. A fill that takes the tag macro at F and F+1 and writes data at F collides with it, so the lookup hits with wrong data or the fill loses slots 0 to 3.
      - critical
      - The fill's data write comes one edge after its second tag slot, on the data slot of a lookup that was already answered as a miss. All four data macros are written at once from the fill buffer.
      - ``+test=fill_collide`` (a lookup to one bank every cycle with fills forced into it, every hit checked against the model). Bank assertion that no data macro edge carries a read and a write.
-     - Fails (``LINES`` 32 of 64, misses in the all-hit window). The assertion held.
+     - Passes. The assertion held, and the pipeline model's data port property holds.
    * - 4
      - A loop misses on block A several times before A's first commit, so several copies of A are queued. Each fill picks a victim without comparing tags, two to four ways hold A, and the way encoder addresses a wrong way on the multiple hit.
      - major
-     - The fill reads the tag row first and reuses a way that already holds the same line. A bank assertion checks that at most one valid way matches.
-     - ``+test=repeat_miss`` (a loop that misses repeatedly before its first commit). The one-hot assertion in every run.
+     - The fill reads the tag row first. A valid way with the same tag and context whose directions agree with the new line's on every branch that both hold is the same line. Every such way is cleared at the victim choice and the line goes into the lowest of them, and otherwise into the pseudo-LRU way. Lines that part at a common branch stay side by side. A bank assertion checks that at most one valid way matches. Reusing only a way with an equal entry still let a shorter line of one path and a longer one both hit, and reusing any way at the entry point lost the other path's line.
+     - ``+test=repeat_miss`` (a loop that misses repeatedly before its first commit), ``+test=build`` (both directions of one entry point cached). The one-hot assertion in every run.
      - Passes. The assertion held in every run.
    * - 5
      - At eight slots a queued line fills its whole queue row, so its metadata (about 130 bits) has no place. Holding it in flops for 64 lines costs about 8,300 flops and a 64:1 mux, more than the whole top estimate.
      - major
      - Each queued line uses two rows, one for the micro-ops and one for the metadata, so the queue holds 32 lines and keeps no metadata in flops.
      - First synthesis of the top, with cells reported by unit against the 15,000 estimate.
-     - Line build unit 7,957 cells. Whole top not yet reported.
+     - Top synthesis 13,230 cells with the bank as a black box, 7,308 of them in the line build unit, against 15,000.
    * - 6
      - With a core reset alone, a snoop accepted just before the reset loses its acknowledge and the L2 hangs. A handshake can complete at the edge that enters reset. Lookups in the first cycles after ``rst_n`` rises get no response, and nothing says so.
      - critical
      - ``snoop_ready`` is low from the cycle in which the synchronised reset asserts, and an outstanding snoop is acknowledged in the first reset cycle. The specification gives the first cycle in which a lookup is accepted.
      - ``+test=reset_core`` (``rst_n`` asserted in each cycle of a snoop and during a handshake, lookups in each of the first four cycles after reset). ``+test=reset_apb`` for the APB domain alone.
-     - ``reset_core`` fails (``HITS`` reads 0). ``reset_apb`` fails on the earlier ``CTRL`` rule.
+     - Both pass.
    * - 7
      - Register groups behind a closed clock gate never see the synchronous reset, so random power-up valid bits survive it and a lookup can hit on an unwritten tag row.
      - major
@@ -63,9 +63,9 @@ Findings
    * - 8
      - Counted from the request, a second one-page snoop behind the first is acknowledged in 13 cycles, and one behind a 2 MB remap in about 270, against the 10 required.
      - major
-     - Latency counts from acceptance. The specification bounds how long ``snoop_ready`` stays low (one-page snoop, 2 MB remap, eviction), and the bench measures it.
+     - Latency counts from acceptance. The specification bounds how long ``snoop_ready`` stays low (one-page snoop, 2 MB remap), and the bench measures it. The plan let an eviction hold ``snoop_ready`` low for up to 10 cycles, but the design never lowers it for an eviction.
      - ``+test=snoop_back_to_back`` and ``+test=remap_2mb`` (a remap that matches every entry, then a snoop behind it), printing ``snoop_ack_latency`` and the longest ``snoop_ready`` low time.
-     - One-page snoop 7 cycles. The remap run fails on ``LINES``.
+     - Both pass. One-page snoop to acknowledge 7 cycles, ``snoop_ready`` low at most 6 cycles after a one-page request and 260 after a remap that matches every entry.
    * - 9
      - Just north of the output register the 65 um spine carries two north response buses, most of two south ones and the build port, about 3,080 wires against about 3,130 usable tracks. The south edge must hold about 1,120 pins, 82% of its M5 tracks.
      - critical
@@ -83,7 +83,7 @@ Findings
      - major
      - The estimates must hold these buffers, and the macro channels have rows for them. The top's count is 696 inputs once the tied write mask of the build queue is left out.
      - Hold repair at the fast corner on each placed level, counting the buffers on macro inputs.
-     - Bank 1,173 buffers, hold +8.4 ps. Top not yet run.
+     - Bank 1,173 buffers at the clock tree, hold +8.4 ps at sign-off. Top not yet signed off.
    * - 12
      - Banks of 167 x 129 um at the corners of a 420 x 280 um top leave 22 um between the bank rows, against the 12 um allowed.
      - minor
@@ -99,4 +99,6 @@ The review also worked these cases through the plan and found no fault: lookup h
 Status
 ------
 
-The testbench results are for the landed RTL and testbench, each run once with seed 1 in the simulator. The testbench still expects ``CTRL`` on the APB side, where it was before it moved to the core domain. The protocol model properties, the top's hold repair and every top run past placement are not yet made.
+All twelve testbench runs pass on the RTL at both levels, each once with seed 1, under sign-off's design and bench checks. They give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
+
+The bank's layout passes sign-off's placement, routing, timing, grid, IR drop (0.36% of its 1.0% share, an estimate on the per-macro power figures), DRC and LVS checks. DRC ran on 45 of the die's 221 windows, and LVS traced the metal to the cell pins without device extraction. The top's layout is being closed, and its runs are recorded under ``runs/``. Neither level has passed a full sign-off run yet, so the top's timing, IR drop, DRC and LVS, the netlist simulations, coverage and mutants are not yet judged, and neither is the four-state reset simulation from all ones.
