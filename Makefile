@@ -49,7 +49,7 @@ ci-early-uoc_top:
 # Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
 # Each sign-off runs alone, bank first, since the top's levels check reads the bank's run.
 .PHONY: layouts signoff signoff-uoc_bank signoff-uoc_top handoff
-layouts: uoc_bank-final uoc_bank-views uoc_top-final
+layouts: uoc_bank-final uoc_bank-views uoc_top-final uoc_top-views
 
 signoff-%:
 	signoff run signoff/$*.toml -j 8 --out $(SIGNOFF_OUT)/$*
@@ -64,7 +64,10 @@ HANDOFF_DIR := build/handoff
 handoff: layouts
 	@mkdir -p $(HANDOFF_DIR)
 	cp build/uoc_top/6_final.gds build/uoc_top/6_final.def build/uoc_top/6_final.v build/uoc_top/6_final.spef $(HANDOFF_DIR)/
+	cp build/uoc_top/uoc_top.lef build/uoc_top/uoc_top_slow.lib build/uoc_top/uoc_top_typical.lib \
+	  build/uoc_top/uoc_top_fast.lib $(HANDOFF_DIR)/
 	cp build/uoc_bank/6_final.gds $(HANDOFF_DIR)/uoc_bank.gds
+	cp build/uoc_bank/6_final.def $(HANDOFF_DIR)/uoc_bank.def
 	cp build/uoc_bank/6_final.v $(HANDOFF_DIR)/uoc_bank.v
 	cp build/uoc_bank/6_final.spef $(HANDOFF_DIR)/uoc_bank.spef
 	cp build/uoc_bank/uoc_bank.lef build/uoc_bank/uoc_bank_slow.lib build/uoc_bank/uoc_bank_typical.lib \
@@ -74,3 +77,7 @@ handoff: layouts
 	    cp $(SIGNOFF_OUT)/$$level/timing/$$mode/SS/effective.sdc $(HANDOFF_DIR)/$$level.$$mode.sdc || exit 1; \
 	  done; \
 	done
+	for level in $(LEVELS); do \
+	  python3 flow/checks/vt_mix.py build/$$level/6_final.v > $(HANDOFF_DIR)/$$level.vt_mix.txt || exit 1; \
+	done
+	cp flow/cell_list.py $(HANDOFF_DIR)/

@@ -20,6 +20,10 @@ check-cells-%: build/%/1_synth.v $(CELL_LIST)
 	  python3 flow/checks/check_cells.py $$design --cells $(CELL_LIST) --macro 'fake*' --macro uoc_bank || exit 1; \
 	done
 
+# Vt mix of the final netlist, SLVT at most 35% of the instances
+check-vt-%: build/%/6_final.v
+	python3 flow/checks/vt_mix.py $<
+
 # scan shift through every chain; the top shifts through the banks' final netlist too
 check-scan-uoc_bank: build/uoc_bank/$(SCAN_STAGE).v
 	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh uoc_bank $< $(CHECK_DIR)/scan_uoc_bank
@@ -66,6 +70,7 @@ check-early-%: build/%/$(TARGETS_STAGE).def
 check-cases: $(CELL_LIST)
 	@mkdir -p $(CHECK_DIR)/cases
 	! python3 flow/checks/check_cells.py tests/cases/cells_bad.v --cells $(CELL_LIST)
+	! python3 flow/checks/vt_mix.py tests/cases/vt_mix_bad.v
 	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh scan_small tests/cases/scan_small.v $(CHECK_DIR)/cases/scan_small
 	! SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh scan_gate_closed tests/cases/scan_gate_closed.v \
 	  $(CHECK_DIR)/cases/scan_gate_closed
@@ -75,5 +80,5 @@ check-cases: $(CELL_LIST)
 	  --lef $(FLOW_CELL_LEFS) tests/cases/targets_block.lef
 	@echo "check-cases: every bad input failed its check"
 
-checks: check-cells-uoc_bank check-cells-uoc_top check-scan-uoc_bank check-scan-uoc_top check-reset-x \
+checks: check-vt-uoc_bank check-vt-uoc_top check-cells-uoc_bank check-cells-uoc_top check-scan-uoc_bank check-scan-uoc_top check-reset-x \
   check-targets-uoc_bank check-targets-uoc_top check-flat-timing
