@@ -29,13 +29,19 @@ set clock_balance_tolerance 10
 set clock_delay_limit 24
 
 # Repair
-set setup_margin 0
+# In flat timing the port budgets count from the mean of all registers, the
+# banks' included, and the builder's build port paths lost 11 ps there, so the
+# top keeps 20 ps of setup in hand.
+set setup_margin 20
 set hold_margin 10
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+# Hold fell from 10 ps to 3 ps between the global-route estimates and the
+# extracted wires, so the routed top is repaired once more.
+set routed_hold_margin 10
 
 # Finishing
 set fill_cells {}
