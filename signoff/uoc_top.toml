@@ -87,3 +87,61 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [power]
 macro_mw.fakeram7_64x28 = 0.4
 macro_mw.fakeregfile_64x64 = 0.7
+
+# inputs that the function does not need
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts in whichever APB phase first finds the port idle, so one whose setup phase fell in the last cycle of an APB reset still completes; the enable phase adds nothing to that"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable register field is bit 0 (CTRL.ENABLE, FLUSH)"
+
+[[allow]]
+what = "unread_input"
+names = ["snoop_kind[0]"]
+reason = "a one-page snoop and a one-page remap invalidate alike and are counted together in SNOOPS; bit 1 alone tells a 2 MB remap"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "core reset pin, asynchronous, through the two-flop reset synchroniser of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_regs.u_reset_sync.stage1"]
+reason = "APB reset pin, asynchronous, through the two-flop reset synchroniser of the APB domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_regs.u_reset_sync.stage2"]
+reason = "the APB domain's synchronised reset clears the request register, whose crossing the core side synchronises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge", "u_apb_regs.request"]
+reason = "four-phase request and acknowledge of the APB crossing, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_word", "u_apb_regs.request_value"]
+reason = "the APB side loads the access word and value with the request and holds them until the acknowledge returns; the core reads them only behind its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.read_data"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "the core loads the read data at the edge that raises the acknowledge and holds it until the next request; the APB side samples it only behind its synchronised acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+reason = "the last flop of the APB domain's scan chain drives its scan output, which carries data only while shifting, when both clocks come from the tester at 100 MHz"
