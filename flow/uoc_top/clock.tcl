@@ -113,8 +113,8 @@ clock_tree_synthesis -clk_nets [get_name [output_net [get_name $spine_root]]] \
 
 # Balance the top's registers against the bank registers. A bank register is
 # clocked at the bank pin's arrival plus the block's own latency, which its
-# views give for the slow corner. Buffers go in front of the later branch's
-# root: the spine tree if the banks are later, the bank feeds if not.
+# views give for the slow corner. Delay buffers go in front of the earlier
+# branch at the hub: the spine feed if the banks are later, the bank feed if not.
 set latency_files [lsearch -all -inline $::env(BLOCK_LATENCY) */[$block_master getName]_slow.latency]
 if {[llength $latency_files] != 1} {
   error "clock: no slow-corner latency for [$block_master getName] in BLOCK_LATENCY"
