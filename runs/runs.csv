@@ -8,3 +8,10 @@ bank_route,uoc_bank,6_final,0.0238,0,0.0076,0,0,11096
 bank_route_signoff,uoc_bank,6_final,0.0375,0,0.0084,0,0,11008
 bank_gds_lef_pins,uoc_bank,6_final,0.0375,0,0.0084,0,112,11008
 bank_gds,uoc_bank,6_final,0.0375,0,0.0084,0,0,11008
+uoc_top_cts_stock,uoc_top,4_cts,-0.1274,-5.1422,0.0102,,,86842
+uoc_top_cts_trunk,uoc_top,4_cts,-0.0535,-1.4852,0.0102,,,86771
+uoc_top_first_route,uoc_top,5_2_route,,,,0,51,86940
+uoc_top_gds_banks_unplaced,uoc_top,6_final,0.0529,0,0.0085,0,,86940
+uoc_top_route_912e337,uoc_top,6_final,0.1138,0,0.0082,0,0,86894
+uoc_top_builder_flat_miss,uoc_top,6_final,0.0097,0,0.0037,0,0,87502
+uoc_top_route_signoff,uoc_top,6_final,0.0273,0,0.0138,0,0,87313
