@@ -10,9 +10,9 @@ FLAT_BANK_DIR ?= build/signoff/uoc_bank
 CHECK_MACRO_MODELS := $(wildcard macros/*.v)
 CHECK_ALL_MACROS := $(MACROS_uoc_bank) $(MACROS_uoc_top)
 
-.PHONY: check-cells-uoc_bank check-cells-uoc_top check-scan-uoc_bank check-scan-uoc_top check-reset-x \
-  check-targets-uoc_bank check-targets-uoc_top check-flat-timing check-early-uoc_bank check-early-uoc_top \
-  check-cases checks
+# Pattern rules (check-cells-%, check-vt-%, check-early-%) stay off .PHONY, since make skips pattern rules for phony targets.
+.PHONY: check-scan-uoc_bank check-scan-uoc_top check-reset-x check-targets-uoc_bank check-targets-uoc_top \
+  check-flat-timing check-cases checks
 
 # approved cells in every netlist and DEF of a level
 check-cells-%: build/%/1_synth.v $(CELL_LIST)
@@ -49,13 +49,15 @@ check-flat-timing:
 	@mkdir -p $(CHECK_DIR)
 	@for corner in slow fast; do \
 	  libs="$(call flow_cell_libs,SS) $(foreach macro,$(CHECK_ALL_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)"; \
+	  spef=SS; \
 	  if [ $$corner = fast ]; then \
+	    spef=FF; \
 	    libs="$(call flow_cell_libs,FF) $(foreach macro,$(CHECK_ALL_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)"; \
 	  fi; \
 	  CORNER=$$corner LIBS="$$libs" \
 	  LEF_FILES="$(FLOW_CELL_LEFS) $(foreach macro,$(CHECK_ALL_MACROS),$(FLOW_LEF_DIR)/$(macro).lef)" \
 	  TOP_NETLIST=$(FLAT_TOP_DIR)/layout/final.v BANK_NETLIST=$(FLAT_BANK_DIR)/layout/final.v \
-	  TOP_SPEF=$(FLAT_TOP_DIR)/parasitics/$$corner.spef BANK_SPEF=$(FLAT_BANK_DIR)/parasitics/$$corner.spef \
+	  TOP_SPEF=$(FLAT_TOP_DIR)/parasitics/$$spef.spef BANK_SPEF=$(FLAT_BANK_DIR)/parasitics/$$spef.spef \
 	  SDC_FILE=$(SDC_uoc_top) OUT=$(CHECK_DIR)/flat_timing/$$corner \
 	    $(PNR) flow/checks/flat_timing.tcl > $(CHECK_DIR)/flat_timing_$$corner.log 2>&1; \
 	  status=$$?; grep '^flat_timing' $(CHECK_DIR)/flat_timing_$$corner.log; \

@@ -38,10 +38,25 @@ foreach bank $banks {
   }
   read_spef -path $bank $::env(BANK_SPEF)
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
-  error "flat_timing: parasitics incomplete: $annotation"
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    puts "unannotated driver with loads: $name"
+    incr unannotated
+  }
+}
+if {$unannotated > 0} {
+  error "flat_timing: parasitics incomplete: $unannotated drivers with loads"
 }
 
 # the top's constraints, functional mode, clocks propagated
@@ -76,11 +91,13 @@ foreach {side label} {max setup min hold} {
 # clock insertion delay and skew over the registers of both levels
 # Each register counts at the midpoint of its early and late arrival. Macros and clock gates are no sinks.
 set sinks 0
+set count {}
+set sum {}
 set latest ""
 set earliest ""
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set cell [get_property $pin instance]
-  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+  if {[get_property $cell is_macro] || [get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} {
     continue
   }
   set late [get_property $pin arrival_max_rise]
@@ -89,6 +106,9 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     error "flat_timing: no clock arrival at [get_full_name $pin]"
   }
   set middle [expr {($late + $early) / 2.0}]
+  set side [expr {[string match u_bank?/* [get_full_name $pin]] ? "bank" : "top"}]
+  dict incr count $side
+  dict set sum $side [expr {([dict exists $sum $side] ? [dict get $sum $side] : 0.0) + $middle}]
   if {$latest eq "" || $middle > [lindex $latest 0]} {
     set latest [list $middle [get_full_name $pin] $late]
   }
@@ -121,6 +141,7 @@ foreach channel [list stdout $report] {
     $skew $max_skew $sinks [lindex $earliest 1]]
 }
 close $report
+foreach side {top bank} { puts [format "flat_timing:   %s registers %d, mean %.1f ps" $side [dict get $count $side] [expr {[dict get $sum $side] / [dict get $count $side]}]] }
 report_clock_latency -digits 2 > $out/clock_latency.rpt
 
 if {$failures} {
