@@ -51,8 +51,10 @@ ci-early-uoc_top:
 .PHONY: layouts signoff signoff-uoc_bank signoff-uoc_top handoff
 layouts: uoc_bank-final uoc_bank-views uoc_top-final uoc_top-views
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 signoff-%:
-	signoff run signoff/$*.toml -j 8 --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml -j 8 --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS)
 
 signoff: layouts
 	$(MAKE) --no-print-directory signoff-uoc_bank
