@@ -48,7 +48,8 @@ ci-early-uoc_top:
 
 # Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
 # Each sign-off runs alone, bank first, since the top's levels check reads the bank's run.
-.PHONY: layouts signoff signoff-uoc_bank signoff-uoc_top handoff
+# signoff-% stays off .PHONY, since make skips pattern rules for phony targets
+.PHONY: layouts signoff handoff
 layouts: uoc_bank-final uoc_bank-views uoc_top-final uoc_top-views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
