@@ -19,10 +19,10 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's checks"
 	@echo "make model     protocol models (outside CI)"
 
-# sign-off of the sources at one level: lock, design and bench
-SOURCE_CHECKS ?= lock,design,bench
+# sign-off of the sources at one level: lock, design, bench, coverage and mutants
+SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 bench-signoff-%:
-	signoff run signoff/$*.toml --only $(SOURCE_CHECKS) -j 4 --out $(SIGNOFF_OUT)/$*.sources
+	signoff run signoff/$*.toml --only $(SOURCE_CHECKS) -j 6 --out $(SIGNOFF_OUT)/$*.sources
 
 bench-signoff: $(addprefix bench-signoff-,$(LEVELS))
 

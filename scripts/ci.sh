@@ -6,9 +6,12 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(
+# The two levels' source checks (mutants are most of CI's time) run side by side, the rest in turn.
+parallel=(
   "sources-bank:bench-signoff-uoc_bank"
   "sources-top:bench-signoff-uoc_top"
+)
+steps=(
   "cell-list-cases:check-cases"
   "reset-from-x:check-reset-x"
   "bank-placed:ci-place-uoc_bank"
@@ -21,20 +24,40 @@ steps=(
 
 passed=0
 failed=0
+
+record() {
+  local name=$1 result=$2 seconds=$3
+  echo "$result $name ($seconds s)"
+  if [[ $result == PASS ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+start=$(date +%s)
+pids=()
+for step in "${parallel[@]}"; do
+  make --no-print-directory "${step#*:}" > "build/ci/${step%%:*}.log" 2>&1 &
+  pids+=($!)
+done
+for index in "${!parallel[@]}"; do
+  if wait "${pids[$index]}"; then
+    record "${parallel[$index]%%:*}" PASS $(( $(date +%s) - start ))
+  else
+    record "${parallel[$index]%%:*}" FAIL $(( $(date +%s) - start ))
+  fi
+done
+
 for step in "${steps[@]}"; do
   name=${step%%:*}
   target=${step#*:}
   start=$(date +%s)
   if make --no-print-directory "$target" > "build/ci/$name.log" 2>&1; then
-    result=PASS
-    passed=$((passed + 1))
+    record "$name" PASS $(( $(date +%s) - start ))
   else
-    result=FAIL
-    failed=$((failed + 1))
-  fi
-  echo "$result $name ($(( $(date +%s) - start )) s)"
-  if [[ $result == FAIL ]]; then
-    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    record "$name" FAIL $(( $(date +%s) - start ))
   fi
 done
 
