@@ -19,9 +19,16 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's checks"
 	@echo "make model     protocol models (outside CI)"
 
+# Sign-off reads the SRAMs through copies of their views whose placeholder energies are zero,
+# so that power and drop rest on the specified macro power alone (power.macro_mw).
+MACRO_POWER_NAMES := fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
+MACRO_POWER_LIBS := $(addprefix build/macros/,$(addsuffix .lib,$(MACRO_POWER_NAMES)))
+build/macros/%.lib: flow/macro_power.py
+	python3 flow/macro_power.py $(FLOW_LIB_DIR)/$*.lib $@
+
 # sign-off of the sources at one level: lock, design, bench, coverage and mutants
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
-bench-signoff-%:
+bench-signoff-%: $(MACRO_POWER_LIBS)
 	signoff run signoff/$*.toml --only $(SOURCE_CHECKS) -j 6 --out $(SIGNOFF_OUT)/$*.sources
 
 bench-signoff: $(addprefix bench-signoff-,$(LEVELS))
@@ -38,11 +45,11 @@ ci-eq-uoc_bank: uoc_bank-eq-global
 ci-targets-uoc_bank: uoc_bank-place
 	$(MAKE) --no-print-directory check-targets-uoc_bank TARGETS_STAGE=3_2_detail
 
-ci-early-uoc_bank: uoc_bank-place
+ci-early-uoc_bank: uoc_bank-place $(MACRO_POWER_LIBS)
 	signoff run signoff/uoc_bank.toml --early build/uoc_bank/3_2_detail.def --out $(SIGNOFF_OUT)/uoc_bank.early
 
 # CI does not build the bank's views, so the top is synthesized with the bank as a black box from its RTL ports.
-ci-early-uoc_top:
+ci-early-uoc_top: $(MACRO_POWER_LIBS)
 	$(MAKE) --no-print-directory uoc_top-synth BLOCK_VIEWS_uoc_top=
 	signoff run signoff/uoc_top.toml --early build/uoc_top/1_synth.v --out $(SIGNOFF_OUT)/uoc_top.early
 
@@ -54,7 +61,7 @@ layouts: uoc_bank-final uoc_bank-views uoc_top-final uoc_top-views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
-signoff-%:
+signoff-%: $(MACRO_POWER_LIBS)
 	signoff run signoff/$*.toml -j 8 --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS)
 
 signoff: layouts

@@ -85,7 +85,18 @@ module uoc_bank_backptr
   assign clear_low = second;
   assign clear_mask = rdata;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(first_read && second));
+  // Checks start once the reset has been seen for four cycles, since the state is arbitrary before it.
+  bit [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd4) !(first_read && second));
 
   // fill read-modify-write
   assign line = {line_set, line_way};

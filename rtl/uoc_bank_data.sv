@@ -53,7 +53,18 @@ module uoc_bank_data
     );
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read && data_write));
+  // Checks start once the reset has been seen for four cycles, since the state is arbitrary before it.
+  bit [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd4) !(read && data_write));
 
   // Every slot's off + disp is formed beside the search for the first two taken micro-ops, whose sums
   // are the run offsets. For a slot that is no branch the sum is replaced by its own disp, which is then

@@ -116,7 +116,18 @@ module uoc_bank_tag
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (hit_way & (hit_way - 4'd1)) == 4'd0);
+  // Checks start once the reset has been seen for four cycles, since the state is arbitrary before it.
+  bit [2:0] reset_cycles = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= (reset_cycles == 3'd4) ? 3'd4 : 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd4) (hit_way & (hit_way - 4'd1)) == 4'd0);
 
   // answer stage
   always_ff @(posedge clk) begin

@@ -37,10 +37,12 @@ load_ff = 10
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
+lib = { slow = "build/macros/fakeram_256x128.lib", typical = "build/macros/fakeram_256x128.lib", fast = "build/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
+lib = { slow = "build/macros/fakeram7_64x256.lib", typical = "build/macros/fakeram7_64x256.lib", fast = "build/macros/fakeram7_64x256.lib" }
 
 # the top's macros, for the bench that tests the bank where it stands
 
@@ -60,7 +62,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# power of each macro for the drop analysis, the specification's estimates
+# power of each macro for the drop analysis, the specification's estimates; the macros' own
+# views carry no energy (flow/macro_power.py), so these figures are their whole power
 
 [power]
 macro_mw.fakeram_256x128 = 2.2

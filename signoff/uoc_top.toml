@@ -55,18 +55,22 @@ output_ns = [0.0, 0.500]
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
+lib = { slow = "build/macros/fakeram_256x128.lib", typical = "build/macros/fakeram_256x128.lib", fast = "build/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
+lib = { slow = "build/macros/fakeram7_64x256.lib", typical = "build/macros/fakeram7_64x256.lib", fast = "build/macros/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.v"]
+lib = { slow = "build/macros/fakeram7_64x28.lib", typical = "build/macros/fakeram7_64x28.lib", fast = "build/macros/fakeram7_64x28.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "uoc_bank"
@@ -82,7 +86,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# power of each macro for the drop analysis, the specification's estimates
+# power of each macro for the drop analysis, the specification's estimates; the macros' own
+# views carry no energy (flow/macro_power.py), so these figures are their whole power
 
 [power]
 macro_mw.fakeram7_64x28 = 0.4
@@ -107,6 +112,13 @@ reason = "a one-page snoop and a one-page remap invalidate alike and are counted
 
 # clock-domain crossings
 
+# The scan output entry comes first, so that it takes the APB chain's last flop whichever register the stitching puts there.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+reason = "the last flop of the APB domain's scan chain drives its scan output, which carries data only while shifting, when both clocks come from the tester at 100 MHz"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -118,11 +130,6 @@ scheme = "reset"
 from = ["apb_rst_n"]
 to = ["u_apb_regs.u_reset_sync.stage1"]
 reason = "APB reset pin, asynchronous, through the two-flop reset synchroniser of the APB domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_regs.u_reset_sync.stage2"]
-reason = "the APB domain's synchronised reset clears the request register, whose crossing the core side synchronises"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -139,9 +146,3 @@ scheme = "qualified"
 from = ["u_apb_bridge.read_data"]
 to = ["u_apb_regs.apb_prdata"]
 reason = "the core loads the read data at the edge that raises the acknowledge and holds it until the next request; the APB side samples it only behind its synchronised acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.*"]
-to = ["scan_out"]
-reason = "the last flop of the APB domain's scan chain drives its scan output, which carries data only while shifting, when both clocks come from the tester at 100 MHz"
