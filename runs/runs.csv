@@ -8,6 +8,9 @@ bank_route,uoc_bank,6_final,0.0238,0,0.0076,0,0,11096
 bank_route_signoff,uoc_bank,6_final,0.0375,0,0.0084,0,0,11008
 bank_gds_lef_pins,uoc_bank,6_final,0.0375,0,0.0084,0,112,11008
 bank_gds,uoc_bank,6_final,0.0375,0,0.0084,0,0,11008
+uoc_top_place,uoc_top,3_2_detail,0.1115,0,-0.0003,0,,86534
+uoc_top_place_rows_tight,uoc_top,3_2_detail,0.1259,0,0.0005,0,,86539
+uoc_top_or_fenced,uoc_top,3_2_detail,0.1319,0,0.0004,0,,86612
 uoc_top_cts_stock,uoc_top,4_cts,-0.1274,-5.1422,0.0102,,,86842
 uoc_top_cts_trunk,uoc_top,4_cts,-0.0535,-1.4852,0.0102,,,86771
 uoc_top_first_route,uoc_top,5_2_route,,,,0,51,86940
