@@ -26,6 +26,9 @@ MACRO_POWER_LIBS := $(addprefix build/macros/,$(addsuffix .lib,$(MACRO_POWER_NAM
 build/macros/%.lib: flow/macro_power.py
 	python3 flow/macro_power.py $(FLOW_LIB_DIR)/$*.lib $@
 
+.PHONY: macro-views
+macro-views: $(MACRO_POWER_LIBS)
+
 # sign-off of the sources at one level: lock, design, bench, coverage and mutants
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 bench-signoff-%: $(MACRO_POWER_LIBS)

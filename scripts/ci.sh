@@ -36,6 +36,9 @@ record() {
   fi
 }
 
+# views that both parallel runs read are made once beforehand
+make --no-print-directory macro-views > build/ci/macro-views.log 2>&1 || { cat build/ci/macro-views.log; exit 1; }
+
 start=$(date +%s)
 pids=()
 for step in "${parallel[@]}"; do
