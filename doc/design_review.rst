@@ -83,7 +83,7 @@ Findings
      - major
      - The estimates must hold these buffers, and the macro channels have rows for them. The top's count is 696 inputs once the tied write mask of the build queue is left out.
      - Hold repair at the fast corner on each placed level, counting the buffers on macro inputs.
-     - Bank 1,173 buffers at the clock tree, hold +8.4 ps at sign-off. Top not yet signed off.
+     - Hold met at sign-off: +7.4 ps in the bank and +11.9 ps at the top (full sign-off of commit b760c6f).
    * - 12
      - Banks of 167 x 129 um at the corners of a 420 x 280 um top leave 22 um between the bank rows, against the 12 um allowed.
      - minor
@@ -101,4 +101,4 @@ Status
 
 All twelve testbench runs pass on the RTL at both levels, each once with seed 1, under sign-off's design and bench checks. They give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
 
-The bank's layout passes sign-off's placement, routing, timing, grid, IR drop (0.36% of its 1.0% share, an estimate on the per-macro power figures), DRC and LVS checks. DRC ran on 45 of the die's 221 windows, and LVS traced the metal to the cell pins without device extraction. The top's layout is being closed, and its runs are recorded under ``runs/``. Neither level has passed a full sign-off run yet, so the top's timing, IR drop, DRC and LVS, the netlist simulations, coverage and mutants are not yet judged, and neither is the four-state reset simulation from all ones.
+Both levels passed a full sign-off run of commit b760c6f (SIGNOFF PASS, see the run record of the full sign-off): timing in both modes at SS and FF, IR drop (0.49% in the bank against 1.0%, 1.20% at the top against 1.5%, estimates on the per-macro power figures), DRC on the windows that the sign-off command samples, LVS traced to the cell pins without device extraction, gate-level runs of the bench from three random starts and from all ones, coverage and mutants. The project's own checks passed on the same build. The four-state reset simulation was run from all X only.
