@@ -20,6 +20,7 @@ module uoc_bank
   // response, zero when not answering
   output logic                     resp_valid,
   output logic                     resp_hit,
+  output logic                     resp_busy,
   output logic [COUNT_W-1:0]       resp_count,
   output logic [SLOTS*XUOP_W-1:0]  resp_data,
 
@@ -63,6 +64,7 @@ module uoc_bank
   logic [WAYS-1:0]         hit_way;
   logic                    answer_valid;
   logic                    answer_hit;
+  logic                    answer_busy;
   logic [COUNT_W-1:0]      answer_count;
   logic [31:0]             answer_start;
   logic                    choose;
@@ -106,6 +108,7 @@ module uoc_bank
     .hit_way      (hit_way),
     .answer_valid (answer_valid),
     .answer_hit   (answer_hit),
+    .answer_busy  (answer_busy),
     .answer_count (answer_count),
     .answer_start (answer_start)
   );
@@ -141,10 +144,12 @@ module uoc_bank
     .line_data    (line_data),
     .answer_valid (answer_valid),
     .answer_hit   (answer_hit),
+    .answer_busy  (answer_busy),
     .answer_count (answer_count),
     .answer_start (answer_start),
     .resp_valid   (resp_valid),
     .resp_hit     (resp_hit),
+    .resp_busy    (resp_busy),
     .resp_count   (resp_count),
     .resp_data    (resp_data)
   );

@@ -20,12 +20,14 @@ module uoc_bank_data
   // answer from the tag compare
   input  logic                      answer_valid,
   input  logic                      answer_hit,
+  input  logic                      answer_busy,
   input  logic [COUNT_W-1:0]        answer_count,
   input  logic [31:0]               answer_start,
 
   // response
   output logic                      resp_valid,
   output logic                      resp_hit,
+  output logic                      resp_busy,
   output logic [COUNT_W-1:0]        resp_count,
   output logic [SLOTS*XUOP_W-1:0]   resp_data
 );
@@ -106,6 +108,7 @@ module uoc_bank_data
   // expansion stage
   logic                  expand_valid;
   logic                  expand_hit;
+  logic                  expand_busy;
   logic [COUNT_W-1:0]    expand_count;
   logic [31:0]           expand_start;
   logic [23:0]           expand_first;
@@ -121,9 +124,11 @@ module uoc_bank_data
     if (reset) begin
       expand_valid <= 1'b0;
       expand_hit <= 1'b0;
+      expand_busy <= 1'b0;
     end else begin
       expand_valid <= answer_valid;
       expand_hit <= answer_hit;
+      expand_busy <= answer_busy;
     end
   end
 
@@ -182,9 +187,11 @@ module uoc_bank_data
     if (reset) begin
       resp_valid <= 1'b0;
       resp_hit <= 1'b0;
+      resp_busy <= 1'b0;
     end else begin
       resp_valid <= expand_valid;
       resp_hit <= expand_hit;
+      resp_busy <= expand_busy;
     end
   end
 

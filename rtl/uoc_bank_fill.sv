@@ -2,6 +2,8 @@
 // sequence then reads the set's tag row in a first tag-macro slot, picks the victim way and merges the
 // new entry into the row, writes the row back in a second slot and the line data one edge later. The
 // valid bit is set once the back-pointer rows are written, and fill_done answers every fill, dropped or not.
+// A line whose exact entry is already valid in the set is kept where it is, and only its back-pointer
+// bits are written.
 module uoc_bank_fill
   import uoc_pkg::*;
 (
@@ -62,7 +64,8 @@ module uoc_bank_fill
     PICK_WAY,
     WRITE_ROW,
     WRITE_DATA,
-    WAIT_LINK
+    WAIT_LINK,
+    KEEP_LINK
   } step_t;
 
   step_t                   step;
@@ -75,6 +78,8 @@ module uoc_bank_fill
   logic                    abandon;
   logic [ENTRY_W-1:0]      entry;
   logic [WAYS-1:0]         same;
+  logic [WAYS-1:0]         identical;
+  logic                    keep;
   logic [ENTRY_W-1:0]      way_entry;
   logic [1:0]              common;
   logic                    first_apart;
@@ -171,7 +176,11 @@ module uoc_bank_fill
           end
         end
         PICK_WAY: begin
-          step <= WRITE_ROW;
+          if (keep) begin
+            step <= KEEP_LINK;
+          end else begin
+            step <= WRITE_ROW;
+          end
         end
         WRITE_ROW: begin
           if (take) begin
@@ -183,7 +192,7 @@ module uoc_bank_fill
         WRITE_DATA: begin
           step <= WAIT_LINK;
         end
-        WAIT_LINK: begin
+        WAIT_LINK, KEEP_LINK: begin
           if (link_done) begin
             step <= IDLE;
           end
@@ -205,6 +214,9 @@ module uoc_bank_fill
   // hit both lines, that is when their directions agree on every branch that
   // both hold. Lines that part at a common branch stay side by side, and a
   // shorter line can match two of those, so every matching way is cleared.
+  // A same way whose entry is equal in every bit already holds the line. It is
+  // then the only same way, since every fill clears the others, so it is the
+  // victim and masking it leaves every valid bit as it is.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_entry = tag_rdata[ENTRY_W*w +: ENTRY_W];
@@ -212,11 +224,12 @@ module uoc_bank_fill
       first_apart = (common != 2'd0) & (way_entry[11] != entry[11]);
       second_apart = (common == 2'd2) & (way_entry[12] != entry[12]);
       same[w] = set_valid[w] & (way_entry[ENTRY_W-1:13] == entry[ENTRY_W-1:13]) & !first_apart & !second_apart;
+      identical[w] = same[w] & (way_entry[12:0] == entry[12:0]);
     end
     victim = lru_way;
     victim_ways = WAYS'(1) << lru_way;
     if (|same) begin
-      victim_ways = same;
+      victim_ways = same & ~identical;
       for (int w = WAYS - 1; w >= 0; w--) begin
         if (same[w]) begin
           victim = WAY_W'(w);
@@ -231,6 +244,10 @@ module uoc_bank_fill
       end
     end
   end
+
+  // A kept line is never set valid again by its fill, so a snoop that clears it during the
+  // back-pointer update leaves it invalid.
+  assign keep = |identical;
 
   // row and way registers
   logic row_clock;
@@ -251,7 +268,7 @@ module uoc_bank_fill
   assign link_start = choose & !drop;
   assign data_write = step == WRITE_DATA && !drop;
   assign line_valid = step == WAIT_LINK && link_done && !drop;
-  assign finish = line_valid | abandon;
+  assign finish = ((step == WAIT_LINK || step == KEEP_LINK) && link_done && !drop) | abandon;
 
   always_ff @(posedge clk) begin
     if (reset) begin

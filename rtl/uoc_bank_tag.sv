@@ -1,6 +1,6 @@
 // A lookup reads the set's tag row at the end of its tag stage and compares the four entries with its
 // address, context and directions in the next cycle, where the hit way also addresses the data macros.
-// The fill shares the tag macro, and a lookup whose tag stage the fill takes is carried on as a miss.
+// The fill shares the tag macro, and a lookup whose tag stage the fill takes is carried on as a busy miss.
 module uoc_bank_tag
   import uoc_pkg::*;
 (
@@ -30,6 +30,7 @@ module uoc_bank_tag
   // answer, one stage after the compare
   output logic                      answer_valid,
   output logic                      answer_hit,
+  output logic                      answer_busy,
   output logic [COUNT_W-1:0]        answer_count,
   output logic [31:0]               answer_start
 );
@@ -134,9 +135,11 @@ module uoc_bank_tag
     if (reset) begin
       answer_valid <= 1'b0;
       answer_hit <= 1'b0;
+      answer_busy <= 1'b0;
     end else begin
       answer_valid <= compare_busy;
       answer_hit <= |hit_way;
+      answer_busy <= compare_busy & !compare_read;
     end
   end
 
