@@ -2,7 +2,8 @@
 // build queue row of its line, slot k in queue macro k, so no micro-op is held in flops.
 // The line in progress keeps only its metadata here, and a line's metadata row is written
 // in the cycle that closes it. A dropped group takes the line in progress with it, and
-// every later group is dropped too until one with build_start opens a line again.
+// every later group is dropped too until one with build_start opens a line again, or after
+// a reset or a drop window until one with both build_start and build_fresh.
 module uoc_lc_builder
   import uoc_pkg::*;
 (
@@ -19,6 +20,9 @@ module uoc_lc_builder
   input  logic [VA_W-1:1]        build_addr,
   input  logic [CTX_W-1:0]       build_ctx,
   input  logic [PPN_W-1:0]       build_ppn,
+  input  logic                   build_two_pages,
+  input  logic [PPN_W-1:0]       build_second_ppn,
+  input  logic                   build_fresh,
 
   input  logic [5:0]             used,
 
@@ -59,19 +63,25 @@ module uoc_lc_builder
   logic [VA_W-1:1]        in_addr;
   logic [CTX_W-1:0]       in_ctx;
   logic [PPN_W-1:0]       in_ppn;
+  logic                   in_two;
+  logic [PPN_W-1:0]       in_second;
+  logic                   in_fresh;
 
   always_ff @(posedge clk) begin
     in_valid <= build_valid & ~rst;
   end
 
   always_ff @(posedge clk) begin
-    in_start <= build_start;
-    in_last  <= build_last;
-    in_count <= build_count;
-    in_uops  <= build_uops;
-    in_addr  <= build_addr;
-    in_ctx   <= build_ctx;
-    in_ppn   <= build_ppn;
+    in_start  <= build_start;
+    in_last   <= build_last;
+    in_count  <= build_count;
+    in_uops   <= build_uops;
+    in_addr   <= build_addr;
+    in_ctx    <= build_ctx;
+    in_ppn    <= build_ppn;
+    in_two    <= build_two_pages;
+    in_second <= build_second_ppn;
+    in_fresh  <= build_fresh;
   end
 
   // line in progress
@@ -89,6 +99,7 @@ module uoc_lc_builder
   logic [VA_W-1:9]    line_target;
   logic [8:1]         run_low;
   logic               skip;
+  logic               stale;
 
   // micro-op fields
   logic [3:0] present;
@@ -255,21 +266,45 @@ module uoc_lc_builder
     end
   end
 
+  // Pages of the group against the line's. A line on one page keeps ppn1 equal to ppn0, so
+  // all five compares run side by side and none waits for line_two or in_two.
+  logic             first_page0;
+  logic             first_page1;
+  logic             second_page0;
+  logic             second_page1;
+  logic             second_first;
+  logic             new_first;
+  logic             new_second;
+  logic             third_page;
+  logic             group_two;
+  logic [PPN_W-1:0] group_ppn1;
+  logic             union_two;
+  logic [PPN_W-1:0] union_ppn1;
+
+  assign first_page0  = in_ppn == line_ppn0;
+  assign first_page1  = in_ppn == line_ppn1;
+  assign second_page0 = in_second == line_ppn0;
+  assign second_page1 = in_second == line_ppn1;
+  assign second_first = in_second == in_ppn;
+  assign new_first    = ~first_page0 & ~first_page1;
+  assign new_second   = in_two & ~second_page0 & ~second_page1 & ~second_first;
+  assign third_page   = (line_two & (new_first | new_second)) | (new_first & new_second);
+
+  // pages of a new line and of the line in progress with the group
+  assign group_two  = in_two & ~second_first;
+  assign group_ppn1 = in_two ? in_second : in_ppn;
+  assign union_two  = line_two | new_first | new_second;
+  assign union_ppn1 = new_first ? in_ppn : (new_second ? in_second : line_ppn1);
+
   // close before the group
   logic line_open;
   logic region_differs;
-  logic same_page0;
-  logic same_page1;
-  logic third_page;
   logic third_branch_first;
   logic close_before;
   logic fresh;
 
   assign line_open          = line_count != '0;
   assign region_differs     = in_addr[VA_W-1:33] != line_start[VA_W-1:33];
-  assign same_page0         = in_ppn == line_ppn0;
-  assign same_page1         = in_ppn == line_ppn1;
-  assign third_page         = line_two & ~same_page0 & ~same_page1;
   assign third_branch_first = line_nbr[1] & is_br[0];
   assign close_before       = line_closed
                             | (line_open & in_valid & (in_start | region_differs | third_page | third_branch_first | far_line[0]));
@@ -339,6 +374,7 @@ module uoc_lc_builder
   logic fresh_bad;
   logic line_bad;
   logic rest_far;
+  logic stale_drop;
   logic group_drop;
   logic group_ok;
   logic full;
@@ -348,7 +384,8 @@ module uoc_lc_builder
   assign rest_far   = |(group_far & ~((4'd1 << take_line) - 4'd1));
   assign fresh_bad  = (third_fresh < group_size) | (group_far != '0) | ~(close_before ? room_two : room_one);
   assign line_bad   = split_line & (~room_two | ({1'b0, rest} > line_count) | (rest_br > 3'd2) | rest_far);
-  assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (skip & ~in_start)
+  assign stale_drop = stale & ~(in_start & in_fresh);
+  assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (skip & ~in_start) | stale_drop
                     | (fresh ? fresh_bad : line_bad);
   assign group_ok   = in_valid & ~group_drop;
   assign full       = ~fresh & ((line_count + {1'b0, take_line}) == COUNT_W'(SLOTS));
@@ -413,9 +450,9 @@ module uoc_lc_builder
   assign grp_ctx   = fresh ? in_ctx : line_ctx;
   assign grp_count = position + {1'b0, take};
   assign grp_nbr   = base_branches + taken_br;
-  assign grp_two   = ~fresh & (line_two | ~same_page0);
+  assign grp_two   = fresh ? group_two : union_two;
   assign grp_ppn0  = fresh ? in_ppn : line_ppn0;
-  assign grp_ppn1  = (~fresh & line_two) ? line_ppn1 : in_ppn;
+  assign grp_ppn1  = fresh ? group_ppn1 : union_ppn1;
 
   // metadata of the line closed before the group
   assign old_start = line_start;
@@ -482,6 +519,16 @@ module uoc_lc_builder
     end
   end
 
+  // Groups decoded from old bytes can still arrive after a snoop_ack, so the flag is cleared
+  // only by a group with build_start and build_fresh outside the drop window.
+  always_ff @(posedge clk) begin
+    if (purge) begin
+      stale <= 1'b1;
+    end else if (in_valid && in_start && in_fresh) begin
+      stale <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (purge) begin
       line_count  <= '0;
@@ -495,7 +542,7 @@ module uoc_lc_builder
       line_closed <= in_last;
       line_nbr    <= rest_br[1:0];
       line_dirs   <= rest_dirs;
-      line_two    <= 1'b0;
+      line_two    <= group_two;
       line_taken  <= rest_taken;
     end else if (group_ok && !grp_close) begin
       line_count  <= grp_count;
@@ -540,7 +587,7 @@ module uoc_lc_builder
       line_start <= rest_start;
       line_ctx   <= in_ctx;
       line_ppn0  <= in_ppn;
-      line_ppn1  <= in_ppn;
+      line_ppn1  <= group_ppn1;
       line_run   <= in_addr[7:1] + end_base;
     end else if (group_ok) begin
       line_start <= grp_start;

@@ -9,11 +9,13 @@ module uoc_return
   input  logic                    north_valid,
   input  logic                    north_hit,
   input  logic [COUNT_W-1:0]      north_count,
+  input  logic                    north_busy,
   input  logic [SLOTS*XUOP_W-1:0] north_data,
 
   input  logic                    south_valid,
   input  logic                    south_hit,
   input  logic [COUNT_W-1:0]      south_count,
+  input  logic                    south_busy,
   input  logic [SLOTS*XUOP_W-1:0] south_data,
 
   input  logic                    disabled_miss,
@@ -21,6 +23,7 @@ module uoc_return
   output logic                    uop_valid,
   output logic                    uop_hit,
   output logic [COUNT_W-1:0]      uop_count,
+  output logic                    uop_busy,
   output logic [SLOTS*XUOP_W-1:0] uop_data
 );
 
@@ -43,10 +46,12 @@ module uoc_return
       uop_valid <= 1'b0;
       uop_hit <= 1'b0;
       uop_count <= '0;
+      uop_busy <= 1'b0;
     end else begin
       uop_valid <= answer;
       uop_hit <= north_hit | south_hit;
       uop_count <= north_count | south_count;
+      uop_busy <= north_busy | south_busy;
     end
   end
 

@@ -14,6 +14,7 @@ module uoc_top
   output logic                     uop_valid,
   output logic                     uop_hit,
   output logic [COUNT_W-1:0]       uop_count,
+  output logic                     uop_busy,
   output logic [SLOTS*XUOP_W-1:0]  uop_data,
 
   // decoder build port, south edge
@@ -25,6 +26,9 @@ module uoc_top
   input  logic [VA_W-1:1]          build_addr,
   input  logic [CTX_W-1:0]         build_ctx,
   input  logic [PPN_W-1:0]         build_ppn,
+  input  logic                     build_two_pages,
+  input  logic [PPN_W-1:0]         build_second_ppn,
+  input  logic                     build_fresh,
 
   // snoop, east edge
   input  logic                     snoop_valid,
@@ -116,51 +120,55 @@ module uoc_top
   logic                   ev_evict;
 
   uoc_line_ctl u_line_ctl (
-    .clk           (clk),
-    .rst           (core_reset),
-    .scan_en       (scan_en),
-    .enable        (enable),
-    .flush_req     (flush_req),
-    .flush_done    (flush_done),
-    .build_valid   (build_valid),
-    .build_start   (build_start),
-    .build_last    (build_last),
-    .build_count   (build_count),
-    .build_uops    (build_uops),
-    .build_addr    (build_addr),
-    .build_ctx     (build_ctx),
-    .build_ppn     (build_ppn),
-    .snoop_valid   (snoop_valid),
-    .snoop_kind    (snoop_kind),
-    .snoop_ppn     (snoop_ppn),
-    .snoop_ready   (snoop_ready),
-    .snoop_ack     (snoop_ack),
-    .fill_valid    (fill_valid),
-    .fill_beat     (fill_beat),
-    .fill_data     (fill_data),
-    .fill_set      (fill_set),
-    .fill_entry    (fill_entry),
-    .fill_page0    (fill_page0),
-    .fill_page1    (fill_page1),
-    .fill_two_pages(fill_two_pages),
-    .fill_new0     (fill_new0),
-    .fill_new1     (fill_new1),
-    .fill_drop     (fill_drop),
-    .fill_done     (fill_done),
-    .inval_valid   (inval_valid),
-    .inval_entry   (inval_entry),
-    .inval_all     (inval_all),
-    .ev_line       (ev_line),
-    .ev_drop       (ev_drop),
-    .ev_snoop      (ev_snoop),
-    .ev_remap      (ev_remap),
-    .ev_evict      (ev_evict)
+    .clk             (clk),
+    .rst             (core_reset),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .flush_req       (flush_req),
+    .flush_done      (flush_done),
+    .build_valid     (build_valid),
+    .build_start     (build_start),
+    .build_last      (build_last),
+    .build_count     (build_count),
+    .build_uops      (build_uops),
+    .build_addr      (build_addr),
+    .build_ctx       (build_ctx),
+    .build_ppn       (build_ppn),
+    .build_two_pages (build_two_pages),
+    .build_second_ppn(build_second_ppn),
+    .build_fresh     (build_fresh),
+    .snoop_valid     (snoop_valid),
+    .snoop_kind      (snoop_kind),
+    .snoop_ppn       (snoop_ppn),
+    .snoop_ready     (snoop_ready),
+    .snoop_ack       (snoop_ack),
+    .fill_valid      (fill_valid),
+    .fill_beat       (fill_beat),
+    .fill_data       (fill_data),
+    .fill_set        (fill_set),
+    .fill_entry      (fill_entry),
+    .fill_page0      (fill_page0),
+    .fill_page1      (fill_page1),
+    .fill_two_pages  (fill_two_pages),
+    .fill_new0       (fill_new0),
+    .fill_new1       (fill_new1),
+    .fill_drop       (fill_drop),
+    .fill_done       (fill_done),
+    .inval_valid     (inval_valid),
+    .inval_entry     (inval_entry),
+    .inval_all       (inval_all),
+    .ev_line         (ev_line),
+    .ev_drop         (ev_drop),
+    .ev_snoop        (ev_snoop),
+    .ev_remap        (ev_remap),
+    .ev_evict        (ev_evict)
   );
 
   // Banks
   logic [BANKS-1:0]        resp_valid;
   logic [BANKS-1:0]        resp_hit;
   logic [COUNT_W-1:0]      resp_count [BANKS];
+  logic [BANKS-1:0]        resp_busy;
   logic [SLOTS*XUOP_W-1:0] resp_data [BANKS];
 
   uoc_bank u_bank0 (
@@ -176,6 +184,7 @@ module uoc_top
     .resp_valid    (resp_valid[0]),
     .resp_hit      (resp_hit[0]),
     .resp_count    (resp_count[0]),
+    .resp_busy     (resp_busy[0]),
     .resp_data     (resp_data[0]),
     .fill_valid    (fill_valid[0]),
     .fill_beat     (fill_beat),
@@ -207,6 +216,7 @@ module uoc_top
     .resp_valid    (resp_valid[1]),
     .resp_hit      (resp_hit[1]),
     .resp_count    (resp_count[1]),
+    .resp_busy     (resp_busy[1]),
     .resp_data     (resp_data[1]),
     .fill_valid    (fill_valid[1]),
     .fill_beat     (fill_beat),
@@ -238,6 +248,7 @@ module uoc_top
     .resp_valid    (resp_valid[2]),
     .resp_hit      (resp_hit[2]),
     .resp_count    (resp_count[2]),
+    .resp_busy     (resp_busy[2]),
     .resp_data     (resp_data[2]),
     .fill_valid    (fill_valid[2]),
     .fill_beat     (fill_beat),
@@ -269,6 +280,7 @@ module uoc_top
     .resp_valid    (resp_valid[3]),
     .resp_hit      (resp_hit[3]),
     .resp_count    (resp_count[3]),
+    .resp_busy     (resp_busy[3]),
     .resp_data     (resp_data[3]),
     .fill_valid    (fill_valid[3]),
     .fill_beat     (fill_beat),
@@ -291,24 +303,29 @@ module uoc_top
   logic                    north_valid;
   logic                    north_hit;
   logic [COUNT_W-1:0]      north_count;
+  logic                    north_busy;
   logic [SLOTS*XUOP_W-1:0] north_data;
   logic                    south_valid;
   logic                    south_hit;
   logic [COUNT_W-1:0]      south_count;
+  logic                    south_busy;
   logic [SLOTS*XUOP_W-1:0] south_data;
 
   uoc_return_pair u_return_north (
     .first_valid (resp_valid[0]),
     .first_hit   (resp_hit[0]),
     .first_count (resp_count[0]),
+    .first_busy  (resp_busy[0]),
     .first_data  (resp_data[0]),
     .second_valid(resp_valid[1]),
     .second_hit  (resp_hit[1]),
     .second_count(resp_count[1]),
+    .second_busy (resp_busy[1]),
     .second_data (resp_data[1]),
     .merged_valid(north_valid),
     .merged_hit  (north_hit),
     .merged_count(north_count),
+    .merged_busy (north_busy),
     .merged_data (north_data)
   );
 
@@ -316,14 +333,17 @@ module uoc_top
     .first_valid (resp_valid[2]),
     .first_hit   (resp_hit[2]),
     .first_count (resp_count[2]),
+    .first_busy  (resp_busy[2]),
     .first_data  (resp_data[2]),
     .second_valid(resp_valid[3]),
     .second_hit  (resp_hit[3]),
     .second_count(resp_count[3]),
+    .second_busy (resp_busy[3]),
     .second_data (resp_data[3]),
     .merged_valid(south_valid),
     .merged_hit  (south_hit),
     .merged_count(south_count),
+    .merged_busy (south_busy),
     .merged_data (south_data)
   );
 
@@ -335,15 +355,18 @@ module uoc_top
     .north_valid  (north_valid),
     .north_hit    (north_hit),
     .north_count  (north_count),
+    .north_busy   (north_busy),
     .north_data   (north_data),
     .south_valid  (south_valid),
     .south_hit    (south_hit),
     .south_count  (south_count),
+    .south_busy   (south_busy),
     .south_data   (south_data),
     .disabled_miss(disabled_miss),
     .uop_valid    (uop_valid),
     .uop_hit      (uop_hit),
     .uop_count    (uop_count),
+    .uop_busy     (uop_busy),
     .uop_data     (uop_data)
   );
 
