@@ -65,7 +65,12 @@
    "+test=reset_core",
    "+test=reset_apb",
    "+test=registers",
-   "+test=random"
+   "+test=random",
+   "+test=build_gap",
+   "+test=page_cross",
+   "+test=stale_group",
+   "+test=three_branches",
+   "+test=hot_rebuild"
   ]
  },
  "spec": "doc/specification.rst",
