@@ -66,22 +66,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=build",
-   "+test=snoop_back_to_back",
+   "+test=build,build_gap,three_branches",
+   "+test=snoop_back_to_back,stale_group",
    "+test=remap_2mb",
-   "+test=shared_set_evict",
+   "+test=shared_set_evict,page_cross",
    "+test=flush_sweep",
    "+test=fill_collide",
-   "+test=repeat_miss",
+   "+test=repeat_miss,hot_rebuild",
    "+test=reset_core",
    "+test=reset_apb",
    "+test=registers",
-   "+test=random",
-   "+test=build_gap",
-   "+test=page_cross",
-   "+test=stale_group",
-   "+test=three_branches",
-   "+test=hot_rebuild"
+   "+test=random"
   ]
  },
  "spec": "doc/specification.rst",
