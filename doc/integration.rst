@@ -102,7 +102,9 @@ The predictor
   The fetch port has no ready signal. Every cycle with ``fetch_valid`` high is a lookup, and every lookup accepted outside reset gets exactly one response on ``uop_valid`` seven cycles later, in order. Lookups driven during a core reset, and until the first accepted cycle that the specification gives, get no response, so the predictor must not wait for them.
 
 The decoders
-  The build port has no ready signal either. A group is dropped when the build queue is full, while a snoop, remap or flush is in progress, during a core reset, and when ``CTRL.ENABLE`` is clear. A dropped group costs only hit rate, because the lookup of that block misses and the decoders build it again. A line is framed by ``build_start`` and ``build_last``. After a dropped group the builder takes nothing until a group with ``build_start``, so the decoders must set it on every group that begins at a lookup entry point.
+  The build port has no ready signal either. A group is dropped when the build queue is full, while a snoop, remap or flush is in progress, during a core reset, and when ``CTRL.ENABLE`` is clear. A dropped group costs only hit rate, because the lookup of that block misses and the decoders build it again. A line is framed by ``build_start`` and ``build_last``. After a dropped group the builder takes nothing until a group with ``build_start``, so the decoders must set it on every group that begins at a lookup entry point and on every group after a redirect.
+
+  The decoders also name both pages of a group whose bytes lie in two pages (``build_two_pages``, ``build_second_ppn``), mark with ``build_fresh`` the first group with ``build_start`` fetched after each ``snoop_ack``, each completed ``FLUSH`` write and each core reset, and send no groups for a path whose miss carried ``uop_busy``. The fetch unit therefore needs to see ``snoop_ack`` and the end of the ``FLUSH`` write. The rules are given in the Interface document, under Lookup and build rules. Without ``build_fresh`` the cache builds nothing after the first snoop.
 
 The L2
   The snoop port uses a valid and ready handshake. Keep ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` stable until ``snoop_ready`` is high, and expect exactly one ``snoop_ack`` for each accepted request, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 260 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.

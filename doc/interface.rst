@@ -75,6 +75,7 @@ fetch_dirs         in      2          predicted directions of the next two branc
 uop_valid          out     1          the response to one lookup
 uop_hit            out     1          the response is a hit
 uop_count          out     4          micro-ops in the response (0 on a miss)
+uop_busy           out     1          the miss was forced by a fill holding the bank's tag macro (0 on a hit)
 uop_data           out     SLOTS*96   expanded micro-ops, slot 0 in the low bits
 build_valid        in      1          a group of micro-ops from the decoders
 build_start        in      1          the group starts a new line (a lookup entry point)
@@ -83,7 +84,10 @@ build_count        in      3          micro-ops in the group (1 to 4)
 build_uops         in      256        stored micro-ops, micro-op 0 in the low bits
 build_addr         in      47         address of the group, bits 47:1
 build_ctx          in      12         context ID
-build_ppn          in      28         physical page number of the group
+build_ppn          in      28         physical page number of the group's first byte
+build_two_pages    in      1          the group's bytes lie in two 4 KB pages
+build_second_ppn   in      28         physical page number of the other page, read when build_two_pages is set
+build_fresh        in      1          every byte of the group was fetched after the latest snoop_ack, completed FLUSH write and core reset
 snoop_valid        in      1          snoop or remap request
 snoop_kind         in      2          0 one-page snoop, 1 one-page remap, 2 and 3 2 MB remap
 snoop_ppn          in      28         page number (bits 8:0 ignored for a 2 MB remap)
@@ -103,6 +107,18 @@ scan_en            in      1          scan shift enable
 scan_in            in      32         scan chain inputs
 scan_out           out     32         scan chain outputs
 =================  ======  =========  =======================================================
+
+Lookup and build rules
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fetch_dirs`` gives the predicted directions of the first and second direct branch at or after the lookup address, taken or not. A line ends before its third direct branch, so a line never holds a branch whose direction the lookup does not bring, and a lookup compares only the first ``nbr`` direction bits of each way. For example, a line from X that holds two not-taken branches and ends before a third is hit by a lookup of X with ``fetch_dirs`` 00 whatever the predictor expects for the third branch, and missed with 01 or 10. A line with one branch ignores bit 1.
+
+The decoders must keep these rules on the build port.
+
+- A group that does not continue the previous group's path (after a redirect, for example) has ``build_start`` set. The cache cannot check this, because a micro-op carries no instruction length.
+- A group's bytes lie in at most two 4 KB pages. ``build_ppn`` is the page of its first byte, and ``build_two_pages`` with ``build_second_ppn`` names the other page whenever any byte of the group lies there, including an instruction that spans the boundary and micro-ops after a taken branch into another page.
+- ``build_fresh`` is set only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset. After each of these events it must be set on the first group with ``build_start`` that meets this, because the cache builds nothing until such a group arrives.
+- A path whose miss came with ``uop_busy`` set is decoded for the core as usual but not sent for building, because its line may already be cached.
 
 Ports of ``uoc_bank``
 ---------------------
@@ -124,6 +140,7 @@ lookup_dirs        in      2          predicted directions
 resp_valid         out     1          response to a lookup of this bank
 resp_hit           out     1          hit
 resp_count         out     4          micro-ops in the response
+resp_busy          out     1          the miss was forced by a fill holding the tag macro
 resp_data          out     SLOTS*96   expanded micro-ops; all response outputs are zero when not answering
 fill_valid         in      1          fill beat
 fill_beat          in      1          0 for slots 0 to 3, 1 for slots 4 to 7
@@ -153,7 +170,7 @@ Offset            Name    Access  Meaning
 0x008             FLUSH   WO      writing 1 to bit 0 clears every line and page table entry, and the write completes when the clear is done. Reads return zero
 0x010             HITS    RO      lookups answered as hits
 0x014             MISSES  RO      lookups answered as misses
-0x018             LINES   RO      lines whose valid bit was set by a commit
+0x018             LINES   RO      commits that ended with their line valid, written by the bank or found already cached
 0x01C             DROPS   RO      build groups driven outside a core reset that the builder did not take, for any reason
 0x020             SNOOPS  RO      one-page snoops and remaps accepted
 0x024             REMAPS  RO      2 MB remaps accepted
@@ -178,7 +195,7 @@ The fill treats a valid way as the same line when its tag and context equal the 
 
 A lookup whose tag read comes before the fill's first tag slot can hit the old line. A lookup whose tag read falls in one of the fill's two tag slots is answered as a miss. From the victim choice to the setting of the valid bit every way that the fill cleared misses, while the other ways answer as usual. From the cycle after the valid bit is set the new line can hit.
 
-A fill waits at most 16 cycles for each tag slot, so under a lookup to its bank in every cycle it still completes, and at most two lookups are answered as misses because of it.
+A fill waits at most 16 cycles for each tag slot, so under a lookup to its bank in every cycle it still completes, and at most two lookups are answered as misses because of it, both with ``uop_busy`` set.
 
 Snoop and commit
 ~~~~~~~~~~~~~~~~
@@ -223,6 +240,16 @@ Build group while the queue is full
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The group is dropped and counted in ``DROPS``, and the line in progress is dropped with it, so a line with a gap is never built. Every later group is dropped and counted too until a group with ``build_start`` set is taken, which starts the next line at its own address. The same holds after a group dropped for any other reason. Lookups and snoops are not affected.
+
+Build group after a snoop's acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the drop window of a snoop, remap or flush, and after a core reset, every group is dropped and counted in ``DROPS`` until one arrives with ``build_start`` and ``build_fresh`` set. That group is taken as usual. So a group that was decoded from a page's old bytes and reaches the port after ``snoop_ack`` is never built, even if it carries ``build_start``.
+
+Fill of a line that is already cached
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a fill finds a valid way with exactly its own tag entry, it leaves that way valid and ends after its first tag slot. At most one lookup to the bank is answered as a miss because of it, with ``uop_busy`` set, and every other lookup of the line hits throughout. The commit counts in ``LINES``. If a snoop clears the line while the fill is in flight, the line stays invalid.
 
 Lookup and reset
 ~~~~~~~~~~~~~~~~

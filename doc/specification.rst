@@ -110,9 +110,11 @@ With ``CTRL.ENABLE`` clear, every lookup is still accepted and answered, but as 
 Line build
 ----------
 
-The decoder build port delivers a group of up to four micro-ops per cycle with the group's address, context and page number. The builder registers the group, rebases each micro-op's offset to the start of its run, and packs groups into lines of up to ``SLOTS`` micro-ops with at most two branches and at most two pages.
+The decoder build port delivers a group of up to four micro-ops per cycle with the group's address, context and page numbers. The builder registers the group, rebases each micro-op's offset to the start of its run, and packs groups into lines of up to ``SLOTS`` micro-ops with at most two branches and at most two pages.
 
-The line in progress is closed before a group when the group has ``build_start`` set, when its address bits 47:33 differ from the line's (a line never leaves its 8 GB region), when it comes from a third page, or when its first micro-op would be the line's third branch. A group that fills the line, or that holds the line's third branch, is split: the micro-ops that fit end the line, and the rest start a new line at the address of their first micro-op. The line also ends after a group with ``build_last`` set. For example, a line that holds five micro-ops and one branch, followed by a group of four with a branch in its second micro-op, takes three micro-ops of that group and is closed full, and the fourth micro-op starts the next line.
+The bytes of one group lie in at most two 4 KB pages. ``build_ppn`` is the page of the group's first byte, and ``build_second_ppn`` the other page when ``build_two_pages`` is set. A group needs both when it runs across a page boundary, when one of its instructions has bytes in both pages, or when a taken branch in it leads to another page. A line depends on every page of every group that it takes micro-ops from, and the line's pages are recorded in the page table and the back-pointer rows, so a snoop of either page clears it. For example, a group at 0x1FF8 with four 4-byte instructions has two of them in the page of 0x1000 and two in the page of 0x2000, and its line depends on both.
+
+The line in progress is closed before a group when the group has ``build_start`` set, when its address bits 47:33 differ from the line's (a line never leaves its 8 GB region), when its pages would give the line a third page, or when its first micro-op would be the line's third branch. A group that fills the line, or that holds the line's third branch, is split: the micro-ops that fit end the line, and the rest start a new line at the address of their first micro-op. The line also ends after a group with ``build_last`` set. Both parts of a split group take the group's pages, so the line that starts with the rest can depend on a page that it does not touch, which only costs an extra invalidation. For example, a line that holds five micro-ops and one branch, followed by a group of four with a branch in its second micro-op, takes three micro-ops of that group and is closed full, and the fourth micro-op starts the next line.
 
 A stored offset (``off``) has 7 bits, so a micro-op must lie 0 to 127 halfwords after the start of its run. A micro-op outside that range closes the line just before it, and within a group the line is split there in the same way. For example, in a line whose run starts at 0x1000, a micro-op at 0x10FE (127 halfwords on) is still taken, and one at 0x1100 closes the line and starts the next one at 0x1100.
 
@@ -122,10 +124,15 @@ A group is dropped when:
 - the drop rule of a snoop, remap or flush applies,
 - ``CTRL.ENABLE`` is clear,
 - it starts a line but cannot be taken whole in one cycle, because it holds three branches or would need a split at a micro-op too far from its run start,
-- it has ``build_count`` of zero, or
-- an earlier group was dropped and no group with ``build_start`` has been taken since.
+- it has ``build_count`` of zero,
+- an earlier group was dropped and no group with ``build_start`` has been taken since, or
+- the builder is waiting for a fresh group (see below).
 
-A dropped group drops the line in progress with it, and every later group is dropped as well until a group with ``build_start`` set is taken, so a line always begins at a lookup entry point. After a core reset the first group is taken whether or not it has ``build_start``. Dropping only costs hit rate.
+A dropped group drops the line in progress with it, and every later group is dropped as well until a group with ``build_start`` set is taken, so a line always begins at a lookup entry point and never has a gap. Dropping only costs hit rate.
+
+The builder cannot see whether a group follows the previous one on the decoded path, because a micro-op carries no instruction length. The decoders therefore set ``build_start`` on every group that does not continue the previous group's path, after a redirect for example. ``build_start`` closes the line in progress before the group, so that line ends with the micro-ops that it already holds.
+
+Groups decoded from bytes that were fetched before a snoop's acknowledge can still reach the build port after it, and no later snoop would remove their lines. The builder therefore waits for a fresh group after every snoop or remap, every flush and every core reset. From the start of the drop window (see Ordering rules) or of the reset it drops every group until one arrives with both ``build_start`` and ``build_fresh`` set outside a drop window, and that group is handled as usual. The decoders set ``build_fresh`` only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset, and they set it at least on the first such group with ``build_start``. Until they do, the cache builds nothing.
 
 ``DROPS`` counts every group that is driven with ``build_valid`` high outside a core reset and not taken, whatever the reason, including the groups skipped while the builder waits for ``build_start``. A line that is dropped later, in the queue or in its commit, is not counted there, and it is missing from ``LINES``.
 
@@ -171,13 +178,17 @@ F+5    data macros written at ``{set, way}``, back-pointer row written with the 
 F+6    valid bit set, ``fill_done`` (high in F+7)
 =====  =============================================================================
 
-A valid way is the same line as the incoming one when its tag and context are equal and the two lines' directions agree on every branch that both of them hold (the first ``min(nbr)`` direction bits). Exactly those are the ways that one lookup could hit together with the new line. Every such way is cleared at the victim choice and the new line is written into the lowest of them. When there is none, the victim is the pseudo-LRU way. Lines at one entry point that part at a common branch therefore stay side by side, and no lookup can hit two ways.
+A valid way that holds exactly the incoming line's tag entry (every field equal) means that the line is already cached. The fill then keeps that way and ends after its first slot: it clears no valid bit, skips the second slot and the data write, and leaves the valid bit as it is. Its back-pointer update is made as usual for that way, and ``fill_done`` follows it. This matters for a short loop that misses several times before its first commit, because each further copy in the queue would otherwise clear the line's valid bit while it waits for its second slot, and every lookup in that time would miss and send the loop for building again.
+
+Otherwise a valid way is the same line as the incoming one when its tag and context are equal and the two lines' directions agree on every branch that both of them hold (the first ``min(nbr)`` direction bits). Exactly those are the ways that one lookup could hit together with the new line. Every such way is cleared at the victim choice and the new line is written into the lowest of them. When there is none, the victim is the pseudo-LRU way. Lines at one entry point that part at a common branch therefore stay side by side, and no lookup can hit two ways.
+
+The pseudo-LRU state of a set is three bits, all zero after reset. Bit 0 names the pair of ways that was used less recently (0 for ways 0 and 1, 1 for ways 2 and 3), and bits 1 and 2 name the less recently used way within pair 0 and pair 1. The pseudo-LRU way is therefore ``{b0, b0 ? b2 : b1}``. A hit on way ``w`` and the victim choice of a fill for way ``w`` (a kept line included) both point the set away from ``w``: bit 0 becomes the inverse of ``w[1]``, and the bit of ``w``'s pair becomes the inverse of ``w[0]``. An invalid way gets no preference. For example, four fills into one set after reset go to ways 0, 2, 1 and 3 in that order, and a fifth fill with no hit in between replaces way 0 again.
 
 For example, take a set that holds line A (no branch) and a new line B at the same entry point with one branch, taken. A and B agree on every common branch (there is none), so B replaces A. A second new line C at that entry point with its branch not taken parts from B at that branch and goes into the pseudo-LRU way, next to B. If a line D with no branch then arrives, it agrees with both B and C, so both ways are cleared and D is written into the lower of the two.
 
 A row flagged new is written at once, without a read, with only this line's bit, so it drops the bits of the entry's earlier use. A row that is not new is read and written back in the next cycle. For a line on two pages the second row follows the first, so the valid bit is set up to two cycles later (at F+8). The back-pointer accesses wait while an invalidation holds the macro, and a row that was read is read again if an invalidation comes between the read and the write.
 
-The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss. Between the victim choice and the valid bit's setting every cleared way misses, while the other ways answer as usual. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
+The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss with ``uop_busy`` set, which tells the decoders that the line may well be cached and that the path must not be sent for building. Between the victim choice and the valid bit's setting every cleared way misses, while the other ways answer as usual. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
 
 The bank registers ``fill_drop`` and abandons a fill whose valid bit is not yet set at the first edge at which that registered copy is high. The fill makes no tag, data or back-pointer write and sets no valid bit in that cycle, and ``fill_done`` pulses in the next cycle. For a snoop accepted in cycle 0 that edge is the end of cycle 2. The bank tests the drop in every cycle of the fill, because a flush can raise and lower ``fill_drop`` within a few cycles.
 
@@ -250,10 +261,14 @@ These rules make invalidation safe. The protocol models check them.
 2. A commit sets its back-pointer bits at an earlier edge than its valid bit.
 3. From the cycle in which a snoop, remap or flush is accepted until its acknowledge or completion, every line in the builder, in the queue and in a commit that has not yet set its valid bit is dropped, and groups arriving at the build port are dropped too. The top raises ``fill_drop`` from the cycle after acceptance up to the acknowledge cycle, and drops groups for one cycle longer, to cover a group still in the build port register. A bank abandons a buffered fill while its registered copy of ``fill_drop`` is high.
 4. Valid bits are cleared before the acknowledge is driven.
+5. After the drop window the builder takes no group until one with ``build_start`` and ``build_fresh`` arrives, so no group decoded from bytes fetched before the acknowledge is built.
+6. A line depends on every page that its micro-ops' bytes lie in, so a group with bytes in two pages gives its line both.
 
 Rule 1 needs its exception because the table runs ahead of the banks. A snoop frees its entry at the end of cycle 2 but clears the lines at the ends of cycles 5 and 6, an eviction writes the new page at the edge that sends the victim, and a flush clears the table two edges before the banks clear their valid bits. In each of these windows the line is already doomed.
 
 Here is why the rules are enough. Take a snoop of page P accepted in cycle 0 and a line L that depends on P. If L's valid bit was set at the end of cycle 1 or earlier, then by rule 2 its bit was in the back-pointer row by the end of cycle 0, and by rule 1 P had a valid entry, which the compare in cycle 2 finds. The bank reads that row at the end of cycle 4 or 5 and clears L. If L had not set its valid bit by the end of cycle 1, the bank sees ``fill_drop`` from cycle 2 on and never sets it. Either way L is invalid by the end of cycle 6, before ``snoop_ack`` in cycle 7. A lookup driven in the acknowledge cycle or later reads the valid flops in its cycle 3, so it cannot hit L. Lookups accepted before the acknowledge may still hit, as the requirements allow.
+
+Rules 5 and 6 cover the lines that are built after the acknowledge. Every such line comes from groups fetched after it, so it holds the page's new bytes, and it depends on each page that it holds bytes of, so the next snoop of any of them finds it. A fill that finds its line already cached never writes a valid bit, so a snoop that clears that line while the fill is in flight is never undone.
 
 Rule 1 is why an eviction never picks an entry that the committing line uses. Two ways always leave one to take, and because commits are serial no other unfinished commit can own the victim.
 
@@ -289,7 +304,7 @@ low, ``snoop_ack`` for an open snoop
 bank internal reset asserted                                   A+4
 ``rst_n_sync`` high                                            R+2
 top core reset released, bank ``rst_n`` high                   R+3
-first lookup and first build group accepted                    R+3
+first lookup accepted, builder waits for a fresh group         R+3
 first APB request served in the core domain                    R+3
 bank internal reset and top lookup reset released              R+4
 first snoop accepted (``snoop_ready`` high)                    R+4
@@ -376,7 +391,7 @@ Edge        Interface               Pins         Place and layers
 ==========  ======================  ===========  ============================
 north       ``fetch_``, ``clk``,    64           spine, M5 and M7, with
             ``rst_n``                            ``clk`` and ``rst_n`` at its middle
-south       ``uop_``, ``build_``    1,123        spine, M5 and M7
+south       ``uop_``, ``build_``    1,154        spine, M5 and M7
 east        ``snoop_``, ``apb_``    114          channel, M4 and M6
 west        ``scan_``               65           channel, M4 and M6
 ==========  ======================  ===========  ============================
