@@ -13,6 +13,7 @@ module reset_x_tb;
   logic                     uop_valid;
   logic                     uop_hit;
   logic [COUNT_W-1:0]       uop_count;
+  logic                     uop_busy;
   logic [SLOTS*XUOP_W-1:0]  uop_data;
   logic                     build_valid;
   logic                     build_start;
@@ -22,6 +23,9 @@ module reset_x_tb;
   logic [VA_W-1:1]          build_addr;
   logic [CTX_W-1:0]         build_ctx;
   logic [PPN_W-1:0]         build_ppn;
+  logic                     build_two_pages;
+  logic [PPN_W-1:0]         build_second_ppn;
+  logic                     build_fresh;
   logic                     snoop_valid;
   logic [1:0]               snoop_kind;
   logic [PPN_W-1:0]         snoop_ppn;
@@ -53,10 +57,10 @@ module reset_x_tb;
   int apb_unknown = 0;
 
   always @(negedge clk) begin
-    if (checking && $isunknown({uop_valid, uop_hit, uop_count, snoop_ready, snoop_ack})) begin
+    if (checking && $isunknown({uop_valid, uop_hit, uop_count, uop_busy, snoop_ready, snoop_ack})) begin
       if (core_unknown < 10) begin
-        $display("RESET_X %0t: uop_valid %b uop_hit %b uop_count %b snoop_ready %b snoop_ack %b",
-                 $time, uop_valid, uop_hit, uop_count, snoop_ready, snoop_ack);
+        $display("RESET_X %0t: uop_valid %b uop_hit %b uop_count %b uop_busy %b snoop_ready %b snoop_ack %b",
+                 $time, uop_valid, uop_hit, uop_count, uop_busy, snoop_ready, snoop_ack);
       end
       core_unknown++;
     end
@@ -86,6 +90,9 @@ module reset_x_tb;
     build_addr = '0;
     build_ctx = '0;
     build_ppn = '0;
+    build_two_pages = 1'b0;
+    build_second_ppn = '0;
+    build_fresh = 1'b0;
     snoop_valid = 1'b0;
     snoop_kind = '0;
     snoop_ppn = '0;
