@@ -60,10 +60,10 @@
    "+test=remap_2mb",
    "+test=shared_set_evict,page_cross",
    "+test=flush_sweep",
-   "+test=fill_collide",
+   "+test=fill_collide,same_line",
    "+test=repeat_miss,hot_rebuild",
    "+test=reset_core",
-   "+test=reset_apb",
+   "+test=reset_apb,replacement",
    "+test=registers",
    "+test=random"
   ]
