@@ -115,6 +115,7 @@ Lookup and build rules
 
 The decoders must keep these rules on the build port.
 
+- Groups are delivered in the order in which their bytes were fetched.
 - A group that does not continue the previous group's path (after a redirect, for example) has ``build_start`` set. The cache cannot check this, because a micro-op carries no instruction length.
 - A group's bytes lie in at most two 4 KB pages. ``build_ppn`` is the page of its first byte, and ``build_two_pages`` with ``build_second_ppn`` names the other page whenever any byte of the group lies there, including an instruction that spans the boundary and micro-ops after a taken branch into another page.
 - ``build_fresh`` is set only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset. After each of these events it must be set on the first group with ``build_start`` that meets this, because the cache builds nothing until such a group arrives.

@@ -8,7 +8,7 @@ variant=$2
 expected=${3:-}
 here=$(cd "$(dirname "$0")" && pwd)
 out=${PROTOCOL_BUILD:-$here/../../build/protocol}
-threads=${PROTOCOL_THREADS:-2}
+threads=${PROTOCOL_THREADS:-4}
 limit=${PROTOCOL_TIME_LIMIT:-300}
 name=${model}_$variant
 mkdir -p "$out"

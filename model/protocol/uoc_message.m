@@ -3,9 +3,11 @@
 const
   -- 0 as designed; 1 victim may be an entry the line uses; 2 bank ignores
   -- fill_drop; 3 valid bit set before the back-pointer write; 4 core reset
-  -- loses the acknowledge of an accepted snoop
+  -- loses the acknowledge of an accepted snoop; 5 builder takes any group
+  -- after the drop window; 6 a group gives its line only its first page
   BROKEN: 0;
 
+  DECODE_DEPTH: 2;
   QUEUE_DEPTH: 1;
   DOWN_DEPTH: 7;
   UP_DEPTH: 5;
@@ -16,12 +18,24 @@ type
   Page: scalarset(3);
   Block: scalarset(2);
 
+  -- The design records page0 and, if two is set, page1. The line also
+  -- holds bytes of page1 without recording it if unrecorded is set. It is
+  -- stale once the L2 has newer bytes of one of its pages.
   Line: record
     block: Block;
     page0: Page;
     two: boolean;
     page1: Page;
+    unrecorded: boolean;
     stale: boolean;
+  end;
+
+  -- A group held by the decoders was fetched before the latest event. It
+  -- is old once the L2 has newer bytes of some page since its fetch, and
+  -- then holds that page (any page if page is undefined).
+  Group: record
+    old: boolean;
+    page: Page;
   end;
 
   Slot: record
@@ -85,6 +99,10 @@ type
   end;
 
 var
+  decoded: array [0..DECODE_DEPTH-1] of Group;
+  decoded_count: 0..DECODE_DEPTH;
+  waiting: boolean;
+
   ways: array [Way] of Slot;
   table: array [Entry] of TableEntry;
   backptr: array [Entry] of array [Way] of boolean;
@@ -110,20 +128,19 @@ var
 
 -- helpers
 
-function uses_page(l: Line; p: Page): boolean;
+function records_page(l: Line; p: Page): boolean;
 begin
   return l.page0 = p | (l.two & l.page1 = p);
 end;
 
--- a 2 MB remap covers every modelled page
-function depends(l: Line; kind: SnoopKind; p: Page): boolean;
+function holds_page(l: Line; p: Page): boolean;
 begin
-  return kind = TWO_MEG | uses_page(l, p);
+  return records_page(l, p) | (l.unrecorded & l.page1 = p);
 end;
 
 function entry_used(l: Line; e: Entry): boolean;
 begin
-  return table[e].valid & uses_page(l, table[e].page);
+  return table[e].valid & records_page(l, table[e].page);
 end;
 
 procedure send_down(k: DownKind);
@@ -253,34 +270,65 @@ procedure start_drop();
 begin
   drop := true;
   send_down(DOWN_DROP_ON);
+  waiting := BROKEN != 5;
   clear_queue();
   if commit.phase = COMMIT_PAGE0 | commit.phase = COMMIT_PAGE1 | commit.phase = COMMIT_SEND then
     idle_commit();
   endif;
 end;
 
-procedure mark_stale(kind: SnoopKind; p: Page);
+-- The L2 serves new bytes of page p from here on.
+procedure new_data(p: Page);
 begin
   for w: Way do
     if ways[w].valid then
-      if depends(ways[w].line, kind, p) then ways[w].line.stale := true; endif;
+      if holds_page(ways[w].line, p) then ways[w].line.stale := true; endif;
     endif;
   end;
   if fill.phase != FILL_NONE then
-    if depends(fill.line, kind, p) then fill.line.stale := true; endif;
+    if holds_page(fill.line, p) then fill.line.stale := true; endif;
   endif;
   if commit.phase != COMMIT_IDLE then
-    if depends(commit.line, kind, p) then commit.line.stale := true; endif;
+    if holds_page(commit.line, p) then commit.line.stale := true; endif;
   endif;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count then
-      if depends(queue[i], kind, p) then queue[i].stale := true; endif;
+      if holds_page(queue[i], p) then queue[i].stale := true; endif;
+    endif;
+  end;
+  for i: 0..DECODE_DEPTH-1 do
+    if i < decoded_count & !decoded[i].old then
+      decoded[i].old := true;
+      decoded[i].page := p;
     endif;
   end;
 end;
 
+procedure new_data_all();
+begin
+  for i: 0..DECODE_DEPTH-1 do
+    if i < decoded_count & !decoded[i].old then decoded[i].old := true; endif;
+  end;
+  for p: Page do new_data(p); end;
+end;
+
+-- At snoop_ack, at the end of a flush and at the end of a core reset the
+-- decoders hold as many groups fetched before it as they can. The builder
+-- drops them one at a time, which covers holding fewer.
+procedure decoders_hold();
+begin
+  for i: 0..DECODE_DEPTH-1 do
+    if i >= decoded_count then
+      decoded[i].old := false;
+      undefine decoded[i].page;
+    endif;
+  end;
+  decoded_count := DECODE_DEPTH;
+end;
+
 procedure core_reset();
 begin
+  waiting := BROKEN != 5;
   idle_fill();
   for w: Way do invalidate(w); end;
   for e: Entry do free_entry(e); end;
@@ -300,6 +348,8 @@ end;
 startstate
 begin
   for e: Entry do for w: Way do backptr[e][w] := false; end; end;
+  undefine decoded;
+  decoded_count := 0;
   core_reset();
   undefine requester;
   requester.state := L2_IDLE;
@@ -309,31 +359,70 @@ end;
 
 -- builder
 
+procedure pop_group();
+begin
+  for i: 0..DECODE_DEPTH-1 do
+    if i + 1 < decoded_count then decoded[i] := decoded[i+1]; else undefine decoded[i]; endif;
+  end;
+  decoded_count := decoded_count - 1;
+end;
+
+rule "builder drops group"
+  decoded_count > 0 & (drop | waiting)
+==>
+begin
+  pop_group();
+end;
+
+-- A line is built from the decoders' oldest group or, when they hold none,
+-- from a fresh group with build_start.
+procedure queue_line(b: Block; p0: Page);
+begin
+  queue[queue_count].block := b;
+  queue[queue_count].page0 := p0;
+  queue[queue_count].two := false;
+  queue[queue_count].unrecorded := false;
+  queue[queue_count].stale := decoded_count > 0 & decoded[0].old;
+  queue_count := queue_count + 1;
+  if decoded_count > 0 then pop_group(); endif;
+  waiting := false;
+end;
+
+procedure add_page(p: Page; recorded: boolean);
+begin
+  queue[queue_count-1].two := recorded;
+  queue[queue_count-1].unrecorded := !recorded;
+  queue[queue_count-1].page1 := p;
+end;
+
+function can_build(): boolean;
+begin
+  return !drop & (decoded_count = 0 | !waiting) & queue_count < QUEUE_DEPTH;
+end;
+
+-- an old group holds the page whose new bytes came after its fetch
+function group_on(p0: Page; two: boolean; p1: Page): boolean;
+begin
+  return decoded_count = 0 | !decoded[0].old | isundefined(decoded[0].page)
+         | decoded[0].page = p0 | (two & decoded[0].page = p1);
+end;
+
 ruleset b: Block; p0: Page do
-  rule "build one-page line"
-    queue_count < QUEUE_DEPTH & !drop
+  rule "builder builds one-page line"
+    can_build() & group_on(p0, false, p0)
   ==>
   begin
-    queue[queue_count].block := b;
-    queue[queue_count].page0 := p0;
-    queue[queue_count].two := false;
-    undefine queue[queue_count].page1;
-    queue[queue_count].stale := false;
-    queue_count := queue_count + 1;
+    queue_line(b, p0);
   end;
 end;
 
 ruleset b: Block; p0: Page; p1: Page do
-  rule "build two-page line"
-    queue_count < QUEUE_DEPTH & !drop & p0 != p1
+  rule "builder builds line of a two-page group"
+    can_build() & p0 != p1 & group_on(p0, true, p1)
   ==>
   begin
-    queue[queue_count].block := b;
-    queue[queue_count].page0 := p0;
-    queue[queue_count].two := true;
-    queue[queue_count].page1 := p1;
-    queue[queue_count].stale := false;
-    queue_count := queue_count + 1;
+    queue_line(b, p0);
+    add_page(p1, BROKEN != 6);
   end;
 end;
 
@@ -425,7 +514,12 @@ begin
     elsif sequencer.phase = SEQ_WAIT then
       sequencer.pending := sequencer.pending - 1;
       if sequencer.pending = 0 then
-        mark_stale(sequencer.kind, sequencer.page);
+        decoders_hold();
+        if sequencer.kind = TWO_MEG then
+          new_data_all();
+        else
+          new_data(sequencer.page);
+        endif;
         for w: Way do
           if ways[w].valid then
             assert !ways[w].line.stale "acknowledge while a dependent line is valid";
@@ -441,6 +535,8 @@ begin
       for w: Way do
         assert !ways[w].valid "flush completes with a valid line";
       end;
+      decoders_hold();
+      new_data_all();
       flush := FLUSH_IDLE;
       drop := false;
       send_down(DOWN_DROP_OFF);
@@ -548,11 +644,20 @@ rule "core reset"
   true
 ==>
 begin
+  core_reset();
+  decoders_hold();
   if requester.state = L2_ACCEPTED & BROKEN != 4 then
     ack_wire := true;
+    if requester.kind = TWO_MEG then
+      new_data_all();
+    else
+      new_data(requester.page);
+    endif;
   endif;
-  if flush = FLUSH_ACTIVE then flush := FLUSH_IDLE; endif;
-  core_reset();
+  if flush = FLUSH_ACTIVE then
+    new_data_all();
+    flush := FLUSH_IDLE;
+  endif;
 end;
 
 -- bank receives from the top
@@ -662,9 +767,10 @@ end;
 invariant "valid line is linked from every page"
   forall w: Way do
     (ways[w].valid & !covered(w)) ->
-      ((exists e: Entry do table[e].valid & table[e].page = ways[w].line.page0 & backptr[e][w] end)
-       & (ways[w].line.two ->
-          exists e: Entry do table[e].valid & table[e].page = ways[w].line.page1 & backptr[e][w] end))
+      forall p: Page do
+        holds_page(ways[w].line, p) ->
+          exists e: Entry do table[e].valid & table[e].page = p & backptr[e][w] end
+      end
   end;
 
 invariant "lookup hits one way only"
@@ -690,3 +796,6 @@ liveness "every commit finishes or is dropped"
 
 liveness "every flush completes"
   flush != FLUSH_ACTIVE;
+
+liveness "the builder takes groups again"
+  !waiting;
