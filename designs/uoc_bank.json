@@ -55,7 +55,7 @@
   "instance": "dut.u_bank0",
   "plusargs": [
    "+test=workload",
-   "+test=build,build_gap,three_branches",
+   "+test=build,build_gap,three_branches,expand_runs",
    "+test=snoop_back_to_back,stale_group",
    "+test=remap_2mb",
    "+test=shared_set_evict,page_cross",

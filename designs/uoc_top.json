@@ -66,7 +66,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=build,build_gap,three_branches",
+   "+test=build,build_gap,three_branches,expand_runs",
    "+test=snoop_back_to_back,stale_group",
    "+test=remap_2mb",
    "+test=shared_set_evict,page_cross",
