@@ -83,13 +83,59 @@ Findings
      - major
      - The estimates must hold these buffers, and the macro channels have rows for them. The top's count is 696 inputs once the tied write mask of the build queue is left out.
      - Hold repair at the fast corner on each placed level, counting the buffers on macro inputs.
-     - Hold met at sign-off: +7.4 ps in the bank and +11.9 ps at the top (full sign-off of commit b760c6f).
+     - Hold met at sign-off: +2.7 ps in the bank and +13.4 ps at the top, +6.2 ps in flat timing (full sign-off of commit 09de55e).
    * - 12
      - Banks of 167 x 129 um at the corners of a 420 x 280 um top leave 22 um between the bank rows, against the 12 um allowed.
      - minor
      - The top outline follows from the banks: 411.6 x 269.2 um, with an 80 um spine and an 11.93 um channel.
      - The floorplan check measures every plain channel against 12 um.
      - Passes at placement (11.93 um).
+
+Second review
+-------------
+
+A second review of the plan and the requirements, made while the design was already built, worked five more cases. Each case got a directed testbench run, which was run on the design as it stood, and the design was changed only where the run failed. Cases 2, 3 and 5 changed the build port and the bank's response, so they went through the same review as the first findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 25 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - 13
+     - The builder holds 0x1000 to 0x100C while the queue is full. The group at 0x1010 is dropped, a commit frees an entry, and the group at 0x1020 arrives without ``build_start``. If the builder packed it behind the first group, a lookup of 0x1000 would hit a line without the instructions at 0x1010. A redirect between two groups would do the same.
+     - critical
+     - None needed. A dropped group already drops the line in progress, and every later group is dropped until one with ``build_start``. The decoders' duty to set ``build_start`` after a redirect, which closes the line in progress, is now stated in the Interface document, since the builder cannot see instruction lengths.
+     - ``+test=build_gap`` (full queue, drop, freed entry, the group at 0x1020, then lookups of 0x1000 checked against the model; a redirect variant).
+     - Passed on the design as it stood (seed 1 to 3), so the design was left alone. The run fails on copies of the builder without the skip rule, with the line kept after a drop, or with ``build_start`` not closing the line.
+   * - 14
+     - A group at 0x1FF8 holds two instructions of page A and two of page B, but the port had one page number, so the line depended on A alone. A snoop of B found no entry, and a lookup of 0x1FF8 after the acknowledge hit the old micro-ops of B.
+     - critical
+     - The build port names the group's second page (``build_two_pages``, ``build_second_ppn``). A line depends on every page of its groups, a group that would bring a third page closes the line before it, and both parts of a split group take both pages.
+     - ``+test=page_cross`` (two-page group, then a snoop of the second page and lookups after the acknowledge; a split group; a third page). The message protocol model with two-page groups.
+     - Failed on the earlier design (``LINES`` read 9 for 10, then hits of 0x1FF8 after the snoop of B). Passes after the fix. The message model's variant in which a group records only its first page fails rule 1.
+   * - 15
+     - Decoders stalled with bytes of page P fetched before a snoop of P deliver their group after ``snoop_ack``. The builder took it, the line became valid with P's old code, and no further snoop would come.
+     - critical
+     - After every drop window and core reset the builder takes no group until one with ``build_start`` and the new ``build_fresh`` marker, which the decoders set only on groups fetched after the acknowledge, the flush or the reset.
+     - ``+test=stale_group`` (an old group after a snoop's acknowledge, after a flush and after a core reset, each then followed by a fresh one). The message protocol model with decoders that hold fetched groups.
+     - Failed on the earlier design (the line built from the old group hit after the acknowledge). Passes after the fix. The message model holds with the rule, and its variant without the rule fails (an old group built after a core reset that acknowledged a snoop).
+   * - 16
+     - A line from X holds three not-taken conditional branches, and the predictor expects the third taken. With two direction bits the lookup would hit and return the fall-through path after the third branch.
+     - critical
+     - None needed. A line already ends before its third direct branch, taken or not, and a lookup compares only the direction bits of the branches that the line holds, in the tag compare and in the fill's duplicate check alike.
+     - ``+test=three_branches`` (three not-taken branches from X, lookups with every ``fetch_dirs`` value; a line with one branch).
+     - Passed on the design as it stood, so the design was left alone. The run fails on copies without the split at the third branch or with a direction compare that ignores ``nbr``.
+   * - 17
+     - A one-line loop misses while its first commit is queued, so about ten copies enter the queue. Each later commit found the line, cleared its valid bit and waited up to 16 cycles for its second slot, so lookups missed all the while and the decoders sent more copies. The queue never drained and the loop kept missing.
+     - major
+     - A fill that finds a valid way with exactly its own tag entry keeps it and ends after its first slot, so the line stays valid. A miss forced by a fill's tag slot carries the new ``uop_busy`` output, and the decoders send no groups for it, so the copies drain.
+     - ``+test=hot_rebuild`` (a loop looked up every cycle with decoders that rebuild after every miss without ``uop_busy``, misses counted over 2,000 cycles).
+     - Failed on the earlier design (875 misses in 2,000 cycles, none flagged, against a bound of 9). Passes after the fix (9 misses, all with ``uop_busy``).
 
 Cases found sound
 -----------------
@@ -99,6 +145,6 @@ The review also worked these cases through the plan and found no fault: lookup h
 Status
 ------
 
-All twelve testbench runs pass on the RTL at both levels, each once with seed 1, under sign-off's design and bench checks. They give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
+All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. They give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
 
-Both levels passed a full sign-off run of commit b760c6f (SIGNOFF PASS, see the run record of the full sign-off): timing in both modes at SS and FF, IR drop (0.49% in the bank against 1.0%, 1.20% at the top against 1.5%, estimates on the per-macro power figures), DRC on the windows that the sign-off command samples, LVS traced to the cell pins without device extraction, gate-level runs of the bench from three random starts and from all ones, coverage and mutants. The project's own checks passed on the same build. The four-state reset simulation was run from all X only.
+Both levels passed a full sign-off run of commit 09de55e (SIGNOFF PASS, see the run record of the second review's cases): timing in both modes at SS and FF, IR drop (0.38% in the bank against 1.0%, 1.21% at the top against 1.5%, estimates on the per-macro power figures), DRC on the windows that the sign-off command samples, LVS traced to the cell pins without device extraction, gate-level runs of the bench from three random starts and from all ones, coverage, and mutants (30 of 30 and 20 of 20 at each level). The project's own checks passed on the same build. The four-state reset simulation was run from all X only.
