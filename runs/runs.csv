@@ -20,3 +20,5 @@ uoc_top_builder_flat_miss,uoc_top,6_final,0.0097,0,0.0037,0,0,87502
 uoc_top_route_signoff,uoc_top,6_final,0.0273,0,0.0138,0,0,87313
 uoc_bank_signoff_b760c6f,uoc_bank,6_final,0.0550,0,0.0074,0,0,11092
 uoc_top_signoff_b760c6f,uoc_top,6_final,0.0190,0,0.0119,0,0,87446
+uoc_bank_signoff_09de55e,uoc_bank,6_final,0.0506,0,0.0027,0,0,11059
+uoc_top_signoff_09de55e,uoc_top,6_final,0.0158,0,0.0134,0,0,87649
