@@ -60,7 +60,7 @@ ci-early-uoc_top: $(MACRO_POWER_LIBS)
 # Each sign-off runs alone, bank first, since the top's levels check reads the bank's run.
 # signoff-% stays off .PHONY, since make skips pattern rules for phony targets
 .PHONY: layouts signoff handoff
-layouts: uoc_bank-final uoc_bank-views uoc_top-final uoc_top-views
+layouts: uoc_bank-eco uoc_bank-views uoc_top-eco uoc_top-views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=

@@ -3,7 +3,7 @@
 # SIM_RUN (the simulator, run as SIM_RUN FILE_LIST TOP) and PNR come from tools/tools.mk.
 
 CHECK_DIR := build/checks
-SCAN_STAGE ?= 6_final
+SCAN_STAGE ?= $(SIGNOFF_STAGE)
 TARGETS_STAGE ?= 3_2_detail
 FLAT_TOP_DIR ?= build/signoff/uoc_top
 FLAT_BANK_DIR ?= build/signoff/uoc_bank
@@ -16,20 +16,20 @@ CHECK_ALL_MACROS := $(MACROS_uoc_bank) $(MACROS_uoc_top)
 
 # approved cells in every netlist and DEF of a level
 check-cells-%: build/%/1_synth.v $(CELL_LIST)
-	@for design in build/$*/1_synth.v $(wildcard build/$*/[2-6]_*.v build/$*/6_final.def); do \
+	@for design in build/$*/1_synth.v $(wildcard build/$*/[2-6]_*.v build/$*/$(SIGNOFF_STAGE).def); do \
 	  python3 flow/checks/check_cells.py $$design --cells $(CELL_LIST) --macro 'fake*' --macro uoc_bank || exit 1; \
 	done
 
 # Vt mix of the final netlist, SLVT at most 35% of the instances
-check-vt-%: build/%/6_final.v
+check-vt-%: build/%/$(SIGNOFF_STAGE).v
 	python3 flow/checks/vt_mix.py $<
 
 # scan shift through every chain; the top shifts through the banks' final netlist too
 check-scan-uoc_bank: build/uoc_bank/$(SCAN_STAGE).v
 	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh uoc_bank $< $(CHECK_DIR)/scan_uoc_bank
 
-check-scan-uoc_top: build/uoc_top/$(SCAN_STAGE).v build/uoc_bank/6_final.v
-	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh uoc_top $< $(CHECK_DIR)/scan_uoc_top build/uoc_bank/6_final.v
+check-scan-uoc_top: build/uoc_top/$(SCAN_STAGE).v build/uoc_bank/$(SIGNOFF_STAGE).v
+	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh uoc_top $< $(CHECK_DIR)/scan_uoc_top build/uoc_bank/$(SIGNOFF_STAGE).v
 
 # control outputs known after reset, RTL from all X
 check-reset-x: $(RTL_FILES) flow/checks/reset_x_tb.sv
@@ -40,9 +40,9 @@ check-targets-uoc_bank: build/uoc_bank/$(TARGETS_STAGE).def build/uoc_bank/$(TAR
 	python3 flow/checks/targets.py uoc_bank --def $< --netlist build/uoc_bank/$(TARGETS_STAGE).v \
 	  --settings flow/uoc_bank/settings.tcl --lef $(call flow_lefs,uoc_bank)
 
-check-targets-uoc_top: build/uoc_top/$(TARGETS_STAGE).def build/uoc_top/$(TARGETS_STAGE).v build/uoc_bank/6_final.v
+check-targets-uoc_top: build/uoc_top/$(TARGETS_STAGE).def build/uoc_top/$(TARGETS_STAGE).v build/uoc_bank/$(SIGNOFF_STAGE).v
 	python3 flow/checks/targets.py uoc_top --def $< --netlist build/uoc_top/$(TARGETS_STAGE).v \
-	  --settings flow/uoc_top/settings.tcl --lef $(call flow_lefs,uoc_top) --partition build/uoc_bank/6_final.v
+	  --settings flow/uoc_top/settings.tcl --lef $(call flow_lefs,uoc_top) --partition build/uoc_bank/$(SIGNOFF_STAGE).v
 
 # flat timing from the sign-off runs' netlists and parasitics, one corner a session
 check-flat-timing:

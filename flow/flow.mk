@@ -48,7 +48,7 @@ BLOCK_VIEWS_uoc_bank :=
 BLOCK_VIEWS_uoc_top := build/uoc_bank/uoc_bank.lef build/uoc_bank/uoc_bank_slow.lib build/uoc_bank/uoc_bank_fast.lib \
   build/uoc_bank/uoc_bank_typical.lib build/uoc_bank/uoc_bank_slow.latency
 BLOCK_GDS_uoc_bank :=
-BLOCK_GDS_uoc_top := build/uoc_bank/6_final.gds
+BLOCK_GDS_uoc_top := build/uoc_bank/6_1_eco.gds
 
 flow_slow_libs = $(call flow_cell_libs,SS) $(foreach m,$(MACROS_$(1)),$(FLOW_LIB_DIR)/$(m).lib) \
   $(filter %_slow.lib,$(BLOCK_VIEWS_$(1)))
@@ -90,6 +90,10 @@ FLOW_TREE_5_1_groute := 1
 FLOW_TREE_5_2_route := 1
 FLOW_TREE_6_final := 1
 
+# Sign-off, the hand-off and the checks read the ECO stage.
+SIGNOFF_STAGE := 6_1_eco
+ECO_MODES := func shift
+
 # synthesis, stages and views of one level
 define flow_level
 build/$(1)/stamps/1_synth.sha256: $(RTL_FILES) $(SDC_$(1)) $(SYNTH_SCRIPT) $(CELL_LIST) \
@@ -115,23 +119,55 @@ $(1)-global: build/$(1)/3_1_global.odb
 $(1)-place: build/$(1)/3_2_detail.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-route: build/$(1)/5_2_route.odb
-$(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds
+$(1)-final: build/$(1)/6_final.odb
+$(1)-eco: build/$(1)/6_1_eco.odb build/$(1)/6_1_eco.gds build/$(1)/6_1_eco.cells.pass build/$(1)/eq/6_1_eco.pass
 $(1)-views: build/$(1)/$(1).lef
 
-# GDS: the final DEF with the kit's cell layouts; macros without one stay empty
-build/$(1)/stamps/6_final_gds.sha256: build/$(1)/6_final.def flow/common/gds_merge.py $(BLOCK_GDS_$(1)) flow-force
+build/$(1)/6_final.spef: build/$(1)/6_final.odb ;
+
+# Timing ECO on the routed level, one mode a session, then its approved cells
+# and (in tools/tools.mk) its equivalence with the RTL
+build/$(1)/stamps/6_1_eco.sha256: build/$(1)/6_final.odb build/$(1)/6_final.spef $(SDC_$(1)) $(CELL_LIST) \
+    flow/common/setup.tcl flow/common/6_1_eco.tcl flow/$(1)/settings.tcl flow-force
+	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS) $(ECO_MODES))
+
+build/$(1)/6_1_eco.odb build/$(1)/6_1_eco.def build/$(1)/6_1_eco.v build/$(1)/6_1_eco.sdc \
+    build/$(1)/6_1_eco.spef &: build/$(1)/stamps/6_1_eco.sha256
+	@echo "flow: $(1) 6_1_eco"
+	@rm -f build/$(1)/6_1_eco.changes.rpt
+	@in=build/$(1)/6_final; \
+	for mode in $(ECO_MODES); do \
+	  $(call flow_env,$(1)) SIGNOFF_MODE=$$$$mode SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 \
+	    STAGE_IN=$$$$in.odb ECO_SPEF=$$$$in.spef STAGE_OUT=build/$(1)/6_1_eco_$$$$mode \
+	    $(PNR) flow/common/6_1_eco.tcl > build/$(1)/logs/6_1_eco_$$$$mode.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/6_1_eco_$$$$mode.log; exit 1; }; \
+	  cat build/$(1)/6_1_eco_$$$$mode.changes.rpt >> build/$(1)/6_1_eco.changes.rpt; \
+	  echo >> build/$(1)/6_1_eco.changes.rpt; \
+	  in=build/$(1)/6_1_eco_$$$$mode; \
+	done; \
+	for suffix in odb def v sdc spef; do cp $$$$in.$$$$suffix build/$(1)/6_1_eco.$$$$suffix; done
+	@grep -E '^(before|after|changed|not mended|no changes)' build/$(1)/6_1_eco.changes.rpt
+
+build/$(1)/6_1_eco.cells.pass: build/$(1)/6_1_eco.v build/$(1)/6_1_eco.def $(CELL_LIST) flow/checks/check_cells.py
+	@for design in build/$(1)/6_1_eco.v build/$(1)/6_1_eco.def; do \
+	  python3 flow/checks/check_cells.py $$$$design --cells $(CELL_LIST) --macro 'fake*' --macro uoc_bank || exit 1; \
+	done
+	@touch $$@
+
+# GDS: the DEF that sign-off reads with the kit's cell layouts; macros without one stay empty
+build/$(1)/stamps/6_1_eco_gds.sha256: build/$(1)/6_1_eco.def flow/common/gds_merge.py $(BLOCK_GDS_$(1)) flow-force
 	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(FLOW_CELL_GDS) $(call flow_lefs,$(1)))
 
-build/$(1)/6_final.gds: build/$(1)/stamps/6_final_gds.sha256
+build/$(1)/6_1_eco.gds: build/$(1)/stamps/6_1_eco_gds.sha256
 	@echo "flow: $(1) GDS"
-	@klayout -zz -r flow/common/gds_merge.py -rd design=build/$(1)/6_final.def -rd gds=$$@ \
+	@klayout -zz -r flow/common/gds_merge.py -rd design=build/$(1)/6_1_eco.def -rd gds=$$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(strip $(call flow_lefs,$(1)))" \
 	  -rd cells="$(strip $(FLOW_CELL_GDS) $(BLOCK_GDS_$(1)))" -rd empty="fake*" \
-	  > build/$(1)/logs/6_final_gds.log 2>&1 || { tail -5 build/$(1)/logs/6_final_gds.log; exit 1; }
+	  > build/$(1)/logs/6_1_eco_gds.log 2>&1 || { tail -5 build/$(1)/logs/6_1_eco_gds.log; exit 1; }
 
 # abstract and timing views, one corner a session, from constraints without a driving cell, and the
 # register clock latency that the parent balances its tree against
-build/$(1)/stamps/7_views.sha256: build/$(1)/6_final.odb build/$(1)/6_final.def $(SDC_$(1)) \
+build/$(1)/stamps/7_views.sha256: build/$(1)/6_1_eco.odb build/$(1)/6_1_eco.spef $(SDC_$(1)) \
     flow/common/setup.tcl flow/common/7_views.tcl flow-force
 	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS))
 
@@ -141,7 +177,7 @@ build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$
 	@for corner in slow typical fast; do \
 	  echo "flow: $(1) views, $$$$corner"; \
 	  $(call flow_env,$(1)) NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 VIEW_CORNER=$$$$corner \
-	    VIEW_SPEF=build/$(1)/6_final.spef VIEW_DIR=build/$(1) STAGE_IN=build/$(1)/6_final.odb \
+	    VIEW_SPEF=build/$(1)/6_1_eco.spef VIEW_DIR=build/$(1) STAGE_IN=build/$(1)/6_1_eco.odb \
 	    STAGE_OUT=build/$(1)/7_views_$$$$corner $(PNR) flow/common/7_views.tcl \
 	    > build/$(1)/logs/7_views_$$$$corner.log 2>&1 || { tail -5 build/$(1)/logs/7_views_$$$$corner.log; exit 1; }; \
 	done
@@ -177,6 +213,10 @@ FLOW_LEVELS := uoc_bank uoc_top
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
 
+# A wrong ECO change, an inverter in place of a buffer, that equivalence must refuse
+build/%/6_1_eco_bad.v: build/%/6_1_eco.v flow/checks/eco_damage.py
+	python3 flow/checks/eco_damage.py $< $@
+
 # pictures of a checkpoint, drawn from its DEF
 build/%.png: build/%.def
 	@$(call flow_env,$(firstword $(subst /, ,$*))) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=900 \
@@ -184,12 +224,12 @@ build/%.png: build/%.def
 	  > $(basename $@).image.log 2>&1
 
 # equivalence of the synthesized and globally placed netlists with the RTL
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,1_synth 3_1_global 6_final,$(eval $(call eq_stage,$(level),$(stage)))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,1_synth 3_1_global 6_1_eco 6_1_eco_bad,$(eval $(call eq_stage,$(level),$(stage)))))
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(level)-eq-synth $(level)-eq-global $(level)-eq-final) uoc_bank-ci
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)-eq-synth: build/$(level)/eq/1_synth.pass))
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)-eq-global: build/$(level)/eq/3_1_global.pass))
-$(foreach level,$(FLOW_LEVELS),$(eval $(level)-eq-final: build/$(level)/eq/6_final.pass))
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)-eq-final: build/$(level)/eq/6_1_eco.pass))
 
 # The checks above must fail on each damaged case.
 FLOW_CHECK_CASES := SDC_FILE=tests/cases/pd_unmatched.sdc SDC_FILE=tests/cases/pd_unconstrained.sdc \

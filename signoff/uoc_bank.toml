@@ -3,8 +3,8 @@ design = "designs/uoc_bank.json"
 
 [files]
 synth = "build/uoc_bank/1_synth.v"
-def = "build/uoc_bank/6_final.def"
-gds = "build/uoc_bank/6_final.gds"
+def = "build/uoc_bank/6_1_eco.def"
+gds = "build/uoc_bank/6_1_eco.gds"
 
 [[mode]]
 name = "func"

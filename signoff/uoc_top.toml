@@ -3,8 +3,8 @@ design = "designs/uoc_top.json"
 
 [files]
 synth = "build/uoc_top/1_synth.v"
-def = "build/uoc_top/6_final.def"
-gds = "build/uoc_top/6_final.gds"
+def = "build/uoc_top/6_1_eco.def"
+gds = "build/uoc_top/6_1_eco.gds"
 
 [[mode]]
 name = "func"
@@ -75,7 +75,7 @@ lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fak
 [[macro]]
 name = "uoc_bank"
 lef = "build/uoc_bank/uoc_bank.lef"
-gds = "build/uoc_bank/6_final.gds"
+gds = "build/uoc_bank/6_1_eco.gds"
 lib = { slow = "build/uoc_bank/uoc_bank_slow.lib", typical = "build/uoc_bank/uoc_bank_typical.lib", fast = "build/uoc_bank/uoc_bank_fast.lib" }
 
 # scan

@@ -31,6 +31,12 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
 
+# ECO on the routed level
+# Endpoints under these slacks are mended, hold by at most a few buffers each.
+set eco_setup_target 10
+set eco_hold_target 10
+set eco_hold_buffers 3
+
 # Finishing
 set fill_cells {}
 foreach vt {R L} {

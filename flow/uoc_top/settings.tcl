@@ -33,15 +33,19 @@ set clock_delay_limit 24
 # banks' included, and the builder's build port paths lost 11 ps there, so the
 # top keeps 20 ps of setup in hand.
 set setup_margin 20
+set hold_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
-# Hold fell from 10 ps to 3 ps between the global-route estimates and the
-# extracted wires, so the routed top is repaired once more.
-set routed_hold_margin 10
+
+# ECO on the routed level
+# Endpoints under these slacks are mended, hold by at most a few buffers each.
+set eco_setup_target 10
+set eco_hold_target 10
+set eco_hold_buffers 3
 
 # Finishing
 set fill_cells {}

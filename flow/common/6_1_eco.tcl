@@ -1,0 +1,204 @@
+# Timing ECO on the routed and extracted level, in one mode
+#
+# The endpoints that miss or barely meet setup at the slow corner or hold at
+# the fast one are taken from the extracted wires. Setup is mended by sizing
+# cells up on the worst path, hold by a buffer in front of the endpoint pin.
+# Untouched cells keep their places, only the changed nets are routed again,
+# and the level is extracted once more to give every change its slack after.
+
+source flow/common/setup.tcl
+set block [ord::get_db_block]
+set mode $::env(SIGNOFF_MODE)
+set report_file [open $::env(STAGE_OUT).changes.rpt w]
+
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc endpoint_slack {pin delay corner} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc thin_endpoints {delay corner limit} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $limit \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $ends
+}
+
+proc worst {delay corner} {
+  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+set changes {}
+set before_setup [worst max slow]
+set before_hold [worst min fast]
+puts $report_file "ECO of $level in mode $mode"
+puts $report_file "before: setup at slow $before_setup ps, hold at fast $before_hold ps"
+
+# sizes that a cell may take: the approved cells of the same function, larger
+# in drive or lower in threshold, smallest first
+proc larger_cells {master} {
+  if {![regexp {^(.+)x([0-9p]+)_ASAP7_75t_([RLS]+)$} $master -> function drive vt]} {
+    return {}
+  }
+  set area [get_property [get_lib_cells $master] area]
+  set found {}
+  foreach lib_cell [get_lib_cells ${function}x*_ASAP7_75t_*] {
+    set name [get_name $lib_cell]
+    if {$name eq $master || ![dict exists $::approved $name] || [get_property $lib_cell dont_use]} {
+      continue
+    }
+    if {![regexp {_(R|L)$} $name]} {
+      continue
+    }
+    set candidate_area [get_property $lib_cell area]
+    if {$candidate_area > $area || ($candidate_area == $area && [string match *_L $name] && $vt eq "R")} {
+      lappend found [list $name $candidate_area]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
+}
+
+# setup at the slow corner: cells on the worst path take the first larger size that helps
+foreach entry [thin_endpoints max slow $eco_setup_target] {
+  lassign $entry endpoint slack
+  set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} {
+      continue
+    }
+    set inst [get_property $pin instance]
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {[get_property $inst is_sequential] || [get_property $inst is_macro] || [string match clkbuf* $name]} {
+      continue
+    }
+    set now [endpoint_slack $endpoint max slow]
+    if {$now >= $eco_setup_target} {
+      break
+    }
+    foreach candidate [larger_cells $master] {
+      if {![replace_cell $inst $candidate]} {
+        continue
+      }
+      set after [endpoint_slack $endpoint max slow]
+      if {$after > $now + 0.5 && [endpoint_slack $endpoint min fast] >= $eco_hold_target} {
+        lappend changes [list resize $name "$master -> $candidate" "setup at slow" $endpoint $now]
+        break
+      }
+      replace_cell $inst $master
+    }
+  }
+}
+
+# hold at the fast corner: buffers in front of the endpoint pin while setup at
+# the slow corner keeps its target
+foreach entry [thin_endpoints min fast $eco_hold_target] {
+  lassign $entry endpoint slack
+  if {[llength [get_ports -quiet $endpoint]]} {
+    puts $report_file "not mended: hold at port $endpoint, $slack ps"
+    continue
+  }
+  set pin [get_pins $endpoint]
+  set owner [$block findInst [get_full_name [get_property $pin instance]]]
+  lassign [$owner getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set first $slack
+  for {set round 0} {$round < $eco_hold_buffers} {incr round} {
+    set now [endpoint_slack $endpoint min fast]
+    if {$now >= $eco_hold_target} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    set buffer_name [get_full_name $buffer]
+    if {[endpoint_slack $endpoint max slow] < $eco_setup_target} {
+      remove_buffers [list $buffer]
+      puts $report_file "not mended: hold at $endpoint, $now ps, since a buffer leaves setup under $eco_setup_target ps"
+      break
+    }
+    lappend changes [list insert $buffer_name $hold_buffer "hold at fast" $endpoint $now]
+  }
+}
+
+if {![llength $changes]} {
+  puts $report_file "no changes: every endpoint meets setup by $eco_setup_target ps and hold by $eco_hold_target ps"
+} else {
+  # Untouched cells are locked while the changed ones are legalised.
+  set changed_names [dict create]
+  foreach change $changes {
+    dict set changed_names [lindex $change 1] 1
+  }
+  remove_fillers
+  global_route -start_incremental
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $changed_names [$inst getName]]} {
+      lappend moved $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Every net on a changed cell is routed again.
+  set touched [dict create]
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $::env(STAGE_OUT).drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+  check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
+  filler_placement $fill_cells
+  check_placement
+  puts $report_file "changed cells [llength $moved], rerouted nets [dict size $touched]"
+}
+
+# Extraction drops the router's patches, so the design is written first.
+save_stage
+extract_routed
+
+puts $report_file "after: setup at slow [worst max slow] ps, hold at fast [worst min fast] ps"
+puts $report_file ""
+puts $report_file [format "%-7s %-28s %-48s %-13s %-52s %8s %8s" change cell master reason endpoint before after]
+foreach change $changes {
+  lassign $change kind name master reason endpoint before
+  if {$reason eq "hold at fast"} {
+    set after [endpoint_slack $endpoint min fast]
+  } else {
+    set after [endpoint_slack $endpoint max slow]
+  }
+  puts $report_file [format "%-7s %-28s %-48s %-13s %-52s %8.1f %8.1f" $kind $name $master $reason $endpoint $before $after]
+}
+close $report_file
+report_stage
