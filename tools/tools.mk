@@ -39,9 +39,19 @@ build/$(1)/eq/$(2).pass: build/$(1)/eq/$(2).sha256
 	  || { tail -5 build/$(1)/eq/$(2)/ref.log; exit 1; }
 	@cp -r build/$(1)/1_synth_stages build/$(1)/eq/$(2)/in/stages
 	@python3 tools/strip_port.py scan_out < build/$(1)/$(2).v > build/$(1)/eq/$(2)/in/net.v
-	@EQ_TOP=$(1) EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_LIBS="$(strip $(call flow_slow_libs,$(1)))" \
+	@EQ_TOP=$(1) EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_LIBS="$(strip $(abspath $(call flow_slow_libs,$(1))))" \
 	  EQ_THREADS=$(FLOW_THREADS) EQ_WALL_S=$(EQ_WALL_S) sh tools/eq_job.sh > build/$(1)/eq/$(2)/job.yaml
 	@cd $$$$(realpath build/$(1)/eq/$(2)) && eqcheck --config job.yaml > eq.log 2>&1; \
 	  status=$$$$?; grep -m1 Verdict eq.log; test $$$$status -eq 0
 	@touch $$@
 endef
+
+# An ECO netlist with a wrong change must be refused: the check passes only on
+# the equivalence tool's NOT-EQUIVALENT verdict, never on a crash or a time-out.
+eco-eq-case-%: build/%/6_1_eco_bad.v
+	@rm -f build/$*/eq/6_1_eco_bad.pass
+	@if $(MAKE) --no-print-directory build/$*/eq/6_1_eco_bad.pass; then \
+	  echo "eco-eq-case: $* passed equivalence with a wrong ECO change"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' build/$*/eq/6_1_eco_bad/eq.log \
+	  || { echo "eco-eq-case: $* ended without a NOT-EQUIVALENT verdict"; exit 1; }
+	@echo "eco-eq-case: $* refused, as it must be"
