@@ -71,7 +71,7 @@ Findings
      - critical
      - The return mux ORs each bank pair first, so only two merged buses reach the register (at most 1,897 wires, about half the tracks). The spine widens to 80 um, with the south pins on M5 and M7.
      - Top floorplan with bank abstracts, pins by side and global route, with no overflow in the spine's south half.
-     - Passes at placement (no overflow, 12 gcell edges over the adjusted capacity).
+     - Passes at placement (run ``uoc_top_place``: no overflow, 12 gcell edges over the adjusted capacity).
    * - 10
      - Five 84 um macros side by side leave every inner macro's pin edge against its neighbour's back. Its 267 pins can only leave on M6 over the last macro, about 1,070 wires against about 845 free tracks, and there are no rows for hold buffers.
      - major
@@ -94,7 +94,7 @@ Findings
 Second review
 -------------
 
-A second review of the plan and the requirements, made while the design was already built, worked five more cases. Each case got a directed testbench run, which was run on the design as it stood, and the design was changed only where the run failed. Cases 2, 3 and 5 changed the build port and the bank's response, so they went through the same review as the first findings.
+A second review of the plan and the requirements, made while the design was already built, worked five more cases. Each case got a directed testbench run, which was run on the design as it stood (commit 225581b), and the design was changed only where the run failed. Cases 2, 3 and 5 changed the build port and the bank's response, so they went through the same review as the first findings.
 
 .. list-table::
    :header-rows: 1

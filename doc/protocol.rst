@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Invalidation is safe only if a few ordering rules hold between the page table, the back-pointer rows, the valid bits and the commits in flight, and if no line is built from bytes that a snoop has already made old (see the Specification, "Ordering rules"). We check these rules with two small Murphi models before the RTL relies on them. The first model works on messages and lets every unit take any time. The second follows the bank and the sequencer cycle by cycle, with the timing of the Specification. Both run under the rumur model checker, and ``make model`` runs them outside CI.
+Invalidation is safe only if a few ordering rules hold between the page table, the back-pointer rows, the valid bits and the commits in flight, and if no line is built from bytes that a snoop has already made old (see the Specification, "Ordering rules"). These rules are checked with two small Murphi models before the RTL relies on them. The first model works on messages and lets every unit take any time. The second follows the bank and the sequencer cycle by cycle, with the timing of the Specification. Both run under the rumur model checker, and ``make model`` runs them outside CI.
 
 Message model
 -------------
@@ -91,7 +91,7 @@ Sizes and results
 
 The models use the smallest size at which requests meet: one bank of one set with two ways, a page table of one set with two ways, three pages in that set, two blocks and one queued line. In the message model a 2 MB remap covers all three pages, and the decoders hold at most two groups. The pipeline model has three line kinds: block 1 on page 0, block 2 on page 1, and block 1 again on pages 0 and 2 (same tag entry, other micro-ops). Its snoops are of page 0, page 2 and the 2 MB remap, because a snoop of page 1 repeats page 0 with the other block.
 
-The checks run on four threads. Times are wall clock on the project machine. Most of each time goes to the final liveness proof, which runs on one thread (80 s of the message model's 127 s).
+The checks run on four threads. States and times below are from runs of the models as committed in 8424b5b, in wall clock on the project machine. Most of each time goes to the final liveness proof, which runs on one thread (80 s of the message model's 127 s).
 
 ================  ==========  ==============  ===========================================
 Model             States      Time            Result
@@ -127,7 +127,7 @@ Decisions and findings
 
 The Specification leaves a few edge relations to the implementation. These are the ones the models fix, and the RTL must keep them.
 
-A bank abandons a buffered fill at the first edge at which its registered ``fill_drop`` is high, which is the end of cycle 2 for a snoop accepted at the end of cycle 0. Our first message model let the bank drop the fill at any later step while the drop was still high. It then found a flush short enough to come and go under a buffered fill, after which the line was committed with no page table entry. The bank must therefore test the drop in every cycle, not only on entering a state.
+A bank abandons a buffered fill at the first edge at which its registered ``fill_drop`` is high, which is the end of cycle 2 for a snoop accepted at the end of cycle 0. The first version of the message model let the bank drop the fill at any later step while the drop was still high. It then found a flush short enough to come and go under a buffered fill, after which the line was committed with no page table entry. The bank must therefore test the drop in every cycle, not only on entering a state.
 
 Rule 1 does not hold at every edge as the Specification words it. A snoop frees its entry at the end of cycle 2 but clears the lines at the end of cycles 5 and 6, an eviction writes the new page at the edge that sends the victim, and a flush clears the table two edges before the banks clear their valid bits. In each window the line is already doomed, because an invalidation in flight will read its bit or the flush's ``inval_all`` will clear it. The models check rule 1 in that form, and the Specification now states it so.
 
@@ -166,7 +166,7 @@ What the models leave out
 - A flush is raised in a cycle in which no snoop is open, so a flush waiting behind a snoop is modelled as a later flush. Its drop then starts later, which is the harsher case.
 - The core reset is modelled only in the message model, as one step. The reset sequence's cycles, the APB crossing, the counters and ``CTRL.ENABLE`` are not modelled.
 - The lookup response after the data read (cycles 4 to 7) is a pure delay and is not modelled.
-- Rumur reports no coverage, so we do not know whether the correct design ever reaches the re-read of a back-pointer row.
+- Rumur reports no coverage, so it is not known whether the correct design ever reaches the re-read of a back-pointer row.
 
 Running the models
 ------------------

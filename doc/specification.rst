@@ -25,7 +25,7 @@ Return mux and output register          top
 APB registers and clock crossing        top
 ======================================  =======  ==========================================
 
-``SLOTS``, the number of micro-ops in a line, is 8. The customer accepts 6 to 8, and every response bus is ``SLOTS`` x 96 bits wide, so this is the parameter that moves area and throughput most. The four data macros stay at every value.
+``SLOTS``, the number of micro-ops in a line, is 8. The requirements accept 6 to 8, and every response bus is ``SLOTS`` x 96 bits wide, so this is the parameter that moves area and throughput most. The four data macros stay at every value.
 
 Memories behind the macros
 --------------------------
@@ -420,12 +420,12 @@ bank clock pin to bank registers       270
 total                                  520 of 595
 =====================================  =============
 
-The top's own registers are balanced to the bank registers' total. Each macro clock pin gets its own buffer from the nearest cell of the register tree, so macro and flop arrivals stay close and hold repair stays small. The tag macro hangs on the root buffer and is clocked early, which helps hold at its inputs and costs setup on its address path. The first routed bank reads 274 ps at the slow corner, 4 ps over its share, which the 75 ps left in the total covers.
+The top's own registers are balanced to the bank registers' total. Each macro clock pin gets its own buffer from the nearest cell of the register tree, so macro and flop arrivals stay close and hold repair stays small. The tag macro hangs on the root buffer and is clocked early, which helps hold at its inputs and costs setup on its address path. The first routed bank reads 274 ps at the slow corner (run ``bank_route_signoff``), 4 ps over its share, which the 75 ps left in the total covers.
 
 Power
 -----
 
-The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add. A bank gets 1.0% and the top 1.5%. The drop analysis uses the customer's per-macro estimates, and the totals below are estimates because they rest on them.
+The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add. A bank gets 1.0% and the top 1.5%. The drop analysis uses the per-macro estimates of the requirements, and the totals below are estimates because they rest on them.
 
 ===========================  ======  ===============  ===============
 Macro                        mW      Per bank         Top
@@ -456,14 +456,14 @@ fakeram7_64x28         14.63 x 6.0            2       87.8            176
 
 That is 6 macros of 8,578 um2 in each bank and 10 of 2,049 um2 at the top, 34 in all.
 
-The bank outline was set from its first synthesis (12,019 cells before placement, about 2,500 um2). A bank of 165.24 x 124.2 um is 20,523 um2, so at 54% it holds 11,082 um2, which leaves 2,504 um2 for cells after the macros' 8,578 um2. The first routed bank came out at 11,096 um2 of cells and macros with 17,211 placed cells, hold buffers and clock tree included.
+The bank outline was set from its first synthesis (12,019 cells before placement, about 2,500 um2). A bank of 165.24 x 124.2 um is 20,523 um2, so at 54% it holds 11,082 um2, which leaves 2,504 um2 for cells after the macros' 8,578 um2. The first routed bank came out at 11,096 um2 of cells and macros (run ``bank_route``) with 17,211 placed cells (run ``bank_route_signoff``), hold buffers and clock tree included.
 
 The macro row is 116.9 um of macros, two 15 um channels, one 8 um channel and two 0.216 um gaps, 155.3 um in all, which leaves about 9 um of the 164.2 um core width east of the tag macro. The strip below the row is 124.2 - 0.54 - 84 = 39.7 um high (39.1 um after the row is snapped to the track grid).
 
 Hold buffers
 ~~~~~~~~~~~~
 
-The approved list has no delay cells, and every macro input needs 50 ps of hold at every corner. The estimate of two to five buffers for each input is ours and is checked by the first hold repair.
+The approved list has no delay cells, and every macro input needs 50 ps of hold at every corner. The figure of two to five buffers for each input is an estimate, checked by the first hold repair.
 
 =====================  ==============  ===============  ==========================
 Macro                  Timed inputs    Count at level   Inputs per level
@@ -474,12 +474,12 @@ fakeregfile_64x64      78              8 at the top     624
 fakeram7_64x28         36              2 at the top     72
 =====================  ==============  ===============  ==========================
 
-A bank has 954 inputs to hold, so 1,900 to 4,800 buffers, and the top 696, so 1,400 to 3,500. The first routed bank needed 1,173 hold buffers once each macro clock pin was driven by its own buffer from the nearest tree cell, against 2,454 with the macros as plain sinks of the tree. The wrapper ties the build queue's write mask to ones, so its 64 mask pins need tie cells only. The cell estimates of 21,000 a bank and 15,000 at the top must hold these buffers.
+A bank has 954 inputs to hold, so 1,900 to 4,800 buffers, and the top 696, so 1,400 to 3,500. The bank's clock tree stage needed 1,173 hold buffers once each macro clock pin was driven by its own buffer from the nearest tree cell (run ``bank_macro_hung``), against 2,454 with the macros as plain sinks of the tree (run ``bank_macro_sinks``). The wrapper ties the build queue's write mask to ones, so its 64 mask pins need tie cells only. The cell estimates of 21,000 a bank and 15,000 at the top must hold these buffers.
 
 Spine wires
 ~~~~~~~~~~~
 
-The busiest cut of the spine is just north of the output register. It carries the north pair's merged response bus (774 wires), the build port on its way to the builder (349) and, at most, the south pair's merged bus (774), so 1,897 wires. Across the 80 um spine the vertical layers give 2,222 tracks on M3, 1,666 on M5 and 1,250 on M7. With a quarter of them taken by power, vias and cell pins, about 3,850 are usable, and the cut uses about half of them. At the top's first placement the global route had no overflow, with 12 gcell edges above the adjusted capacity and M6, the busiest layer, at 33%.
+The busiest cut of the spine is just north of the output register. It carries the north pair's merged response bus (774 wires), the build port on its way to the builder (349) and, at most, the south pair's merged bus (774), so 1,897 wires. Across the 80 um spine the vertical layers give 2,222 tracks on M3, 1,666 on M5 and 1,250 on M7. With a quarter of them taken by power, vias and cell pins, about 3,850 are usable, and the cut uses about half of them. At the top's first placement (run ``uoc_top_place``) the global route had no overflow, with 12 gcell edges above the adjusted capacity and M6, the busiest layer, at 33%.
 
 The south edge holds 1,123 pins (774 of ``uop_`` and 349 of ``build_``). On every second track of M5 and M7 the 80 um edge offers 1,458 pin sites.
 
@@ -515,7 +515,7 @@ Every bank input goes straight to a register and every output comes straight fro
 Tag compare to data address
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The customer asks for tag compare to data-array address in one cycle. The path starts at the tag macro's clock pin and ends at the address pins of the four data macros.
+The requirements ask for tag compare to data-array address in one cycle. The path starts at the tag macro's clock pin and ends at the address pins of the four data macros.
 
 =======================================  ===========
 Item                                     ps at SS
@@ -527,4 +527,4 @@ setup uncertainty                        40
 left for logic and wire                  915
 =======================================  ===========
 
-The logic compares 51 bits of tag and context for each way, with the direction bits that the entry's branch count asks for and the valid bit, encodes the hit way in two bits and selects between the lookup's and the fill's address. A buffer tree then takes the two way bits and the chip enable (a read happens only on a hit) to the four data macros across the row. Each match is a tree of two-input terms, since the list has no AO or OA gates with a three-input group. Our estimate is about 650 ps at the slow corner, which leaves about 265 ps, and the tag macro is clocked early by its place on the root buffer, which adds to that. These figures rest on the typical-only SRAM view and are estimates. The first routed bank meets setup with a worst slack of +37.5 ps at sign-off.
+The logic compares 51 bits of tag and context for each way, with the direction bits that the entry's branch count asks for and the valid bit, encodes the hit way in two bits and selects between the lookup's and the fill's address. A buffer tree then takes the two way bits and the chip enable (a read happens only on a hit) to the four data macros across the row. Each match is a tree of two-input terms, since the list has no AO or OA gates with a three-input group. The estimate is about 650 ps at the slow corner, which leaves about 265 ps, and the tag macro is clocked early by its place on the root buffer, which adds to that. These figures rest on the typical-only SRAM view and are estimates. The first routed bank meets setup with a worst slack of +37.5 ps at sign-off (run ``bank_route_signoff``).

@@ -14,11 +14,13 @@ Each marker stood between a signal pin of a macro (x = 82.080 to 82.104 um)
 and the M4 supply rail of the same macro, which its LEF starts 24 nm further
 in. The merge had drawn the SRAMs' LEF pins into their cells, because the
 fake SRAMs have no layout of their own, so the deck judged a LEF abstract as
-if it were drawn metal. Our router wires were clean.
+if it were drawn metal. The routed wires themselves were clean.
 
 The merge now takes every macro and standard cell as a foreign cell and draws
 no LEF geometry. The standard cells get their layout from the kit's GDS, and
 the SRAMs stay empty, which sign-off takes as black boxes with their LEF pins.
+The two columns below are the runs ``bank_gds_lef_pins`` and ``bank_gds`` of
+the runs table.
 
 ==========================  ==============  ==============
 Sign-off decks              LEF pins drawn  macros empty

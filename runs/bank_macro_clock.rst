@@ -11,8 +11,8 @@ feed them (clock arrival 956 to 964 ps at the macros against 938 to 940 ps at
 the response registers, with the port's source latency included). Hold repair
 then put 2,454 buffers in.
 
-We first took the clock pins off the net before the tree and joined each to
-the nearest ungated leaf net afterwards. The data macros stand 50 to 116 um
+A first fix took the clock pins off the net before the tree and joined each
+to the nearest ungated leaf net afterwards. The data macros stand 50 to 116 um
 from the nearest leaf driver, because the registers sit near the east pins,
 and the unbuffered wire put 718 ps on the macro clock. Hold missed by 363 ps.
 
@@ -24,6 +24,8 @@ nearest ungated buffer of any level of the tree:
    macro u_backptr.u_links.u_macro hangs on clkbuf_leaf_21_clk, 18.2 um away
    macro u_data.g_macro\[0\].u_data.u_macro hangs on clkbuf_leaf_1_clk, 77.8 um away
    macro u_tag.u_tags.u_macro hangs on clkbuf_0_clk, 9.0 um away
+
+The two columns are the runs ``bank_macro_sinks`` and ``bank_macro_hung``.
 
 =========================  ==================  ===============================
 After clock tree repair    macros as sinks     own buffer from nearest tree cell

@@ -32,7 +32,8 @@ its last flop stands, up to 80 um from the ``scan_out`` pin.
 
 Placement now runs a setup repair after the electrical repair, which buffers
 those wires. The worst path is then the response register's input from the
-expansion logic.
+expansion logic. The two columns are the runs ``bank_place_no_repair`` and
+``bank_place``.
 
 =====================================  ===========  ==============
 Placement, slow corner, ideal clocks   no repair    setup repair

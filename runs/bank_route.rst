@@ -28,9 +28,10 @@ the extraction is written and read back as SPEF, so that report timed a clock
 tree without wire delay. The route and final stages now write the database,
 extract, write the SPEF and read it for each corner before they report.
 
-We also ran the repairs with the router's crosstalk buffering off. The bank's
-netlist came out the same, buffer for buffer, so it costs nothing here. It
-stays off for the top, where hardened blocks make it buffer more.
+The repairs were also run with the router's crosstalk buffering off. The
+bank's netlist came out the same, buffer for buffer, so it costs nothing here.
+It stays off for the top, where hardened blocks make it buffer more. The two
+columns below are the runs ``bank_first_route`` and ``bank_route``.
 
 =================================  =============  =================
 Figure                             first route    route after fixes
@@ -42,7 +43,8 @@ cell and macro area (um2)          11,175         11,096
 =================================  =============  =================
 
 Sign-off's placement, macros, grid, routing, parasitics, corners, slack,
-clocks and electrical checks then passed on this database:
+clocks and electrical checks then passed on this database (run
+``bank_route_signoff``):
 
 =============================  ===========
 Sign-off figure                Value

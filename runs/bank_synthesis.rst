@@ -16,11 +16,11 @@ Unit            Cells   Holds
 ``u_tag``         533   tag macro, compare and way select
 ``u_backptr``     267   back-pointer macro and its arbiter
 bank level      2,215   logic optimised across units, mostly flop output inverters
-total          13,216
+total           13,216
 ==============  ======  ==================================================
 
 That is well under the 21,000 of the plan, which held room for the hold
-buffers. We sized the outline from it: 1,664 um2 of cells, 210 um2 more for
+buffers. The outline was sized from it: 1,664 um2 of cells, 210 um2 more for
 the scan flops (SDFH is 0.073 um2 larger than DFFHQN), about 300 um2 of hold
 buffers, 90 um2 of taps and about 250 um2 for the tree and repair come to
 about 2,500 um2. With the macros that is 11,100 um2, and 54% of it gives
@@ -29,8 +29,8 @@ about 2,500 um2. With the macros that is 11,100 um2, and 54% of it gives
 The macro row needs 155.7 um of width (five 16.72 um macros, the 33.25 um tag
 macro, two 15 um channels, one 8 um channel and the core margin), and the
 strip east of the tag needs room for the tag's pin edge and the lookup pins.
-The first outline of 163.08 x 125.55 um left that strip 5.9 um wide, so we
-took 165.24 x 124.2 um (1.33:1, 20,523 um2), which leaves 8 um.
+The first outline of 163.08 x 125.55 um left that strip 5.9 um wide, so the
+outline became 165.24 x 124.2 um (1.33:1, 20,523 um2), which leaves 8 um.
 
 ======================  ===============  ===============
 Figure                  163.08 x 125.55  165.24 x 124.2

@@ -2,10 +2,10 @@ Second review cases and the sign-off that followed
 ===================================================
 
 A second reading of the plan gave five cases (rows 13 to 17 of the design
-review). We wrote a directed test for each, ran it on the design as it stood
-(commit 225581b), and changed the RTL only where a test failed. The earlier
-RTL was run through a copy of the top with the new ports added and ignored,
-so that the same bench could drive both.
+review). Each case got a directed test, which was run on the design as it
+stood (commit 225581b), and the RTL was changed only where a test failed. The
+earlier RTL was run through a copy of the top with the new ports added and
+ignored, so that the same bench could drive both.
 
 Cases and tests
 ---------------
@@ -28,12 +28,12 @@ Test (chained run)   What it checks                                Earlier desig
 
 The fixes are in commits 7b20387 (bank: a fill that finds its exact line valid
 keeps it, ``resp_busy``) and 817b863 (top: ``build_two_pages`` and
-``build_second_ppn``, the fresh-group rule with ``build_fresh``, ``uop_busy``).
-Where a test passed, we also broke a copy of the RTL by hand to see the test
-fail: ``build_gap`` fails without the skip rule, with the line kept after a
-drop, or with ``build_start`` not closing the line, and ``three_branches``
-fails without the split at the third branch or with a direction compare that
-ignores ``nbr``.
+``build_second_ppn``, the fresh-group rule with ``build_fresh``,
+``uop_busy``). Where a test passed, it was also run on copies of the RTL with
+the rule under test broken, and it failed on each: ``build_gap`` fails without
+the skip rule, with the line kept after a drop, or with ``build_start`` not
+closing the line, and ``three_branches`` fails without the split at the third
+branch or with a direction compare that ignores ``nbr``.
 
 The sign-off design check allows at most twelve bench runs, so a run now takes
 a comma-separated chain of tests with a core reset between them, and the new
@@ -49,28 +49,30 @@ Surviving mutants
 
 The first source sign-off of the new RTL left four bank mutants alive: the
 victim condition of the fill inverted, the reset value of a pseudo-LRU bit,
-and two pseudo-LRU update enables. The specification now states the
-pseudo-LRU exactly, and two new tests (``same_line``, ``replacement``) check
-replacement by lookups that must hit or miss. Each of the four mutations,
-applied by hand to a copy of the RTL, fails one of them. The next source run
-left one survivor, slot 6 forced into a line's third run, and
-``expand_runs`` now checks every slot's PC and target with two taken branches
-at every pair of slots. The same forcing at slot 7 cannot be seen with any
-legal line, because slot 7's own branch then drops out of the count.
+and two pseudo-LRU update enables. The specification now states the pseudo-LRU
+exactly, and two new tests (``same_line``, ``replacement``) check replacement
+by lookups that must hit or miss. Each of the four mutations, applied to a
+copy of the RTL, fails one of them. The next source run left one survivor,
+slot 6 forced into a line's third run, and ``expand_runs`` now checks every
+slot's PC and target with two taken branches at every pair of slots. The same
+forcing at slot 7 cannot be seen with any legal line, because slot 7's own
+branch then drops out of the count.
 
 Timing after the change
 -----------------------
 
-At the slow corner the bank lost about 5 ps of setup (+55.0 to +50.6 ps) and
-its hold at the fast corner fell from +7.4 to +2.7 ps, on input paths from
-``fill_data`` into the fill buffer. The top gained flat setup (8.95 to
-14.6 ps) and kept flat hold positive (+6.2 ps at FF). No ECO was needed.
+From the sign-off of commit b760c6f to that of commit 09de55e, the bank lost
+about 5 ps of setup at the slow corner (+55.0 to +50.6 ps) and its hold at
+the fast corner fell from +7.4 to +2.7 ps, on input paths from ``fill_data``
+into the fill buffer. The top gained flat setup (8.95 to 14.6 ps) and kept
+flat hold positive (+6.2 ps at FF). No ECO was needed.
 
 Sign-off of commit 09de55e
 --------------------------
 
 Both levels were built from a clean checkout and signed off in one
-``make signoff`` (about an hour on 8 threads), bank first.
+``make signoff`` (about an hour on 8 threads), bank first (runs
+``uoc_bank_signoff_09de55e`` and ``uoc_top_signoff_09de55e``).
 
 ==========================================  ==================  ==================
 Figure                                      ``uoc_bank``        ``uoc_top``

@@ -54,7 +54,8 @@ pins and every other table are the kit's.
 Third round
 -----------
 
-Commit b760c6f, bank and top signed off in turn from the same build.
+Commit b760c6f, bank and top signed off in turn from the same build (runs
+``uoc_bank_signoff_b760c6f`` and ``uoc_top_signoff_b760c6f``).
 
 ==========================================  ==================  ==================
 Figure (third round)                        ``uoc_bank``        ``uoc_top``

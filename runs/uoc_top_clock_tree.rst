@@ -45,7 +45,8 @@ without any delay buffer:
 
 Both trees below were built on the same placement with the same settings and
 measured the same way after the stage's repairs: the middle of the early and
-late arrival at the slow corner, on placement estimates.
+late arrival at the slow corner, on placement estimates. The two columns are
+the runs ``uoc_top_cts_stock`` and ``uoc_top_cts_trunk``.
 
 ================================================  ===============  =====================
 After the clock stage                             stock tree       trunk and spine tree

@@ -39,7 +39,8 @@ Three changes came from the first placements:
    rows 2.2 um apart:  [INFO GRT-9010] 42 gcell edges exceed the adjusted capacity by 42 tracks; all have free tracks.
    rows 8.7 um apart:  [INFO GRT-9010] 12 gcell edges exceed the adjusted capacity by 12 tracks; all have free tracks.
 
-The final placement, at the slow corner with ideal clocks:
+The final placement, at the slow corner with ideal clocks (runs
+``uoc_top_place_rows_tight`` and ``uoc_top_place``):
 
 =============================================  ===============  ===============
 Placement (``uoc_top-place``)                  queue rows       queue rows

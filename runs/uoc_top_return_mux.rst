@@ -17,14 +17,15 @@ With that netlist all four 768-bit buses would have to reach the output
 register. The pair module now keeps its border in synthesis, and each bank
 bit drives an OR2 of its pair.
 
-We then fenced each pair's OR cells into a 24 um strip down the middle of the
-spine over the span of its response pins, and kept repair off them. On the
-same netlist a plain placement did better. The placer puts the north OR2s
-beside the north pins without help (nine in ten of them at y = 143 to 191
-um, where the pins span 142 to 198 um). Repair merges the south level with the
-second one into OR3 and OR4 gates, and 753 of the 768 stand beside the south
-pins, below y = 62 um. The fences only took the middle of the spine from every
-other cell, which crowded the queue:
+A run then fenced each pair's OR cells into a 24 um strip down the middle of
+the spine over the span of its response pins, with repair kept off them (run
+``uoc_top_or_fenced``). On the same netlist a plain placement (run
+``uoc_top_place``) did better. The placer puts the north OR2s beside the north
+pins without help (nine in ten of them at y = 143 to 191 um, where the pins
+span 142 to 198 um). Repair merges the south level with the second one into
+OR3 and OR4 gates, and 753 of the 768 stand beside the south pins, below y =
+62 um. The fences only took the middle of the spine from every other cell,
+which crowded the queue:
 
 ===============================================  ===============  ===============
 Same netlist, slow corner, ideal clocks          OR cells fenced  no fences
@@ -40,13 +41,13 @@ nets across y = 30 um (south response pins)      1,214            1,164
 The net counts cover nets between cells and ports, so they leave out the
 wires from the bank pins into the spine.
 
-We also tried to hold the output register in an 11 um band at the south edge.
-The scan swap replaces every flop with a new instance that leaves the band's
-group, so the flops were placed just above the band and their inverters and
-OR gates inside it, and the global route overflowed. With the swap made to
-keep the group (in a private copy of the swap script), the register stood at
-y = 3.5 to 9.2 um, but every merged bus and the build port then crossed one
-line above it:
+A further run held the output register in an 11 um band at the south edge. The
+scan swap replaces every flop with a new instance that leaves the band's
+group, so the flops were placed just above the band and their inverters and OR
+gates inside it, and the global route overflowed. With the swap made to keep
+the group (in an uncommitted copy of the swap script), the register stood at y
+= 3.5 to 9.2 um, but every merged bus and the build port then crossed one line
+above it:
 
 .. code-block:: text
 

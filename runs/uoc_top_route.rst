@@ -74,6 +74,9 @@ port's reference. After detailed routing the top now runs the router's own
 repair on extracted wires (a hook, with a hold margin of 10 ps). It added 419
 hold buffers, routed them, and left no violation.
 
+The two columns are the runs ``uoc_top_builder_flat_miss`` and
+``uoc_top_route_signoff``.
+
 ==========================================  =================  =================
 Same netlist, after route                   setup margin 0     setup margin 20,
                                                                routed repair
