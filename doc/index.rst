@@ -10,5 +10,5 @@ Document                                       Contents
 `Interface <interface.rst>`_                   ports, formats, APB registers and the outcome where requests meet
 `Protocol models <protocol.rst>`_              the model-checked ordering rules of invalidation and line build
 `Design review <design_review.rst>`_           findings of the plan's review, their fixes and the tests that cover them
-`Integration notes <integration.rst>`_         deliverables, clocks, resets, scan, pins, power and what the neighbours must do
+`Integration notes <integration.rst>`_         the hand-off set, clocks, resets, pins, power, scan, the neighbours' duties and flat timing
 =============================================  ==============================================================

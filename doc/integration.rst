@@ -1,113 +1,171 @@
 Integration notes
 =================
 
-Kangasala-UOC is delivered as one hard block, ``uoc_top``, which contains four placed copies of the bank partition ``uoc_bank``. It sits between the branch predictor (north), the decoders (south) and the L2 (east), and the application processor carries it once in each of its eight cores. These notes are for the chip team that places it. How the block works is in the specification, and what is seen at its ports is in the Interface document.
+Kangasala-UOC is handed over as one hard block, ``uoc_top``, which holds four placed copies of the bank partition ``uoc_bank``. The chip places it once in each of its eight cores, with the branch predictor to the north, the decoders to the south and the L2 to the east. How the block works is given in the Specification, and what is seen at its ports in the Interface document.
 
-Deliverables
+Figures in these notes come from the last full sign-off, of commit 09de55e (run record "Second review cases and the sign-off that followed"), unless another run is named. That sign-off read each level's final stage, since the ECO stage did not exist yet.
+
+Hand-off set
 ------------
 
-Every view is built by the Makefile from the repository and the installed tools, and none of them is committed. ``make handoff`` builds both layouts and copies the views below into ``build/handoff/``. It takes the constraints from the last sign-off run, so ``make signoff`` must have run first, and it stops if a file is missing.
+``make handoff`` builds both levels from the checkout and writes the set below into ``build/handoff/``. Every layout view is taken from the ECO stage (``build/LEVEL/6_1_eco.*``), which is also the stage that sign-off reads, so the set holds the databases that sign-off checks. A manifest lists every file with its size, its sha256 and the commit that built it, and says whether the checkout held uncommitted changes. The target fails when a file of the set is missing or empty. A further check loads each constraint file in the timing engine with the hand-off netlist, Liberty and SPEF, and fails on an error, an unresolved object or an unmatched name. None of these files is committed. A hand-off is only as good as the sign-off of the same commit, so ``make signoff`` must pass on that commit first.
 
-=========  =======================================================  ================================================================
-View       Files in ``build/handoff/``                              Contents
-=========  =======================================================  ================================================================
-GDS        ``6_final.gds``, ``uoc_bank.gds``                        the top merged with the banks and the macros, and the bank alone
-DEF        ``6_final.def``                                          routed top, the bank placed four times
-netlist    ``6_final.v``, ``uoc_bank.v``                            Verilog of each level with the scan chains stitched
-SPEF       ``6_final.spef``, ``uoc_bank.spef``                      extracted parasitics of each level
-LEF        ``uoc_bank.lef``                                         the bank's outline, pins, obstructions and power pins
-Liberty    ``uoc_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``   the bank's timing model at each corner
-SDC        ``LEVEL.MODE.sdc``                                       the constraints of each level (``uoc_top``, ``uoc_bank``) and mode (``func``, ``shift``) as the last sign-off run read them
-=========  =======================================================  ================================================================
+===================================================  ======  ===================================================================
+File                                                 Level   Contents
+===================================================  ======  ===================================================================
+``uoc_top.odb``, ``uoc_bank.odb``                    each    final database of the ECO stage
+``uoc_top.gds``                                      top     layout of the block, with the four banks and the kit's cell layouts merged in
+``uoc_bank.gds``                                     bank    layout of one bank
+``uoc_top.lef``                                      top     abstract for the chip: outline, signal pins, ``VDD`` and ``VSS`` pins on M9, obstructions
+``uoc_bank.lef``                                     bank    abstract of the bank, as the top's own runs read it
+``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``  each    timing model at SS, TT and FF
+``uoc_top.v``, ``uoc_bank.v``                        each    final netlist with the scan chains stitched; the top instantiates ``uoc_bank`` four times
+``uoc_top.spef``, ``uoc_bank.spef``                  each    extracted parasitics, one set a level because the kit has one RC set
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``              each    constraints of each mode as sign-off read them, written so that they source no other file
+``cell_list.py``, ``cells.txt``                      both    the script that writes the approved cell list from the installed libraries, and the list it wrote
+``LEVEL.vt_mix.txt``                                 each    Vt mix of the final netlist: RVT, LVT and SLVT shares of instances and of cell area
+``manifest``                                         both    size, sha256 and building commit of every file above
+===================================================  ======  ===================================================================
 
-The bank's LEF and Liberty serve flat timing and debug of the top. The routed bank's DEF stays under ``build/uoc_bank/`` and is not copied, and the hand-off has no abstract or timing model of the whole top yet. Two more deliverables stay in the repository: ``flow/cell_list.py``, which writes the approved cell list from the installed libraries, and the Vt mix of each level, which is in its sign-off report.
+The chip reads the top's LEF, Liberty, GDS, netlist and SPEF. The bank's views are needed to read the top's database and netlist, and to repeat the flat timing below. The timing models are written without the driving cell of the constraints, because a driving cell on ``clk`` would be counted into every arc of the model, so the chip's own drivers apply.
 
-The slow corner is SS at 0.63 V and 100 C with 5% OCV, and the fast corner is FF. The macro views are the kit's typical-only views, derated by 10% at the other corners, so every figure that rests on them is an estimate.
+The slow corner is SS at 0.63 V and 100 C with 5% OCV, and the fast corner is FF. Sign-off times setup and hold at both, and the typical model is written beside them.
 
-Clocks and resets
------------------
+What the set does not hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==============  ===============================================================================
-Port            Requirement
-==============  ===============================================================================
-``clk``         core clock, 800 MHz functional, 100 MHz in scan shift
-``apb_clk``     APB clock, 100 MHz, asynchronous to ``clk``
-``rst_n``       core reset, active low, asynchronous to ``clk`` at the port
-``apb_rst_n``   APB reset, active low, asynchronous to ``apb_clk`` at the port
-==============  ===============================================================================
+- A timing model of the SRAM paths at SS and FF. The kit's SRAM views are typical only, so every level times them at SS and FF with a 10% derate in place of 5%. Every slack on an SRAM path, at either level and in the models, is therefore an estimate.
+- SRAM layouts. The kit's SRAMs have none, so the GDS holds each SRAM as an empty cell, and LVS took them as black boxes with their LEF pins.
+- A power view. Power and IR drop rest on the specified per-macro power of the SRAMs (Specification, "Power"), and the figures are estimates.
+- A second RC set, since the kit has one.
+- RTL, testbench and flow scripts. They stay in the repository, which the manifest's commit identifies.
 
-The ``clk`` pin is the root of the block's tree, at the north edge. Insertion delay from that pin to every register and macro is at most 595 ps and skew at most 100 ps, so the chip's tree can drive the pin as it drives the predictor's and the decoders' roots.
+Clocks
+------
 
-Both resets are synchronised inside their own domain and act synchronously, so the clocks must run while a reset is asserted. At power-up both resets must be asserted together, and ``rst_n`` must stay low until the APB reset has taken effect, at least three ``apb_clk`` edges with ``apb_rst_n`` low. Otherwise the core can leave reset while the APB side still holds a power-up request and act on it. Later, either domain can be reset alone, for at least two cycles of its own clock. The specification gives what each reset alone does and the first cycle in which each port accepts a request again.
+===========  ===================  =====================  ===================  ====================
+Port         Mode ``func``        Mode ``shift``         Setup uncertainty    Hold uncertainty
+===========  ===================  =====================  ===================  ====================
+``clk``      1.25 ns (800 MHz)    10 ns (100 MHz)        40 ps                8 ps
+``apb_clk``  10 ns, asynchronous  10 ns                  300 ps               8 ps
+===========  ===================  =====================  ===================  ====================
 
-Scan
-----
+The ``clk`` pin sits in the middle of the north edge and is the root of the block's tree. A trunk runs down the spine to a hub that feeds the two bank pairs and a tree for the top's own registers, which is balanced against the bank registers (Specification, "Clock tree").
 
-The block has 32 scan chains, shifted at 100 MHz with ``scan_en`` high. Every clock gate is open while ``scan_en`` is high, and every flop is on a chain except the first stage of each synchroniser. Chains are stitched by the layout flow in placement order and hold at most 600 flops.
+The flat run of commit 09de55e measured the tree through both levels at SS. The latest register is clocked 475.3 ps after the ``clk`` pin (``u_bank3/u_backptr.have_row``), and the skew is 28.2 ps over 14,201 registers, so every register of both levels is clocked between 447.1 and 475.3 ps after the pin. The limits are 595 ps and 100 ps. Clock gates and SRAM clock pins are not counted as registers. The insertion delay at FF was not recorded in that run.
 
-===============================  ======================  =================
-Chains                           Ports                   Count
-===============================  ======================  =================
-bank ``i``, chain ``c``          ``scan_in[6*i+c]``,     24 (six a bank)
-                                 ``scan_out[6*i+c]``
-top, chain ``c``                 ``scan_in[24+c]``,      8
-                                 ``scan_out[24+c]``
-===============================  ======================  =================
+The port budgets below count from the mean clock arrival at the block's port registers, so the predictor's and the decoders' trees must clock their own port registers at that same time. These are the predictor's registers that drive ``fetch_``, and the decoders' registers that drive ``build_`` and take ``uop_``. The same holds for the L2's registers on ``snoop_``. A neighbour register clocked later than the block's loses the difference from its input budget into the block and gains it on the block's outputs. One clocked earlier gains on inputs and loses on outputs, and it also eats into hold, because every hold check at the ports assumes a minimum external delay of 0 ps.
 
-The chain lengths of each build are reported with the netlist. In the first routed bank the six chains hold 482 or 483 flops each.
+Resets
+------
 
-Pins and layers
----------------
+=============  ===========  ===================================================================================================
+Port           Domain       What it resets
+=============  ===========  ===================================================================================================
+``rst_n``      ``clk``      the whole core domain: the four banks, the lookup and output pipelines, the builder and build queue, the commit, the page table, the invalidation sequencer, the counters, the core side of the APB crossing and the core's copy of ``CTRL.ENABLE``
+``apb_rst_n``  ``apb_clk``  the APB domain: the ``CTRL`` register, the APB side of the crossing, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+=============  ===========  ===================================================================================================
 
-Pins sit on the edge that faces the unit they connect to. Signal pins are on M4 to M7, and the block routes its signals on M2 to M7 over its whole area. M8 and M9 carry the block's power grid, so the chip has no routing layer over the block.
+Both resets are active low and asynchronous at the pins. Each passes through a two-flop synchroniser in its own domain and then acts synchronously, so the clocks must run while a reset is asserted, and a reset must stay low over at least two rising edges of its clock to be seen for certain. The constraints bound the wire from ``rst_n`` to its synchroniser by one core period (1,250 ps, clock latency ignored). ``apb_rst_n`` keeps the 4 ns APB budget and is bounded by one APB period (10 ns) to its synchroniser.
 
-==========  =================================  ==================
-Edge        Pins                               Neighbour
-==========  =================================  ==================
-north       ``fetch_``, ``clk``, ``rst_n``     branch predictor
-south       ``uop_``, ``build_``               decoders
-east        ``snoop_``, ``apb_``               L2 and APB bridge
-west        ``scan_``                          scan controller
-==========  =================================  ==================
+At power-up both resets must be asserted together, and ``rst_n`` must stay low until the APB reset has taken effect, that is over at least three ``apb_clk`` edges with ``apb_rst_n`` low. Otherwise the core can leave reset while the APB side still holds its power-up request and act on it. Later, either domain can be reset alone. A core reset alone empties every pipeline and queue, clears every line, acknowledges an open snoop in its first cycle and holds ``snoop_ready`` low, while the APB side keeps working. An APB reset alone ends an APB access in progress without a response and leaves the core running. After a reset of one domain alone, software writes ``CTRL`` again, because each copy of ``ENABLE`` is reset only with its own domain. The cycle in which each port accepts a request again is given in the Specification, "Resets".
 
-The north and south pins are placed within the 80 um spine in the middle of those edges, and the east and west pins within the 11.93 um channel between the bank rows.
+Pins, layers and budgets
+------------------------
+
+Pins sit on the edge that faces the unit they connect to, and the pin scripts place them by port name. The north and south pins use the vertical layers M5 and M7, and the east and west pins the horizontal layers M4 and M6. The block routes signals on M2 to M7 over its whole area, and M8 and M9 carry its power grid, so the chip routes nothing over the block.
+
+==========  =================================  ======  ==================================================================
+Edge        Interface                          Pins    Place
+==========  =================================  ======  ==================================================================
+north       ``clk``, ``rst_n``                 2       within 2 um of the middle of the spine
+north       ``fetch_``                         62      across the 80 um spine
+south       ``uop_``, ``build_``               1,154   across the 80 um spine
+east        ``snoop_``, ``apb_``               114     within the 11.93 um channel between the north and south banks
+west        ``scan_``                          65      within the same channel
+==========  =================================  ======  ==================================================================
+
+Each budget is the part of the period taken outside the block, counted from the mean clock arrival at the port registers. Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, every output as loaded with 10 fF, and every minimum external delay is 0 ps.
+
+====================================================  =========  ===========  =======================================================
+Ports                                                 Direction  Budget       Meaning for the neighbour
+====================================================  =========  ===========  =======================================================
+``fetch_*``                                           input      560 ps       the predictor's outputs arrive within 560 ps of the clock
+``build_*``                                           input      625 ps       the decoders' outputs arrive within 625 ps
+``uop_*``                                             output     500 ps       the decoders have 500 ps from the pins to their registers
+``snoop_valid``, ``snoop_kind``, ``snoop_ppn``        input      680 ps       the L2's request arrives within 680 ps
+``snoop_ready``, ``snoop_ack``                        output     680 ps       the L2 has 680 ps to its registers
+``apb_*`` except ``apb_clk``                          both       4 ns         of the 10 ns ``apb_clk`` period
+``scan_in``, ``scan_out``                             both       500 ps       the tester's budget, in both modes
+====================================================  =========  ===========  =======================================================
+
+``scan_en`` is held by case analysis, at 0 in ``func`` and at 1 in ``shift``, and is not timed in either mode.
 
 Power
 -----
 
-The block's power grid is on M8 and M9, and its ``VDD`` and ``VSS`` pins are the M9 straps. Inside, M7 straps join the grid to the banks' M6 straps. The block uses the whole static IR-drop limit of 2.5% per rail, 1.0% inside each bank and 1.5% at the top, measured from its M9 pins. The chip's own drop to those pins is not part of it and must be budgeted by the chip.
+The block has one supply pair, ``VDD`` and ``VSS``, and its pins are the M9 straps of its grid. They run north to south across the whole block, 1.6 um wide, with ``VDD`` and ``VSS`` alternating and one pair every 21.6 um. Below them, M8 straps of the same width and pitch run east to west. M7 straps at a 10.8 um pitch cross the banks and meet the banks' M6 supply pins, and M5 and M6 straps with M1 and M2 rails feed the spine's cells. The exact strap positions are in the top's LEF.
 
-Port budgets
-------------
+The chip's grid meets the block at its M9 pins. Chip M9 straps that continue the block's at the same width, pitch and net order join them at the north and south edges, and the chip's M8 straps end at the east and west edges. The chip runs no strap of its own over the block, because the block's M8 and M9 cover it.
 
-Each budget is the part of the core cycle taken outside the block, counted from the mean clock arrival at the port registers.
+The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add. It is measured from the block's M9 pins, so the chip's own drop up to those pins comes on top of it and is the chip's to budget.
 
-=====================  ==========  ==============  ==========================================================
-Interface              Direction   Budget          Meaning for the neighbour
-=====================  ==========  ==============  ==========================================================
-``fetch_``             input       560 ps          the predictor's outputs arrive within 560 ps of the clock
-``build_``             input       625 ps          the decoders' outputs arrive within 625 ps
-``uop_``               output      500 ps          the decoders have 500 ps from the pins to their registers
-``snoop_``             input       680 ps          the L2's request arrives within 680 ps
-``snoop_``             output      680 ps          the L2 has 680 ps for ``snoop_ready`` and ``snoop_ack``
-``apb_``               both        4 ns            of the 10 ns APB cycle
-=====================  ==========  ==============  ==========================================================
+=========  =======  =====================
+Level      Share    Commit 09de55e
+=========  =======  =====================
+bank       1.0%     0.38%
+top        1.5%     1.21%
+=========  =======  =====================
 
-Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF. Hold is checked with zero input and output delay.
+Both figures rest on the specified per-macro power of the SRAMs, so they are estimates.
+
+Scan
+----
+
+The block has 32 scan chains, which shift at 100 MHz with ``scan_en`` high. Every clock gate is open while ``scan_en`` is high, and every flop is on a chain except the first stage of each synchroniser. Each level stitches its own chains by placement, with at most 600 flops a chain, and each chain holds the flops of one clock domain, so both ``clk`` and ``apb_clk`` must run from the tester at 100 MHz while shifting. The scan flops have only an inverting output, so a bit is inverted at every flop of a chain. Only the ``func`` and ``shift`` modes are constrained, and no capture mode is timed.
+
+===============================  ==============================================  ==============
+Chains                           Ports                                           Count
+===============================  ==============================================  ==============
+bank ``i``, chain ``c``          ``scan_in[6*i+c]``, ``scan_out[6*i+c]``         24, six a bank
+top, chain ``c``                 ``scan_in[24+c]``, ``scan_out[24+c]``           8
+===============================  ==============================================  ==============
+
+At commit 09de55e the bank chains hold 483 or 484 flops each and the top's chains 45 to 370, so the longest chain is 484 flops. The scan shift simulation of that build passed through all 32 chains.
 
 What the neighbours must do
 ---------------------------
 
 The predictor
-  The fetch port has no ready signal. Every cycle with ``fetch_valid`` high is a lookup, and every lookup accepted outside reset gets exactly one response on ``uop_valid`` seven cycles later, in order. Lookups driven during a core reset, and until the first accepted cycle that the specification gives, get no response, so the predictor must not wait for them.
+  The fetch port has no ready signal. Every cycle with ``fetch_valid`` high is a lookup, and every lookup accepted outside reset gets exactly one response on ``uop_valid`` seven cycles later, in order. Lookups driven during a core reset, and until the first accepted cycle that the Specification gives, get no response, so the predictor must not wait for them.
 
 The decoders
-  The build port has no ready signal either. A group is dropped when the build queue is full, while a snoop, remap or flush is in progress, during a core reset, and when ``CTRL.ENABLE`` is clear. A dropped group costs only hit rate, because the lookup of that block misses and the decoders build it again. A line is framed by ``build_start`` and ``build_last``. After a dropped group the builder takes nothing until a group with ``build_start``, so the decoders must set it on every group that begins at a lookup entry point and on every group after a redirect.
+  The build port has no ready signal either. A group is dropped when the build queue is full, during a snoop, remap or flush, during a core reset, when ``CTRL.ENABLE`` is clear, and for the other reasons that the Specification lists under "Line build". A dropped group costs only hit rate, because the lookup of that block misses and the decoders build it again. The decoders must keep the rules of the Interface document, "Lookup and build rules":
 
-  The decoders also name both pages of a group whose bytes lie in two pages (``build_two_pages``, ``build_second_ppn``), mark with ``build_fresh`` the first group with ``build_start`` fetched after each ``snoop_ack``, each completed ``FLUSH`` write and each core reset, and send no groups for a path whose miss carried ``uop_busy``. The fetch unit therefore needs to see ``snoop_ack`` and the end of the ``FLUSH`` write. The rules are given in the Interface document, under Lookup and build rules. Without ``build_fresh`` the cache builds nothing after the first snoop.
+  - Groups are delivered in the order in which their bytes were fetched.
+  - ``build_start`` is set on every group that begins a line at a lookup entry point and on every group that does not continue the previous group's path, after a redirect for example. After a dropped group the builder takes nothing until a group with ``build_start``.
+  - A group's bytes lie in at most two 4 KB pages. ``build_ppn`` names the page of its first byte, and ``build_two_pages`` with ``build_second_ppn`` names the other page whenever any byte of the group lies there, including an instruction that spans the boundary and micro-ops after a taken branch into another page.
+  - ``build_fresh`` is set only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset. After each of these events it must be set on the first such group with ``build_start``, because the cache builds nothing until that group arrives. The fetch unit therefore needs to see ``snoop_ack``, the completion of each ``FLUSH`` write and the core reset.
+  - A path whose miss came with ``uop_busy`` set is decoded for the core as usual but not sent for building, because its line may already be cached.
+
+  The block cannot check any of these rules, because a micro-op carries no instruction length and no fetch time.
 
 The L2
-  The snoop port uses a valid and ready handshake. Keep ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` stable until ``snoop_ready`` is high, and expect exactly one ``snoop_ack`` for each accepted request, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 260 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.
+  The snoop port uses a valid and ready handshake. ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` must stay stable until ``snoop_ready`` is high, and each accepted request gets exactly one ``snoop_ack``, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 260 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.
 
 The APB bridge
-  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and a ``CTRL`` write, a ``FLUSH`` write of 1 or a counter read waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set. After a reset of one domain alone, software writes ``CTRL`` again, because the APB register and the core's copy of ``ENABLE`` are each reset only with their own domain.
+  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and a ``CTRL`` write, a ``FLUSH`` write of 1 or a counter read waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set.
+
+Flat timing
+-----------
+
+Sign-off times each level on its own, the top with the bank's timing model. The project's flat check times the top with the four banks' netlists and parasitics in place, and checks the clock tree through both levels. It runs with ``make check-flat-timing`` after ``make signoff`` and reads the sign-off runs' netlists and parasitics. The chip can repeat it with the hand-off files, one corner a session:
+
+1. Read the kit's technology and cell LEF and the LEF of the four SRAM types, then the cell Liberty of the corner (SS or FF) and the kit's SRAM Liberty. The bank's own timing model is not read.
+2. Read the bank netlist and the top netlist, and link the top with its hierarchy kept, so that each bank instance takes its own parasitics.
+3. Read the top's SPEF, then the bank's SPEF once for each of ``u_bank0`` to ``u_bank3`` under that instance's path. Stop if a driver with loads has no parasitics. Drivers without loads (unused inputs and carry outputs) are allowed.
+4. Read the top's ``func`` constraints and propagate the clocks. The bank's SRAMs get the same 0.90 and 1.10 cell derates as the top's, since their views are typical only.
+5. Report the worst setup slack and the worst hold slack.
+6. Take the clock arrival at every edge-triggered register on ``clk`` in both levels, clock gates and SRAMs excepted, as the middle of its early and late arrival. The latest is the insertion delay, and the latest less the earliest is the skew.
+
+The check passes when both slacks are at least 0 and the insertion delay and skew are within 595 ps and 100 ps. Its figures for commit 09de55e stand in the README under "Targets and results". Flat timing gives the design its thinnest setup margin, because it sees the bank registers at their routed clock arrival rather than through the bank's timing model.
