@@ -11,4 +11,5 @@ Document                                       Contents
 `Protocol models <protocol.rst>`_              the model-checked ordering rules of invalidation and line build
 `Design review <design_review.rst>`_           findings of the plan's review, their fixes and the tests that cover them
 `Integration notes <integration.rst>`_         the hand-off set, clocks, resets, pins, power, scan, the neighbours' duties and flat timing
+`Release 1.0 <release.rst>`_                   what release 1.0 holds, its figures from the release run, and what is open
 =============================================  ==============================================================
