@@ -54,7 +54,7 @@ The ``clk`` pin sits in the middle of the north edge and is the root of the bloc
 
 The flat run of commit 09de55e measured the tree through both levels at SS. The latest register is clocked 475.3 ps after the ``clk`` pin (``u_bank3/u_backptr.have_row``), and the skew is 28.2 ps over 14,201 registers, so every register of both levels is clocked between 447.1 and 475.3 ps after the pin. The limits are 595 ps and 100 ps. Clock gates and SRAM clock pins are not counted as registers. The insertion delay at FF was not recorded in that run.
 
-The port budgets below count from the mean clock arrival at the block's port registers, so the predictor's and the decoders' trees must clock their own port registers at that same time. These are the predictor's registers that drive ``fetch_``, and the decoders' registers that drive ``build_`` and take ``uop_``. The same holds for the L2's registers on ``snoop_``. A neighbour register clocked later than the block's loses the difference from its input budget into the block and gains it on the block's outputs. One clocked earlier gains on inputs and loses on outputs, and it also eats into hold, because every hold check at the ports assumes a minimum external delay of 0 ps.
+The port budgets below count from the mean clock arrival at the block's port registers, so the neighbours' trees must clock their own port registers at that same time. These are the predictor's registers that drive ``fetch_``, the decoders' registers that drive ``build_`` and take ``uop_``, and the L2's registers on ``snoop_``. Counted from the point at which the chip's tree drives the ``clk`` pin, the block's registers sit 447.1 to 475.3 ps later at SS, so the predictor's and the decoders' trees must bring their port registers into that window. When a neighbour's register is clocked later than the block's port registers, the difference comes off the budget of a path into the block and is added to the budget of a path out of it, and the path out of the block loses hold margin. When it is clocked earlier, the reverse holds and the path into the block loses hold margin. Every hold check at the ports assumes a minimum external delay of 0 ps, so such a difference must be covered by the neighbour's own minimum delay.
 
 Resets
 ------
