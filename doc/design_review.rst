@@ -145,6 +145,6 @@ The review also worked these cases through the plan and found no fault: lookup h
 Status
 ------
 
-All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. They give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
+All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. In the sign-off of commit 09de55e they give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
 
 Both levels passed a full sign-off run of commit 09de55e (SIGNOFF PASS, see the run record of the second review's cases): timing in both modes at SS and FF, IR drop (0.38% in the bank against 1.0%, 1.21% at the top against 1.5%, estimates on the per-macro power figures), DRC on the windows that the sign-off command samples, LVS traced to the cell pins without device extraction, gate-level runs of the bench from three random starts and from all ones, coverage, and mutants (30 of 30 and 20 of 20 at each level). The project's own checks passed on the same build. The four-state reset simulation was run from all X only.
