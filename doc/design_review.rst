@@ -71,7 +71,7 @@ Findings
      - critical
      - The return mux ORs each bank pair first, so only two merged buses reach the register (at most 1,897 wires, about half the tracks). The spine widens to 80 um, with the south pins on M5 and M7.
      - Top floorplan with bank abstracts, pins by side and global route, with no overflow in the spine's south half.
-     - Passes at placement (no overflow, 12 gcell edges over the adjusted capacity).
+     - Passes at placement (run ``uoc_top_place``: no overflow, 12 gcell edges over the adjusted capacity).
    * - 10
      - Five 84 um macros side by side leave every inner macro's pin edge against its neighbour's back. Its 267 pins can only leave on M6 over the last macro, about 1,070 wires against about 845 free tracks, and there are no rows for hold buffers.
      - major
@@ -94,7 +94,7 @@ Findings
 Second review
 -------------
 
-A second review of the plan and the requirements, made while the design was already built, worked five more cases. Each case got a directed testbench run, which was run on the design as it stood, and the design was changed only where the run failed. Cases 2, 3 and 5 changed the build port and the bank's response, so they went through the same review as the first findings.
+A second review of the plan and the requirements, made while the design was already built, worked five more cases. Each case got a directed testbench run, which was run on the design as it stood (commit 225581b), and the design was changed only where the run failed. Cases 2, 3 and 5 changed the build port and the bank's response, so they went through the same review as the first findings.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +145,6 @@ The review also worked these cases through the plan and found no fault: lookup h
 Status
 ------
 
-All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. They give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
+All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. In the sign-off of commit 09de55e they give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
 
 Both levels passed a full sign-off run of commit 09de55e (SIGNOFF PASS, see the run record of the second review's cases): timing in both modes at SS and FF, IR drop (0.38% in the bank against 1.0%, 1.21% at the top against 1.5%, estimates on the per-macro power figures), DRC on the windows that the sign-off command samples, LVS traced to the cell pins without device extraction, gate-level runs of the bench from three random starts and from all ones, coverage, and mutants (30 of 30 and 20 of 20 at each level). The project's own checks passed on the same build. The four-state reset simulation was run from all X only.
