@@ -479,9 +479,9 @@ A bank has 954 inputs to hold, so 1,900 to 4,800 buffers, and the top 696, so 1,
 Spine wires
 ~~~~~~~~~~~
 
-The busiest cut of the spine is just north of the output register. It carries the north pair's merged response bus (774 wires), the build port on its way to the builder (349) and, at most, the south pair's merged bus (774), so 1,897 wires. Across the 80 um spine the vertical layers give 2,222 tracks on M3, 1,666 on M5 and 1,250 on M7. With a quarter of them taken by power, vias and cell pins, about 3,850 are usable, and the cut uses about half of them. At the top's first placement (run ``uoc_top_place``) the global route had no overflow, with 12 gcell edges above the adjusted capacity and M6, the busiest layer, at 33%.
+The busiest cut of the spine is just north of the output register. It carries the north pair's merged response bus (775 wires), the build port on its way to the builder (379) and, at most, the south pair's merged bus (775), so 1,929 wires. Across the 80 um spine the vertical layers give 2,222 tracks on M3, 1,666 on M5 and 1,250 on M7. With a quarter of them taken by power, vias and cell pins, about 3,850 are usable, and the cut uses about half of them. At the top's first placement (run ``uoc_top_place``) the global route had no overflow, with 12 gcell edges above the adjusted capacity and M6, the busiest layer, at 33%.
 
-The south edge holds 1,123 pins (774 of ``uop_`` and 349 of ``build_``). On every second track of M5 and M7 the 80 um edge offers 1,458 pin sites.
+The south edge holds 1,154 pins (775 of ``uop_`` and 379 of ``build_``). On every second track of M5 and M7 the 80 um edge offers 1,458 pin sites.
 
 Port budgets
 ~~~~~~~~~~~~
