@@ -6,6 +6,10 @@ SHELL := /bin/bash
 LEVELS := uoc_bank uoc_top
 SIGNOFF_OUT := build/signoff
 
+# SRAM views for sign-off, made below
+MACRO_POWER_NAMES := fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
+MACRO_POWER_LIBS := $(addprefix build/macros/,$(addsuffix .lib,$(MACRO_POWER_NAMES)))
+
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
@@ -21,8 +25,6 @@ help:
 
 # Sign-off reads the SRAMs through copies of their views whose placeholder energies are zero,
 # so that power and drop rest on the specified macro power alone (power.macro_mw).
-MACRO_POWER_NAMES := fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
-MACRO_POWER_LIBS := $(addprefix build/macros/,$(addsuffix .lib,$(MACRO_POWER_NAMES)))
 build/macros/%.lib: flow/macro_power.py
 	python3 flow/macro_power.py $(FLOW_LIB_DIR)/$*.lib $@
 

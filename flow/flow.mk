@@ -93,6 +93,15 @@ FLOW_TREE_6_final := 1
 # Sign-off, the hand-off and the checks read the ECO stage.
 SIGNOFF_STAGE := 6_1_eco
 ECO_MODES := func shift
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
+
+# sign-off's extraction of one stage of a level, which the ECO reads
+define eco_extract
+signoff run signoff/$(1).toml --only parasitics -D stage=$(2) -j $(FLOW_THREADS) --out build/$(1)/eco_rc/$(2) \
+  > build/$(1)/logs/eco_rc_$(2).log 2>&1 || { tail -5 build/$(1)/logs/eco_rc_$(2).log; exit 1; }; \
+test -s build/$(1)/eco_rc/$(2)/parasitics/SS.spef -a -s build/$(1)/eco_rc/$(2)/parasitics/FF.spef \
+  || { echo "eco: no sign-off parasitics of $(1) $(2)"; exit 1; }
+endef
 
 # synthesis, stages and views of one level
 define flow_level
@@ -123,30 +132,39 @@ $(1)-final: build/$(1)/6_final.odb
 $(1)-eco: build/$(1)/6_1_eco.odb build/$(1)/6_1_eco.gds build/$(1)/6_1_eco.cells.pass build/$(1)/eq/6_1_eco.pass
 $(1)-views: build/$(1)/$(1).lef
 
-build/$(1)/6_final.spef: build/$(1)/6_final.odb ;
-
-# Timing ECO on the routed level, one mode a session, then its approved cells
-# and (in tools/tools.mk) its equivalence with the RTL
-build/$(1)/stamps/6_1_eco.sha256: build/$(1)/6_final.odb build/$(1)/6_final.spef $(SDC_$(1)) $(CELL_LIST) \
-    flow/common/setup.tcl flow/common/6_1_eco.tcl flow/$(1)/settings.tcl flow-force
-	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(FLOW_VTS) $(ECO_MODES))
+# Timing ECO on the routed level, one mode a session, each on sign-off's
+# extraction of the stage before it; then the slack after each change, its
+# approved cells and (in tools/tools.mk) its equivalence with the RTL
+build/$(1)/stamps/6_1_eco.sha256: build/$(1)/6_final.odb $(SDC_$(1)) $(CELL_LIST) signoff/$(1).toml \
+    flow/common/setup.tcl flow/common/6_1_eco.tcl flow/common/6_1_eco_report.tcl flow/$(1)/settings.tcl flow-force
+	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(PNR_VERSION) $(SIGNOFF_VERSION) $(FLOW_VTS) $(ECO_MODES))
 
 build/$(1)/6_1_eco.odb build/$(1)/6_1_eco.def build/$(1)/6_1_eco.v build/$(1)/6_1_eco.sdc \
-    build/$(1)/6_1_eco.spef &: build/$(1)/stamps/6_1_eco.sha256
+    build/$(1)/6_1_eco.spef &: build/$(1)/stamps/6_1_eco.sha256 $(MACRO_POWER_LIBS)
 	@echo "flow: $(1) 6_1_eco"
-	@rm -f build/$(1)/6_1_eco.changes.rpt
-	@in=build/$(1)/6_final; \
+	@rm -rf build/$(1)/eco_rc build/$(1)/6_1_eco_*
+	@in=6_final; \
 	for mode in $(ECO_MODES); do \
-	  $(call flow_env,$(1)) SIGNOFF_MODE=$$$$mode SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 \
-	    STAGE_IN=$$$$in.odb ECO_SPEF=$$$$in.spef STAGE_OUT=build/$(1)/6_1_eco_$$$$mode \
-	    $(PNR) flow/common/6_1_eco.tcl > build/$(1)/logs/6_1_eco_$$$$mode.log 2>&1 \
+	  $(call eco_extract,$(1),$$$$in); \
+	  $(call flow_env,$(1)) SIGNOFF_MODE=$$$$mode SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 STAGE_IN=build/$(1)/$$$$in.odb \
+	    ECO_SPEF_SLOW=build/$(1)/eco_rc/$$$$in/parasitics/SS.spef ECO_SPEF_FAST=build/$(1)/eco_rc/$$$$in/parasitics/FF.spef \
+	    STAGE_OUT=build/$(1)/6_1_eco_$$$$mode $(PNR) flow/common/6_1_eco.tcl > build/$(1)/logs/6_1_eco_$$$$mode.log 2>&1 \
 	    || { tail -20 build/$(1)/logs/6_1_eco_$$$$mode.log; exit 1; }; \
-	  cat build/$(1)/6_1_eco_$$$$mode.changes.rpt >> build/$(1)/6_1_eco.changes.rpt; \
-	  echo >> build/$(1)/6_1_eco.changes.rpt; \
-	  in=build/$(1)/6_1_eco_$$$$mode; \
+	  in=6_1_eco_$$$$mode; \
 	done; \
-	for suffix in odb def v sdc spef; do cp $$$$in.$$$$suffix build/$(1)/6_1_eco.$$$$suffix; done
-	@grep -E '^(before|after|changed|not mended|no changes)' build/$(1)/6_1_eco.changes.rpt
+	for suffix in odb def v sdc; do cp build/$(1)/$$$$in.$$$$suffix build/$(1)/6_1_eco.$$$$suffix; done
+	@$(call eco_extract,$(1),6_1_eco)
+	@cp build/$(1)/eco_rc/6_1_eco/parasitics/SS.spef build/$(1)/6_1_eco.spef
+	@cat $(foreach mode,$(ECO_MODES),build/$(1)/6_1_eco_$(mode).changes.tsv) > build/$(1)/6_1_eco.changes.tsv
+	@for mode in $(ECO_MODES); do \
+	  $(call flow_env,$(1)) SIGNOFF_MODE=$$$$mode SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 STAGE_IN=build/$(1)/6_1_eco.odb \
+	    ECO_SPEF_SLOW=build/$(1)/eco_rc/6_1_eco/parasitics/SS.spef ECO_SPEF_FAST=build/$(1)/eco_rc/6_1_eco/parasitics/FF.spef \
+	    ECO_CHANGES=build/$(1)/6_1_eco.changes.tsv ECO_REPORT=build/$(1)/6_1_eco_$$$$mode.after.rpt \
+	    $(PNR) flow/common/6_1_eco_report.tcl > build/$(1)/logs/6_1_eco_report_$$$$mode.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/6_1_eco_report_$$$$mode.log; exit 1; }; \
+	  cat build/$(1)/6_1_eco_$$$$mode.changes.rpt build/$(1)/6_1_eco_$$$$mode.after.rpt; echo; \
+	done > build/$(1)/6_1_eco.changes.rpt
+	@grep -E '^(ECO|before|after|changed|not mended|no changes)' build/$(1)/6_1_eco.changes.rpt
 
 build/$(1)/6_1_eco.cells.pass: build/$(1)/6_1_eco.v build/$(1)/6_1_eco.def $(CELL_LIST) flow/checks/check_cells.py
 	@for design in build/$(1)/6_1_eco.v build/$(1)/6_1_eco.def; do \

@@ -1,9 +1,13 @@
 include = "signoff/uoc_bank.limits.toml"
 design = "designs/uoc_bank.json"
 
+# The ECO stage reads sign-off's extraction of earlier stages with -D stage=NAME.
+[vars]
+stage = "6_1_eco"
+
 [files]
 synth = "build/uoc_bank/1_synth.v"
-def = "build/uoc_bank/6_1_eco.def"
+def = "build/uoc_bank/$stage.def"
 gds = "build/uoc_bank/6_1_eco.gds"
 
 [[mode]]

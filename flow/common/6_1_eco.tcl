@@ -1,19 +1,20 @@
-# Timing ECO on the routed and extracted level, in one mode
+# Timing ECO on the routed level, in one mode
 #
 # The endpoints that miss or barely meet setup at the slow corner or hold at
-# the fast one are taken from the extracted wires. Setup is mended by sizing
-# cells up on the worst path, hold by a buffer in front of the endpoint pin.
-# Untouched cells keep their places, only the changed nets are routed again,
-# and the level is extracted once more to give every change its slack after.
+# the fast one are taken from the sign-off extraction of the routed wires.
+# Setup is mended by sizing cells up on the worst path, hold by a buffer in
+# front of the endpoint pin. Untouched cells keep their places and only the
+# changed nets are routed again. Every change is listed with its slack before,
+# and 6_1_eco_report.tcl adds the slack after from the next extraction.
 
 source flow/common/setup.tcl
 set block [ord::get_db_block]
 set mode $::env(SIGNOFF_MODE)
 set report_file [open $::env(STAGE_OUT).changes.rpt w]
+set change_file [open $::env(STAGE_OUT).changes.tsv w]
 
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 proc endpoint_slack {pin delay corner} {
   set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner]
@@ -52,11 +53,14 @@ proc larger_cells {master} {
   if {![regexp {^(.+)x([0-9p]+)_ASAP7_75t_([RLS]+)$} $master -> function drive vt]} {
     return {}
   }
-  set area [get_property [get_lib_cells $master] area]
+  set area [get_property [lindex [get_lib_cells $master] 0] area]
   set found {}
   foreach lib_cell [get_lib_cells ${function}x*_ASAP7_75t_*] {
     set name [get_name $lib_cell]
-    if {$name eq $master || ![dict exists $::approved $name] || [get_property $lib_cell dont_use]} {
+    if {$name eq $master || [lsearch -exact -index 0 $found $name] >= 0} {
+      continue
+    }
+    if {![dict exists $::approved $name] || [get_property $lib_cell dont_use]} {
       continue
     }
     if {![regexp {_(R|L)$} $name]} {
@@ -184,21 +188,10 @@ if {![llength $changes]} {
   puts $report_file "changed cells [llength $moved], rerouted nets [dict size $touched]"
 }
 
-# Extraction drops the router's patches, so the design is written first.
 save_stage
-extract_routed
 
-puts $report_file "after: setup at slow [worst max slow] ps, hold at fast [worst min fast] ps"
-puts $report_file ""
-puts $report_file [format "%-7s %-28s %-48s %-13s %-52s %8s %8s" change cell master reason endpoint before after]
 foreach change $changes {
-  lassign $change kind name master reason endpoint before
-  if {$reason eq "hold at fast"} {
-    set after [endpoint_slack $endpoint min fast]
-  } else {
-    set after [endpoint_slack $endpoint max slow]
-  }
-  puts $report_file [format "%-7s %-28s %-48s %-13s %-52s %8.1f %8.1f" $kind $name $master $reason $endpoint $before $after]
+  puts $change_file [join [concat $mode $change] "\t"]
 }
+close $change_file
 close $report_file
-report_stage
