@@ -1,9 +1,10 @@
-# Project checks: approved cells, scan shift, reset from X, floorplan and scan targets, flat timing
+# Project checks: approved cells, scan shift, reset from X and from ones, floorplan and scan targets, flat timing
 #
 # SIM_RUN (the simulator, run as SIM_RUN FILE_LIST TOP) and PNR come from tools/tools.mk.
 
 CHECK_DIR := build/checks
 SCAN_STAGE ?= 6_final
+RESET_STAGE ?= 6_final
 TARGETS_STAGE ?= 3_2_detail
 FLAT_TOP_DIR ?= build/signoff/uoc_top
 FLAT_BANK_DIR ?= build/signoff/uoc_bank
@@ -11,7 +12,7 @@ CHECK_MACRO_MODELS := $(wildcard macros/*.v)
 CHECK_ALL_MACROS := $(MACROS_uoc_bank) $(MACROS_uoc_top)
 
 # Pattern rules (check-cells-%, check-vt-%, check-early-%) stay off .PHONY, since make skips pattern rules for phony targets.
-.PHONY: check-scan-uoc_bank check-scan-uoc_top check-reset-x check-targets-uoc_bank check-targets-uoc_top \
+.PHONY: check-scan-uoc_bank check-scan-uoc_top check-reset-x check-reset-netlist check-targets-uoc_bank check-targets-uoc_top \
   check-flat-timing check-cases checks
 
 # approved cells in every netlist and DEF of a level
@@ -31,9 +32,17 @@ check-scan-uoc_bank: build/uoc_bank/$(SCAN_STAGE).v
 check-scan-uoc_top: build/uoc_top/$(SCAN_STAGE).v build/uoc_bank/6_final.v
 	SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh uoc_top $< $(CHECK_DIR)/scan_uoc_top build/uoc_bank/6_final.v
 
-# control outputs known after reset, RTL from all X
+# control outputs known and every lookup a miss after reset, RTL from all X
 check-reset-x: $(RTL_FILES) flow/checks/reset_x_tb.sv
 	SIM_RUN="$(SIM_RUN)" flow/checks/reset_x.sh $(CHECK_DIR)/reset_x $(CHECK_MACRO_MODELS) $(RTL_FILES)
+
+# the same on the routed netlists, from all X and from every register and SRAM bit at 1
+RESET_NETLISTS := build/uoc_bank/$(RESET_STAGE).v build/uoc_top/$(RESET_STAGE).v
+check-reset-netlist: $(RESET_NETLISTS) flow/checks/reset_x_tb.sv flow/checks/reset_ones_preset.sv
+	@for start in x ones; do \
+	  SIM_RUN="$(SIM_RUN)" flow/checks/reset_x.sh --from $$start $(CHECK_DIR)/reset_netlist_$$start \
+	    $(CHECK_MACRO_MODELS) rtl/uoc_pkg.sv $(RESET_NETLISTS) || exit 1; \
+	done
 
 # floorplan and scan targets on a placed or final level
 check-targets-uoc_bank: build/uoc_bank/$(TARGETS_STAGE).def build/uoc_bank/$(TARGETS_STAGE).v
@@ -77,10 +86,12 @@ check-cases: $(CELL_LIST)
 	! SIM_RUN="$(SIM_RUN)" flow/checks/scan_shift.sh scan_gate_closed tests/cases/scan_gate_closed.v \
 	  $(CHECK_DIR)/cases/scan_gate_closed
 	! SIM_RUN="$(SIM_RUN)" flow/checks/reset_x.sh $(CHECK_DIR)/cases/reset_x_bad rtl/uoc_pkg.sv tests/cases/reset_x_bad.sv
+	! SIM_RUN="$(SIM_RUN)" flow/checks/reset_x.sh --from ones $(CHECK_DIR)/cases/reset_ones_bad rtl/uoc_pkg.sv \
+	  rtl/uoc_icg.sv tests/cases/reset_ones_bad.sv
 	! python3 flow/checks/targets.py uoc_top --def tests/cases/targets_top_bad.def \
 	  --netlist tests/cases/targets_top_bad.v --settings tests/cases/targets_top_bad.settings.tcl \
 	  --lef $(FLOW_CELL_LEFS) tests/cases/targets_block.lef
 	@echo "check-cases: every bad input failed its check"
 
 checks: check-vt-uoc_bank check-vt-uoc_top check-cells-uoc_bank check-cells-uoc_top check-scan-uoc_bank check-scan-uoc_top check-reset-x \
-  check-targets-uoc_bank check-targets-uoc_top check-flat-timing
+  check-reset-netlist check-targets-uoc_bank check-targets-uoc_top check-flat-timing

@@ -1,8 +1,17 @@
 #!/bin/bash
-# Four-state reset simulation of the RTL top: no control output unknown after reset
+# Four-state reset simulation of the top: no control output unknown after reset, every lookup a miss
 set -euo pipefail
 
-usage="usage: reset_x.sh OUT_DIR SOURCE..."
+usage="usage: reset_x.sh [--from x|ones] OUT_DIR SOURCE..."
+start=x
+if [[ ${1:-} == --from ]]; then
+  start=${2:?$usage}
+  shift 2
+fi
+if [[ $start != x && $start != ones ]]; then
+  echo "$usage" >&2
+  exit 2
+fi
 out=${1:?$usage}
 shift
 if [[ $# -eq 0 ]]; then
@@ -25,16 +34,23 @@ for source in "$@"; do
   realpath "$source"
 done > "$out/sources.f"
 
-# kit cells in the RTL (clock gates) run on the kit's models, timing checks off
+# kit cells (clock gates in the RTL, every cell of a netlist) run on the kit's models, timing checks off
 python3 "$here/kit_models.py" "$out/cells.v" "$@"
 { echo "+nospecify"; realpath "$out/cells.v"; cat "$out/sources.f"; echo "$here/reset_x_tb.sv"; } > "$out/files.f"
 
+# From ones, every kit flop's table starts at 0, because the kit's flops keep QN there, and every SRAM bit at 1.
+primitive_start=
+if [[ $start == ones ]]; then
+  primitive_start=0
+  { echo "+start_ones"; echo "$here/reset_ones_preset.sv"; } >> "$out/files.f"
+fi
+
 status=0
-"$SIM_RUN" "$out/files.f" reset_x_tb > "$out/sim.log" 2>&1 || status=$?
+SIM_PRIMITIVE_START=$primitive_start "$SIM_RUN" "$out/files.f" reset_x_tb > "$out/sim.log" 2>&1 || status=$?
 grep '^RESET_X' "$out/sim.log" || true
 
 if [[ $status -ne 0 ]] || ! grep -q '^RESET_X PASS' "$out/sim.log"; then
-  echo "reset_x: FAIL (simulator exit $status, log $out/sim.log)" >&2
+  echo "reset_x: FAIL from $start (simulator exit $status, log $out/sim.log)" >&2
   exit 1
 fi
-echo "reset_x: PASS"
+echo "reset_x: PASS from $start"

@@ -1,4 +1,4 @@
-// Four-state reset check of uoc_top from an all-X start
+// Four-state reset check of uoc_top, from an all-X or an all-ones start
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -51,10 +51,26 @@ module reset_x_tb;
   always #0.625 clk = !clk;
   always #5 apb_clk = !apb_clk;
 
+  // start state, set by the check script
+  bit from_ones = 1'b0;
+  bit start_taken = 1'b1;
+  int presets = 0;
+
+  initial begin
+    from_ones = $test$plusargs("start_ones");
+  end
+
   // control outputs, checked from the end of reset on
   bit checking = 1'b0;
   int core_unknown = 0;
   int apb_unknown = 0;
+
+  // responses and acknowledges, counted from the release of rst_n
+  bit released = 1'b0;
+  int lookups = 0;
+  int responses = 0;
+  int hits = 0;
+  int acks = 0;
 
   always @(negedge clk) begin
     if (checking && $isunknown({uop_valid, uop_hit, uop_count, uop_busy, snoop_ready, snoop_ack})) begin
@@ -63,6 +79,22 @@ module reset_x_tb;
                  $time, uop_valid, uop_hit, uop_count, uop_busy, snoop_ready, snoop_ack);
       end
       core_unknown++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (released && uop_valid === 1'b1) begin
+      responses++;
+      if (uop_hit !== 1'b0) begin
+        if (hits < 10) begin
+          $display("RESET_X %0t: response %0d hits, no line was written", $time, responses);
+        end
+        hits++;
+      end
+    end
+    if (released && snoop_ack === 1'b1) begin
+      $display("RESET_X %0t: snoop_ack without a snoop", $time);
+      acks++;
     end
   end
 
@@ -104,6 +136,13 @@ module reset_x_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
+    // The output register feeds uop_valid and uop_hit, so they show whether the flops took the start state.
+    #0.1;
+    if (from_ones) begin
+      $display("RESET_X start from ones: %0d SRAMs preset, uop_valid %b uop_hit %b", presets, uop_valid, uop_hit);
+      start_taken = uop_valid === 1'b1 && uop_hit === 1'b1;
+    end
+
     // both resets held for 20 APB cycles
     repeat (20) @(posedge apb_clk);
     checking = 1'b1;
@@ -112,6 +151,7 @@ module reset_x_tb;
     // release away from the clock edges
     @(negedge clk);
     rst_n = 1'b1;
+    released = 1'b1;
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
     repeat (16) @(posedge clk);
@@ -123,9 +163,22 @@ module reset_x_tb;
       fetch_addr = '0;
       fetch_addr[13:6] = index[7:0];
       fetch_ctx = index[CTX_W-1:0];
+      lookups++;
+    end
+
+    // The same sets again with every tag, context and direction bit at 1, which matches a tag row left at all ones.
+    for (int index = 0; index < BANKS * SETS; index++) begin
+      @(negedge clk);
+      fetch_valid = 1'b1;
+      fetch_addr = '1;
+      fetch_addr[13:6] = index[7:0];
+      fetch_ctx = '1;
+      fetch_dirs = '1;
+      lookups++;
     end
     @(negedge clk);
     fetch_valid = 1'b0;
+    fetch_dirs = '0;
 
     // one APB read of CTRL
     @(negedge apb_clk);
@@ -141,10 +194,15 @@ module reset_x_tb;
     apb_penable = 1'b0;
 
     repeat (32) @(posedge clk);
-    if (core_unknown || apb_unknown) begin
+    $display("RESET_X %0d lookups, %0d responses, %0d hits, %0d acknowledges", lookups, responses, hits, acks);
+    if (!start_taken) begin
+      $error("RESET_X FAIL: the design did not start from all ones");
+    end else if (core_unknown || apb_unknown) begin
       $error("RESET_X FAIL: %0d core and %0d APB samples with an unknown control output", core_unknown, apb_unknown);
+    end else if (responses != lookups || hits || acks) begin
+      $error("RESET_X FAIL: every lookup must get one response, a miss, and no snoop may be acknowledged");
     end else begin
-      $display("RESET_X PASS: every control output known from the end of reset on");
+      $display("RESET_X PASS: every control output known from the end of reset on, every lookup missed");
     end
     $finish;
   end
