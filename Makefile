@@ -10,6 +10,7 @@ SIGNOFF_OUT := build/signoff
 -include tools/sim.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 -include model/protocol/model.mk
 
 .PHONY: help ci early bench-signoff signoff
@@ -17,6 +18,8 @@ SIGNOFF_OUT := build/signoff
 help:
 	@echo "make ci        checks run on every landing (README: Tests)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's checks"
+	@echo "make handoff   build/handoff: database, DEF, GDS, netlist, SPEF, LEF, Liberty, SDC by mode and Vt mix of"
+	@echo "               each level at SIGNOFF_STAGE, the cell-list script and list, and a manifest (flow/handoff.mk)"
 	@echo "make model     protocol models (outside CI)"
 
 # Sign-off reads the SRAMs through copies of their views whose placeholder energies are zero,
@@ -59,7 +62,7 @@ ci-early-uoc_top: $(MACRO_POWER_LIBS)
 # Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
 # Each sign-off runs alone, bank first, since the top's levels check reads the bank's run.
 # signoff-% stays off .PHONY, since make skips pattern rules for phony targets
-.PHONY: layouts signoff handoff
+.PHONY: layouts signoff
 layouts: uoc_bank-final uoc_bank-views uoc_top-final uoc_top-views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
@@ -71,26 +74,3 @@ signoff: layouts
 	$(MAKE) --no-print-directory signoff-uoc_bank
 	$(MAKE) --no-print-directory signoff-uoc_top
 	$(MAKE) --no-print-directory checks
-
-# hand-off views for chip integration; the constraints of each mode are those that the last sign-off run read
-HANDOFF_DIR := build/handoff
-handoff: layouts
-	@mkdir -p $(HANDOFF_DIR)
-	cp build/uoc_top/6_final.gds build/uoc_top/6_final.def build/uoc_top/6_final.v build/uoc_top/6_final.spef $(HANDOFF_DIR)/
-	cp build/uoc_top/uoc_top.lef build/uoc_top/uoc_top_slow.lib build/uoc_top/uoc_top_typical.lib \
-	  build/uoc_top/uoc_top_fast.lib $(HANDOFF_DIR)/
-	cp build/uoc_bank/6_final.gds $(HANDOFF_DIR)/uoc_bank.gds
-	cp build/uoc_bank/6_final.def $(HANDOFF_DIR)/uoc_bank.def
-	cp build/uoc_bank/6_final.v $(HANDOFF_DIR)/uoc_bank.v
-	cp build/uoc_bank/6_final.spef $(HANDOFF_DIR)/uoc_bank.spef
-	cp build/uoc_bank/uoc_bank.lef build/uoc_bank/uoc_bank_slow.lib build/uoc_bank/uoc_bank_typical.lib \
-	  build/uoc_bank/uoc_bank_fast.lib $(HANDOFF_DIR)/
-	for mode in func shift; do \
-	  for level in $(LEVELS); do \
-	    cp $(SIGNOFF_OUT)/$$level/timing/$$mode/SS/effective.sdc $(HANDOFF_DIR)/$$level.$$mode.sdc || exit 1; \
-	  done; \
-	done
-	for level in $(LEVELS); do \
-	  python3 flow/checks/vt_mix.py build/$$level/6_final.v > $(HANDOFF_DIR)/$$level.vt_mix.txt || exit 1; \
-	done
-	cp flow/cell_list.py $(HANDOFF_DIR)/

@@ -88,9 +88,16 @@ check-cases: $(CELL_LIST)
 	! SIM_RUN="$(SIM_RUN)" flow/checks/reset_x.sh $(CHECK_DIR)/cases/reset_x_bad rtl/uoc_pkg.sv tests/cases/reset_x_bad.sv
 	! SIM_RUN="$(SIM_RUN)" flow/checks/reset_x.sh --from ones $(CHECK_DIR)/cases/reset_ones_bad rtl/uoc_pkg.sv \
 	  rtl/uoc_icg.sv tests/cases/reset_ones_bad.sv
+	grep -q 'RESET_X FAIL: every lookup' $(CHECK_DIR)/cases/reset_ones_bad/sim.log
 	! python3 flow/checks/targets.py uoc_top --def tests/cases/targets_top_bad.def \
 	  --netlist tests/cases/targets_top_bad.v --settings tests/cases/targets_top_bad.settings.tcl \
 	  --lef $(FLOW_CELL_LEFS) tests/cases/targets_block.lef
+	@LEVEL=sdc_small LIBS="$(strip $(call flow_cell_libs,SS))" NETLIST=tests/cases/sdc_small.v \
+	  SDC_FILE=tests/cases/sdc_damaged.sdc sta -exit -no_splash flow/handoff/check_sdc.tcl \
+	  > $(CHECK_DIR)/cases/sdc_damaged.log 2>&1; grep -E '^(check_sdc|Error)' $(CHECK_DIR)/cases/sdc_damaged.log
+	grep -q 'check_sdc: FAIL' $(CHECK_DIR)/cases/sdc_damaged.log
+	! python3 flow/handoff/manifest.py --stage case --out $(CHECK_DIR)/cases/manifest.txt tests/cases/handoff_bad \
+	  uoc_bank.v uoc_bank.spef uoc_bank.lef
 	@echo "check-cases: every bad input failed its check"
 
 checks: check-vt-uoc_bank check-vt-uoc_top check-cells-uoc_bank check-cells-uoc_top check-scan-uoc_bank check-scan-uoc_top check-reset-x \

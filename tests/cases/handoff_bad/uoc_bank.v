@@ -1,0 +1,1 @@
+module uoc_bank (clk); input clk; endmodule
