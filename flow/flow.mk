@@ -147,7 +147,7 @@ build/$(1)/6_1_eco.odb build/$(1)/6_1_eco.def build/$(1)/6_1_eco.v build/$(1)/6_
 	for mode in $(ECO_MODES); do \
 	  $(call eco_extract,$(1),$$$$in); \
 	  $(call flow_env,$(1)) SIGNOFF_MODE=$$$$mode SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 STAGE_IN=build/$(1)/$$$$in.odb \
-	    ECO_SPEF_SLOW=build/$(1)/eco_rc/$$$$in/parasitics/SS.spef ECO_SPEF_FAST=build/$(1)/eco_rc/$$$$in/parasitics/FF.spef \
+	    STAGE_SPEF_SLOW=build/$(1)/eco_rc/$$$$in/parasitics/SS.spef STAGE_SPEF_FAST=build/$(1)/eco_rc/$$$$in/parasitics/FF.spef \
 	    STAGE_OUT=build/$(1)/6_1_eco_$$$$mode $(PNR) flow/common/6_1_eco.tcl > build/$(1)/logs/6_1_eco_$$$$mode.log 2>&1 \
 	    || { tail -20 build/$(1)/logs/6_1_eco_$$$$mode.log; exit 1; }; \
 	  in=6_1_eco_$$$$mode; \
@@ -158,7 +158,7 @@ build/$(1)/6_1_eco.odb build/$(1)/6_1_eco.def build/$(1)/6_1_eco.v build/$(1)/6_
 	@cat $(foreach mode,$(ECO_MODES),build/$(1)/6_1_eco_$(mode).changes.tsv) > build/$(1)/6_1_eco.changes.tsv
 	@for mode in $(ECO_MODES); do \
 	  $(call flow_env,$(1)) SIGNOFF_MODE=$$$$mode SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 STAGE_IN=build/$(1)/6_1_eco.odb \
-	    ECO_SPEF_SLOW=build/$(1)/eco_rc/6_1_eco/parasitics/SS.spef ECO_SPEF_FAST=build/$(1)/eco_rc/6_1_eco/parasitics/FF.spef \
+	    STAGE_SPEF_SLOW=build/$(1)/eco_rc/6_1_eco/parasitics/SS.spef STAGE_SPEF_FAST=build/$(1)/eco_rc/6_1_eco/parasitics/FF.spef \
 	    ECO_CHANGES=build/$(1)/6_1_eco.changes.tsv ECO_REPORT=build/$(1)/6_1_eco_$$$$mode.after.rpt \
 	    $(PNR) flow/common/6_1_eco_report.tcl > build/$(1)/logs/6_1_eco_report_$$$$mode.log 2>&1 \
 	    || { tail -20 build/$(1)/logs/6_1_eco_report_$$$$mode.log; exit 1; }; \

@@ -13,9 +13,6 @@ set mode $::env(SIGNOFF_MODE)
 set report_file [open $::env(STAGE_OUT).changes.rpt w]
 set change_file [open $::env(STAGE_OUT).changes.tsv w]
 
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-
 proc endpoint_slack {pin delay corner} {
   set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner]
   if {![llength $paths]} {
@@ -74,25 +71,70 @@ proc larger_cells {master} {
   return [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
 }
 
-# setup at the slow corner: cells on the worst path take the first larger size that helps
+proc through_slack {pin delay corner} {
+  set paths [find_timing_paths -through $pin -path_delay $delay -corner $corner]
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# delay of a buffer on the worst early path through it at the fast corner
+proc early_delay {name} {
+  set path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner fast] 0]
+  set input ""
+  foreach point [get_property $path points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    if {$pin_name eq "$name/A"} {
+      set input [get_property $point arrival]
+    } elseif {$pin_name eq "$name/Y" && $input ne ""} {
+      return [expr {[get_property $point arrival] - $input}]
+    }
+  }
+  return 1e6
+}
+
+# setup at the slow corner: on the worst path, buffers come out where hold
+# keeps its target without them, and cells take the first larger size that helps
 foreach entry [thin_endpoints max slow $eco_setup_target] {
   lassign $entry endpoint slack
   set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+  set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $pin]]]} {
       continue
     }
     set inst [get_property $pin instance]
-    set name [get_full_name $inst]
-    set master [get_property $inst ref_name]
-    if {[get_property $inst is_sequential] || [get_property $inst is_macro] || [string match clkbuf* $name]} {
+    if {[get_property $inst is_sequential] || [get_property $inst is_macro] || [string match clkbuf* [get_full_name $inst]]} {
       continue
     }
+    lappend cells [list [get_full_name $inst] [get_property $inst ref_name]]
+  }
+
+  foreach cell $cells {
+    lassign $cell name master
+    set now [endpoint_slack $endpoint max slow]
+    if {$now >= $eco_setup_target || ![string match BUFx* $master]} {
+      continue
+    }
+    set hold_through [through_slack [get_pins $name/Y] min fast]
+    if {$hold_through - [early_delay $name] >= $eco_hold_target} {
+      remove_buffers [list [get_cells $name]]
+      lappend changes [list remove $name $master "setup at slow" $endpoint $now]
+    }
+  }
+
+  foreach cell $cells {
+    lassign $cell name master
     set now [endpoint_slack $endpoint max slow]
     if {$now >= $eco_setup_target} {
       break
     }
+    if {![llength [get_cells -quiet $name]]} {
+      continue
+    }
+    set inst [get_cells $name]
     foreach candidate [larger_cells $master] {
       if {![replace_cell $inst $candidate]} {
         continue
@@ -107,33 +149,49 @@ foreach entry [thin_endpoints max slow $eco_setup_target] {
   }
 }
 
-# hold at the fast corner: buffers in front of the endpoint pin while setup at
-# the slow corner keeps its target
+# hold at the fast corner: a buffer in front of the input pin on the early
+# path nearest the endpoint whose late paths keep the setup target with it
 foreach entry [thin_endpoints min fast $eco_hold_target] {
   lassign $entry endpoint slack
   if {[llength [get_ports -quiet $endpoint]]} {
     puts $report_file "not mended: hold at port $endpoint, $slack ps"
     continue
   }
-  set pin [get_pins $endpoint]
-  set owner [$block findInst [get_full_name [get_property $pin instance]]]
-  lassign [$owner getLocation] x y
-  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  set first $slack
   for {set round 0} {$round < $eco_hold_buffers} {incr round} {
     set now [endpoint_slack $endpoint min fast]
     if {$now >= $eco_hold_target} {
       break
     }
-    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
-      -buffer_name eco_hold -net_name eco_hold_net]
-    set buffer_name [get_full_name $buffer]
-    if {[endpoint_slack $endpoint max slow] < $eco_setup_target} {
-      remove_buffers [list $buffer]
-      puts $report_file "not mended: hold at $endpoint, $now ps, since a buffer leaves setup under $eco_setup_target ps"
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0]
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input" && ![llength [get_ports -quiet [get_full_name $pin]]]} {
+        set candidates [linsert $candidates 0 [get_full_name $pin]]
+      }
+    }
+    set placed 0
+    foreach pin_name $candidates {
+      set pin [get_pins $pin_name]
+      if {[through_slack $pin max slow] < $eco_setup_target + $eco_hold_setup_reserve} {
+        continue
+      }
+      set owner [$block findInst [get_full_name [get_property $pin instance]]]
+      lassign [$owner getLocation] x y
+      set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_hold -net_name eco_hold_net]
+      if {[through_slack $pin max slow] < $eco_setup_target} {
+        remove_buffers [list $buffer]
+        continue
+      }
+      lappend changes [list insert [get_full_name $buffer] $hold_buffer "hold at fast" $endpoint $now]
+      set placed 1
       break
     }
-    lappend changes [list insert $buffer_name $hold_buffer "hold at fast" $endpoint $now]
+    if {!$placed} {
+      puts $report_file "not mended: hold at $endpoint, $now ps, since no pin on its early path keeps setup with a buffer"
+      break
+    }
   }
 }
 

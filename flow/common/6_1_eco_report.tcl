@@ -3,9 +3,6 @@
 source flow/common/setup.tcl
 set mode $::env(SIGNOFF_MODE)
 
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-
 proc endpoint_slack {pin delay corner} {
   set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner]
   if {![llength $paths]} {

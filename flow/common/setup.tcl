@@ -28,6 +28,15 @@ if {[file extension $::env(STAGE_IN)] eq ".odb"} {
   link_design $level
 }
 
+# Extracted wires come before the constraints, because the port delays take
+# their reference register from the mean clock arrival when they are read.
+foreach corner $corners {
+  set name STAGE_SPEF_[string toupper $corner]
+  if {[info exists ::env($name)]} {
+    read_spef -corner $corner $::env($name)
+  }
+}
+
 # After the tree the SDC is read again with clock_tree_built set, so that
 # port delays count from the mean clock arrival at the registers.
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {

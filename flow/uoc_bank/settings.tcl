@@ -36,6 +36,8 @@ set layer_adjustment 0.25
 set eco_setup_target 10
 set eco_hold_target 10
 set eco_hold_buffers 3
+# setup slack that a pin keeps in hand before it takes a hold buffer
+set eco_hold_setup_reserve 40
 
 # Finishing
 set fill_cells {}

@@ -43,9 +43,14 @@ set layer_adjustment 0.25
 
 # ECO on the routed level
 # Endpoints under these slacks are mended, hold by at most a few buffers each.
-set eco_setup_target 10
+# Flat timing takes the banks' registers into the mean clock arrival that the
+# port budgets count from, which moves the reference about 8 ps later, so the
+# top's own setup target is 20 ps.
+set eco_setup_target 20
 set eco_hold_target 10
 set eco_hold_buffers 3
+# setup slack that a pin keeps in hand before it takes a hold buffer
+set eco_hold_setup_reserve 40
 
 # Finishing
 set fill_cells {}
