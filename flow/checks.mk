@@ -98,7 +98,44 @@ check-cases: $(CELL_LIST)
 	grep -q 'check_sdc: FAIL' $(CHECK_DIR)/cases/sdc_damaged.log
 	! python3 flow/handoff/manifest.py --stage case --out $(CHECK_DIR)/cases/manifest.txt tests/cases/handoff_bad \
 	  uoc_bank.v uoc_bank.spef uoc_bank.lef
+	! python3 flow/checks/worst_paths.py --worst tests/cases/worst_paths_bad.tsv --history $(CHECK_DIR)/paths \
+	  --count $(HISTORY_COUNT) --title "Worst paths" -o $(CHECK_DIR)/cases/worst_paths.rst
 	@echo "check-cases: every bad input failed its check"
 
 checks: check-vt-uoc_bank check-vt-uoc_top check-cells-uoc_bank check-cells-uoc_top check-scan-uoc_bank check-scan-uoc_top check-reset-x \
-  check-reset-netlist check-targets-uoc_bank check-targets-uoc_top check-flat-timing
+  check-reset-netlist check-targets-uoc_bank check-targets-uoc_top check-flat-timing worst-paths eco-eq-case-uoc_bank eco-eq-case-uoc_top
+
+# worst ten paths of each level and of the flat timing, with the stage where each first appeared
+HISTORY_STAGES := 3_2_detail 4_cts 5_1_groute 5_2_route 6_final 6_1_eco
+HISTORY_COUNT := 100
+HISTORY_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(HISTORY_STAGES),$(CHECK_DIR)/paths/$(level).$(stage).txt))
+
+define path_history
+$(CHECK_DIR)/paths/$(1).$(2).txt: build/$(1)/$(2).odb $(CELL_LIST) flow/checks/path_history.tcl
+	@mkdir -p $$(@D)
+	@$(call flow_env,$(1)) SIGNOFF_MODE=func SCAN_EN_FREE=0 $(if $(filter-out 3_2_detail,$(2)),CLOCK_TREE_BUILT=1) \
+	  $(if $(filter 5_2_route 6_final 6_1_eco,$(2)),STAGE_SPEF_SLOW=build/$(1)/$(2).spef STAGE_SPEF_FAST=build/$(1)/$(2).spef) \
+	  STAGE_IN=build/$(1)/$(2).odb HISTORY_OUT=$$@ HISTORY_COUNT=$(HISTORY_COUNT) \
+	  $(PNR) flow/checks/path_history.tcl > $(CHECK_DIR)/paths/$(1).$(2).log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/paths/$(1).$(2).log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(HISTORY_STAGES),$(eval $(call path_history,$(level),$(stage)))))
+
+# each level's worst ten from its sign-off run's netlist and parasitics, one corner a session
+define level_paths
+$(CHECK_DIR)/paths/$(1).$(2).tsv: $(SIGNOFF_OUT)/$(1)/layout/final.v flow/checks/level_paths.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) CORNER=$(2) LIBS="$(call flow_$(2)_libs,$(1))" LEF_FILES="$(call flow_lefs,$(1))" \
+	  NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef \
+	  SDC_FILE=$(SDC_$(1)) OUT=$$@ $(PNR) flow/checks/level_paths.tcl > $(CHECK_DIR)/paths/$(1).$(2).log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/paths/$(1).$(2).log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach corner,slow fast,$(eval $(call level_paths,$(level),$(corner)))))
+
+WORST_PATH_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach corner,slow fast,$(CHECK_DIR)/paths/$(level).$(corner).tsv)) \
+  $(foreach corner,slow fast,$(foreach check,setup hold,$(CHECK_DIR)/flat_timing/$(corner)/$(check).tsv))
+
+.PHONY: worst-paths
+worst-paths: $(HISTORY_FILES) $(filter $(CHECK_DIR)/paths/%,$(WORST_PATH_FILES))
+	python3 flow/checks/worst_paths.py --worst $(WORST_PATH_FILES) --history $(CHECK_DIR)/paths \
+	  --count $(HISTORY_COUNT) --title "Worst paths" -o $(CHECK_DIR)/worst_paths.rst

@@ -85,6 +85,12 @@ foreach {side label} {max setup min hold} {
   }
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
     -digits 2 > $out/$label.rpt
+  set worst_file [open $out/$label.tsv w]
+  foreach path [lrange [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 0 9] {
+    puts $worst_file [join [list flat $corner $label [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]] "\t"]
+  }
+  close $worst_file
   report_tns -[expr {$side eq "max" ? "max" : "min"}] -digits 2 > $out/${label}_tns.rpt
 }
 
