@@ -13,18 +13,19 @@ Hand-off set
 ===================================================  ======  ===================================================================
 File                                                 Level   Contents
 ===================================================  ======  ===================================================================
-``uoc_top.odb``, ``uoc_bank.odb``                    each    final database of the ECO stage
+``uoc_top.odb``, ``uoc_bank.odb``                    each    final database of the ECO stage, in the router's format
+``uoc_top.def``, ``uoc_bank.def``                    each    the same layouts as DEF, for other tools
 ``uoc_top.gds``                                      top     layout of the block, with the four banks and the kit's cell layouts merged in
 ``uoc_bank.gds``                                     bank    layout of one bank
 ``uoc_top.lef``                                      top     abstract for the chip: outline, signal pins, ``VDD`` and ``VSS`` pins on M9, obstructions
 ``uoc_bank.lef``                                     bank    abstract of the bank, as the top's own runs read it
 ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``  each    timing model at SS, TT and FF
 ``uoc_top.v``, ``uoc_bank.v``                        each    final netlist with the scan chains stitched; the top instantiates ``uoc_bank`` four times
-``uoc_top.spef``, ``uoc_bank.spef``                  each    extracted parasitics, one set a level because the kit has one RC set
-``LEVEL.func.sdc``, ``LEVEL.shift.sdc``              each    constraints of each mode as sign-off read them, written so that they source no other file
+``uoc_top.spef``, ``uoc_bank.spef``                  each    sign-off's extraction of the ECO stage, one set a level because the kit has one RC set
+``LEVEL.MODE.CORNER.sdc``                            each    constraints of mode ``func`` or ``shift`` at corner ``slow`` or ``fast``, as sign-off reads them, in ps and fF; they source no other file
 ``cell_list.py``, ``cells.txt``                      both    the script that writes the approved cell list from the installed libraries, and the list it wrote
 ``LEVEL.vt_mix.txt``                                 each    Vt mix of the final netlist: RVT, LVT and SLVT shares of instances and of cell area
-``manifest``                                         both    size, sha256 and building commit of every file above
+``manifest.txt``                                     both    size, sha256 and building commit of every file above
 ===================================================  ======  ===================================================================
 
 The chip reads the top's LEF, Liberty, GDS, netlist and SPEF. The bank's views are needed to read the top's database and netlist, and to repeat the flat timing below. The timing models are written without the driving cell of the constraints, because a driving cell on ``clk`` would be counted into every arc of the model, so the chip's own drivers apply.
