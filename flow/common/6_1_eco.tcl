@@ -39,6 +39,7 @@ proc worst {delay corner} {
 }
 
 set changes {}
+set rewired {}
 set before_setup [worst max slow]
 set before_hold [worst min fast]
 puts $report_file "ECO of $level in mode $mode"
@@ -112,15 +113,19 @@ foreach entry [thin_endpoints max slow $eco_setup_target] {
     lappend cells [list [get_full_name $inst] [get_property $inst ref_name]]
   }
 
+  # Only hold buffers come out: port buffers must stay, and a repair buffer
+  # that splits a large load can make the path slower without it.
   foreach cell $cells {
     lassign $cell name master
     set now [endpoint_slack $endpoint max slow]
-    if {$now >= $eco_setup_target || ![string match BUFx* $master]} {
+    if {$now >= $eco_setup_target || ![string match BUFx* $master] || ![regexp {^(eco_)?hold[0-9]+$} $name]} {
       continue
     }
     set hold_through [through_slack [get_pins $name/Y] min fast]
     if {$hold_through - [early_delay $name] >= $eco_hold_target} {
+      set nets [list [get_full_name [get_nets -of_objects [get_pins $name/A]]] [get_full_name [get_nets -of_objects [get_pins $name/Y]]]]
       remove_buffers [list [get_cells $name]]
+      lappend rewired {*}$nets
       lappend changes [list remove $name $master "setup at slow" $endpoint $now]
     }
   }
@@ -230,6 +235,12 @@ if {![llength $changes]} {
       }
     }
   }
+  foreach name $rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -243,7 +254,7 @@ if {![llength $changes]} {
   check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
   filler_placement $fill_cells
   check_placement
-  puts $report_file "changed cells [llength $moved], rerouted nets [dict size $touched]"
+  puts $report_file "changed cells [llength $changes], rerouted nets [dict size $touched]"
 }
 
 save_stage
