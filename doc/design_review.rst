@@ -58,8 +58,8 @@ Findings
      - Register groups behind a closed clock gate never see the synchronous reset, so random power-up valid bits survive it and a lookup can hit on an unwritten tag row.
      - major
      - Every gate's functional enable is its group enable ORed with the domain's synchronised reset, and for valid bits also with the flush.
-     - Four-state reset simulation from all X and from all ones: every control output known after reset, and the first lookup to every set misses.
-     - Passes from all X. From all ones not yet run.
+     - Four-state reset simulation of the RTL from all X, and of the routed netlists of both levels from all X and from all ones (every flop and SRAM bit at 1): every control output known after reset, every lookup answered exactly once, and every lookup to every set a miss, also with all-ones address, context and direction bits (``make checks``).
+     - Passes in all three runs. A copy whose valid-bit clock gate ignores the reset fails from all ones (every lookup hit), and passes from X, which is why the run from ones is needed.
    * - 8
      - Counted from the request, a second one-page snoop behind the first is acknowledged in 13 cycles, and one behind a 2 MB remap in about 270, against the 10 required.
      - major

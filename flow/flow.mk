@@ -1,6 +1,6 @@
 # Implementation flow for uoc_bank and uoc_top, stage by stage
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 FLOW_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_LEF_DIR := $(PLATFORM_DIR)/lef
