@@ -71,7 +71,7 @@
    "+test=remap_2mb",
    "+test=shared_set_evict,page_cross",
    "+test=flush_sweep",
-   "+test=fill_collide,same_line",
+   "+test=fill_collide,same_line,kept_line,busy_miss",
    "+test=repeat_miss,hot_rebuild",
    "+test=reset_core",
    "+test=reset_apb,replacement",

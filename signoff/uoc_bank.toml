@@ -68,3 +68,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [power]
 macro_mw.fakeram_256x128 = 2.2
 macro_mw.fakeram7_64x256 = 1.6
+
+# faults that the bench must catch
+
+# A fill that finds its exact tag entry valid must not write the data macros. The copy of the
+# cached line in the kept_line run holds other micro-ops under the same tag entry.
+[[fault]]
+patch = "tests/faults/kept_line_rewrite.patch"
+fails = "bench"
