@@ -188,9 +188,23 @@ For example, take a set that holds line A (no branch) and a new line B at the sa
 
 A row flagged new is written at once, without a read, with only this line's bit, so it drops the bits of the entry's earlier use. A row that is not new is read and written back in the next cycle. For a line on two pages the second row follows the first, so the valid bit is set up to two cycles later (at F+8). The back-pointer accesses wait while an invalidation holds the macro, and a row that was read is read again if an invalidation comes between the read and the write.
 
-The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. A lookup whose tag read falls in either slot is answered as a miss with ``uop_busy`` set, which tells the decoders that the line may well be cached and that the path must not be sent for building. Between the victim choice and the valid bit's setting every cleared way misses, while the other ways answer as usual. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
+The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. Between the victim choice and the valid bit's setting every cleared way misses, while the other ways answer as usual. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
 
 The bank registers ``fill_drop`` and abandons a fill whose valid bit is not yet set at the first edge at which that registered copy is high. The fill makes no tag, data or back-pointer write and sets no valid bit in that cycle, and ``fill_done`` pulses in the next cycle. For a snoop accepted in cycle 0 that edge is the end of cycle 2. The bank tests the drop in every cycle of the fill, because a flush can raise and lower ``fill_drop`` within a few cycles.
+
+Misses and uop_busy
+~~~~~~~~~~~~~~~~~~~
+
+``uop_busy`` is set on exactly those misses whose tag read fell in one of a fill's two tag slots. Such a lookup never reads its tag row, so it misses whatever the set holds, and ``uop_busy`` tells the decoders that the line may well be cached and that the path must not be sent for building. Every other miss has ``uop_busy`` clear, and so has every hit. A fill takes a slot from a lookup only after 16 waiting cycles with a lookup in the bank's tag stage in each of them, so the lookup that loses it is at least the 17th of an unbroken run of lookups to that bank, and one fill costs at most two such misses (one for a kept line).
+
+The misses with ``uop_busy`` clear include those on the ways that a fill has cleared at its victim choice and not yet made valid: the pseudo-LRU victim, a way that holds the same line, and the incoming line itself. This window runs from the lookup after the first slot to the lookup two cycles after the second slot. It covers 3 lookups when the second slot is free (5 for a line on two pages, whose valid bit comes later) and 19 when that slot is forced, and the forced one is the only one of them with ``uop_busy``.
+
+Each kind of miss costs the decoders the following:
+
+- A miss with ``uop_busy``: the path is decoded for the core and not built. If its line was not cached after all, the next lookup of the path misses with ``uop_busy`` clear and the path is built then, one miss later.
+- A miss because no valid way holds the line: the path is built, as it must be.
+- A miss on a cleared way: the path is built again. A copy of the incoming line, or of a line that it replaces at the same entry point, usually finds the new line valid when it commits and ends as a kept line, so it costs a queue line, one serial commit of at least 14 cycles and one tag slot, which can force one more miss with ``uop_busy``. A copy of the pseudo-LRU victim is a plain rebuild.
+- A miss while ``CTRL.ENABLE`` is clear: nothing, since the builder drops every group.
 
 Invalidation
 ------------
