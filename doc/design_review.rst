@@ -40,7 +40,7 @@ Findings
      - A loop misses on block A several times before A's first commit, so several copies of A are queued. Each fill picks a victim without comparing tags, two to four ways hold A, and the way encoder addresses a wrong way on the multiple hit.
      - major
      - The fill reads the tag row first. A valid way with the same tag and context whose directions agree with the new line's on every branch that both hold is the same line. Every such way is cleared at the victim choice and the line goes into the lowest of them, and otherwise into the pseudo-LRU way. Lines that part at a common branch stay side by side. A bank assertion checks that at most one valid way matches. Reusing only a way with an equal entry still let a shorter line of one path and a longer one both hit, and reusing any way at the entry point lost the other path's line.
-     - ``+test=repeat_miss`` (a loop that misses repeatedly before its first commit), ``+test=build`` (both directions of one entry point cached). The one-hot assertion in every run.
+     - ``+test=repeat_miss`` (a loop that misses repeatedly before its first commit), ``+test=build`` (both directions of one entry point cached), ``+test=replacement`` (rounds of fills into every set of every bank, each set's ways and pseudo-LRU tree predicted and checked by lookups). The one-hot assertion in every run.
      - Passes. The assertion held in every run.
    * - 5
      - At eight slots a queued line fills its whole queue row, so its metadata (about 130 bits) has no place. Holding it in flops for 64 lines costs about 8,300 flops and a 64:1 mux, more than the whole top estimate.
@@ -110,8 +110,8 @@ A second review of the plan and the requirements, made while the design was alre
      - The builder holds 0x1000 to 0x100C while the queue is full. The group at 0x1010 is dropped, a commit frees an entry, and the group at 0x1020 arrives without ``build_start``. If the builder packed it behind the first group, a lookup of 0x1000 would hit a line without the instructions at 0x1010. A redirect between two groups would do the same.
      - critical
      - None needed. A dropped group already drops the line in progress, and every later group is dropped until one with ``build_start``. The decoders' duty to set ``build_start`` after a redirect, which closes the line in progress, is now stated in the Interface document, since the builder cannot see instruction lengths.
-     - ``+test=build_gap`` (full queue, drop, freed entry, the group at 0x1020, then lookups of 0x1000 checked against the model; a redirect variant).
-     - Passed on the design as it stood (seed 1 to 3), so the design was left alone. The run fails on copies of the builder without the skip rule, with the line kept after a drop, or with ``build_start`` not closing the line.
+     - ``+test=build_gap`` (full queue, drop, freed entry, the group at 0x1020, then lookups of 0x1000 checked against the model; a redirect variant). The queue is filled twice: once behind the back-pointer sweep after a core reset, and once from ordinary misses while commits run, with one-group lines and then a path of full lines that has ``build_start`` on its first group only. ``DROPS`` shows which path group the full queue refused first, the path's lines before it must hit whole, and the rest of the path and a later group of it without ``build_start`` must be dropped.
+     - Passed on the design as it stood (seed 1 to 3), so the design was left alone. The run fails on copies of the builder without the skip rule, with the line kept after a drop, or with ``build_start`` not closing the line. In the case filled from misses the queue refuses the path's 17th group of 24 (commit 1cdda66), and a builder that forgets the skip after a drop fails it.
    * - 14
      - A group at 0x1FF8 holds two instructions of page A and two of page B, but the port had one page number, so the line depended on A alone. A snoop of B found no entry, and a lookup of 0x1FF8 after the acknowledge hit the old micro-ops of B.
      - critical
@@ -133,9 +133,9 @@ A second review of the plan and the requirements, made while the design was alre
    * - 17
      - A one-line loop misses while its first commit is queued, so about ten copies enter the queue. Each later commit found the line, cleared its valid bit and waited up to 16 cycles for its second slot, so lookups missed all the while and the decoders sent more copies. The queue never drained and the loop kept missing.
      - major
-     - A fill that finds a valid way with exactly its own tag entry keeps it and ends after its first slot, so the line stays valid. A miss forced by a fill's tag slot carries the new ``uop_busy`` output, and the decoders send no groups for it, so the copies drain.
-     - ``+test=hot_rebuild`` (a loop looked up every cycle with decoders that rebuild after every miss without ``uop_busy``, misses counted over 2,000 cycles).
-     - Failed on the earlier design (875 misses in 2,000 cycles, none flagged, against a bound of 9). Passes after the fix (9 misses, all with ``uop_busy``).
+     - A fill that finds a valid way with exactly its own tag entry keeps it and ends after its first slot, so the line stays valid. A miss forced by a fill's tag slot carries the new ``uop_busy`` output, and the decoders send no groups for it, so the copies drain. Misses on the ways that a replacement has cleared, from its victim choice until its valid bit is set, carry no ``uop_busy``, so a line that changes can still be queued a few more times, each copy ending as a kept line. The design is left so, and the Specification and the Interface document say which misses carry ``uop_busy`` and what each costs the decoders.
+     - ``+test=hot_rebuild`` (a loop looked up every cycle with decoders that rebuild after every miss without ``uop_busy``, misses counted over 2,000 cycles). ``+test=kept_line`` (in each bank a copy of a cached line with other micro-ops under the same tag entry, filled under a lookup every cycle: the line must hit with its own micro-ops throughout but for one miss with ``uop_busy``). ``+test=busy_miss`` (a same-line and a pseudo-LRU replacement in each bank under a lookup every cycle: two misses with ``uop_busy`` 18 cycles apart, and the cleared ways missing without it from the lookup after the first slot to two cycles after the second). In every run the bench also checks each response: ``uop_busy`` only after 16 lookups in a row to the bank and at most twice for each line built into it, and never a miss without it for a lookup of a line that stays in its set. A fault in the bank's sign-off configuration, a bank that writes the data of a kept line again, must fail the bench.
+     - Failed on the earlier design (875 misses in 2,000 cycles, none flagged, against a bound of 9). Passes after the fix (9 misses, all with ``uop_busy``). ``kept_line`` and ``busy_miss`` pass on the current design, which gives no ``uop_busy`` on a cleared way. The fault passes all twelve runs of commit 1a665e5 and fails ``kept_line`` (sign-off fault check of commit 1cdda66 passed). Copies of the bank that never set ``uop_busy``, or set it on every miss, fail the response checks.
 
 Cases found sound
 -----------------
@@ -148,3 +148,27 @@ Status
 All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. They give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
 
 Both levels passed a full sign-off run of commit 09de55e (SIGNOFF PASS, see the run record of the second review's cases): timing in both modes at SS and FF, IR drop (0.38% in the bank against 1.0%, 1.21% at the top against 1.5%, estimates on the per-macro power figures), DRC on the windows that the sign-off command samples, LVS traced to the cell pins without device extraction, gate-level runs of the bench from three random starts and from all ones, coverage, and mutants (30 of 30 and 20 of 20 at each level). The project's own checks passed on the same build. The four-state reset simulation was run from all X only.
+
+The sources of commit 1cdda66, which adds ``kept_line``, ``busy_miss``, the queue filled from misses and the full replacement test, pass lock, design, bench, coverage and mutants at both levels (SIGNOFF PARTIAL). Gate-level runs, timing and the layout checks were not run for these commits. The twelve runs take 9 seconds of simulation together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Check
+     - ``uoc_bank``
+     - ``uoc_top``
+   * - lines covered
+     - 298 of 300 (99.3%)
+     - 887 of 889 (99.8%)
+   * - branches covered
+     - 97 of 98 (99.0%)
+     - 340 of 342 (99.4%)
+   * - mutants caught, all
+     - 29 of 30
+     - 30 of 30
+   * - mutants caught, control
+     - 20 of 20
+     - 20 of 20
+
+The bank's one survivor holds the flag that marks slot 7 as past the line's second taken branch. That flag only matters when slots 0 to 6 hold fewer than two taken branches, and then the second run can only start at slot 7 itself, whose own offset the flag also removes, so every PC and target stays the same and no line can show it. Its equivalence proof did not finish within the sign-off command's limit, so it counts as a survivor. A copy of the bank with that change passes all twelve runs.

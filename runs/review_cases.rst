@@ -116,15 +116,10 @@ Open
 - Misses on ways that a real replacement has cleared, between its victim
   choice and its valid bit, carry no ``uop_busy``. A line that changes (a
   longer line at the same entry point) can therefore be queued a few more
-  times, and each of those copies then ends early as a kept line.
-- The bench checks that ``uop_busy`` is set only in ``hot_rebuild``. Elsewhere
-  it is checked to be low on hits and known on misses.
-- A design that rewrote the data of a kept line would pass, since the kept
-  copies in the tests hold the same micro-ops.
-- ``build_gap`` fills the queue by relying on the back-pointer sweep after a
-  core reset, and checks ``DROPS`` to confirm that premise.
-- ``replacement`` covers every set of bank 0 and every fourth set of the
-  other banks.
+  times, and each of those copies then ends early as a kept line. The
+  specification and the interface now state which misses carry ``uop_busy``
+  and what each costs the decoders, and ``busy_miss`` checks that these
+  misses carry none.
 - The bench sets ``build_fresh`` more strictly than the rule allows, and its
   model accepts either outcome for groups during a ``FLUSH`` write.
 - The protocol model builds each line from one group and picks a held group's
@@ -133,3 +128,14 @@ Open
 - The decoders' duties (``build_start`` after a redirect, groups in fetch
   order, the second page, ``build_fresh``, no build after ``uop_busy``) cannot
   be checked inside the block.
+
+Closed after this run, by bench changes alone:
+
+- ``uop_busy`` is now checked on every response of every run, and set and
+  clear in both directions by ``kept_line`` and ``busy_miss``, where the bench
+  checked it only in ``hot_rebuild`` before.
+- ``kept_line`` fills a copy of a cached line with other micro-ops under the
+  same tag entry, so a bank that wrote the data of a kept line again fails it.
+  That bank is a fault of the bank's sign-off configuration.
+- ``build_gap`` also fills the queue from ordinary misses while commits run.
+- ``replacement`` covers every set of every bank.
