@@ -3,33 +3,33 @@ uoc_bank,bench_lookup_latency,7
 uoc_bank,bench_slots_per_line,8
 uoc_bank,bench_snoop_ack_latency,7
 uoc_bank,bench_uops_per_cycle,8
-uoc_bank,cell_area_um2,2392.36
+uoc_bank,cell_area_um2,2400.01
 uoc_bank,core_area_um2,20211.4
 uoc_bank,die_area_um2,20522.8
 uoc_bank,excepted_endpoints,0
 uoc_bank,exceptions,2
-uoc_bank,hold_slack_ns,0.002652
+uoc_bank,hold_slack_ns,0.010021
 uoc_bank,period_ns,1.25
-uoc_bank,power_mw,15.2752
-uoc_bank,setup_slack_ns,0.050622
+uoc_bank,power_mw,15.2771
+uoc_bank,setup_slack_ns,0.050603
 uoc_bank,synth_cells,13385
 uoc_bank,timed_endpoints,15094
-uoc_bank,wire_length_um,206650
+uoc_bank,wire_length_um,206799
 uoc_top,bench_lookup_latency,7
 uoc_top,bench_slots_per_line,8
 uoc_top,bench_snoop_ack_latency,7
 uoc_top,bench_uops_per_cycle,8
-uoc_top,cell_area_um2,3363.65
+uoc_top,cell_area_um2,3252.75
 uoc_top,core_area_um2,110061
 uoc_top,die_area_um2,110795
 uoc_top,excepted_endpoints,296
 uoc_top,exceptions,8
-uoc_top,hold_slack_ns,0.013426
+uoc_top,hold_slack_ns,0.010016
 uoc_top,max_delays_ns,11.25
 uoc_top,period_ns,1.25
 uoc_top,power_mw,73.1445
-uoc_top,setup_slack_ns,0.015756
-uoc_top,synth_cells,14971
+uoc_top,setup_slack_ns,0.027712
+uoc_top,synth_cells,14958
 uoc_top,timed_endpoints,17002
 uoc_top,uops_per_slot,1
-uoc_top,wire_length_um,584570
+uoc_top,wire_length_um,593128
