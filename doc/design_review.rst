@@ -83,7 +83,7 @@ Findings
      - major
      - The estimates must hold these buffers, and the macro channels have rows for them. The top's count is 696 inputs once the tied write mask of the build queue is left out.
      - Hold repair at the fast corner on each placed level, counting the buffers on macro inputs.
-     - Hold met at sign-off: +2.7 ps in the bank and +13.4 ps at the top, +6.2 ps in flat timing (full sign-off of commit 09de55e).
+     - Hold met at sign-off: +10.0 ps in the bank and at the top, +10.0 ps in flat timing, after the ECO stage's buffers (release run of commit 6d443af).
    * - 12
      - Banks of 167 x 129 um at the corners of a 420 x 280 um top leave 22 um between the bank rows, against the 12 um allowed.
      - minor
@@ -147,7 +147,7 @@ Status
 
 All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. In the sign-off of commit 09de55e they give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
 
-Both levels passed a full sign-off run of commit 09de55e (SIGNOFF PASS, see the run record of the second review's cases): timing in both modes at SS and FF, IR drop (0.38% in the bank against 1.0%, 1.21% at the top against 1.5%, estimates on the per-macro power figures), DRC on the windows that the sign-off command samples, LVS traced to the cell pins without device extraction, gate-level runs of the bench from three random starts and from all ones, coverage, and mutants (30 of 30 and 20 of 20 at each level). The project's own checks passed on the same build. The four-state reset simulation was run from all X only.
+Both levels passed the release run of commit 6d443af (SIGNOFF PASS with ``--release``, run record "Release 1.0 run"): timing in both modes at SS and FF, IR drop (0.38% in the bank against 1.0%, 1.19% at the top against 1.5%, estimates on the per-macro power figures), DRC on the windows that the sign-off command samples, LVS traced to the cell pins without device extraction, gate-level runs of the bench from three random starts and from all ones, coverage, mutants and the kept-line fault. The project's own checks passed on the same build, the four-state reset check from all X and from all ones included.
 
 The sources of commit 1cdda66, which adds ``kept_line``, ``busy_miss``, the queue filled from misses and the full replacement test, pass lock, design, bench, coverage and mutants at both levels (SIGNOFF PARTIAL). Gate-level runs, timing and the layout checks were not run for these commits. The twelve runs take 9 seconds of simulation together.
 

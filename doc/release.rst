@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the first hand-off of Kangasala-UOC to chip integration: the block ``uoc_top`` with four placed copies of ``uoc_bank``, closed on ASAP7 at 800 MHz on the approved cell list, with its views, constraints, cell-list script and Vt mix. This note is completed from the release run, a full ``make signoff`` and ``make handoff`` of the release commit from a clean checkout. Every entry marked TBD below is taken from that run and from no other. Until it exists, the last full sign-off is that of commit 09de55e, and its figures stand in the README under "Targets and results".
+Release 1.0 is the first hand-off of Kangasala-UOC to chip integration: the block ``uoc_top`` with four placed copies of ``uoc_bank``, closed on ASAP7 at 800 MHz on the approved cell list, with its views, constraints, cell-list script and Vt mix. Every figure below comes from the release run: a clean checkout of commit 6d443af, ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` on its build, and ``make checks`` of the release commit b7f5f64 on the same layouts. The release commit changes only the damage script of the ECO equivalence case (run record "Release 1.0 run").
 
 Contents
 --------
@@ -12,11 +12,11 @@ Contents
 ==========================  ==================
 Item                        Release run
 ==========================  ==================
-release commit              TBD
-manifest sha256             TBD
-sign-off, ``uoc_bank``      TBD
-sign-off, ``uoc_top``       TBD
-project checks              TBD
+release commit              b7f5f64 (sign-off and hand-off of 6d443af, same inputs)
+manifest sha256             ``6cafb02b50d3d758`` (manifest.txt)
+sign-off, ``uoc_bank``      SIGNOFF PASS, ``--release``, 30 checks
+sign-off, ``uoc_top``       SIGNOFF PASS, ``--release``, 30 checks
+project checks              ``make checks`` of b7f5f64 passed
 ==========================  ==================
 
 Figures
@@ -27,23 +27,23 @@ Limits are those of the Specification. The slow corner is SS at 0.63 V and 100 C
 ==========================================  ===============  ==================  ==================
 Figure                                      Limit            ``uoc_bank``        ``uoc_top``
 ==========================================  ===============  ==================  ==================
-setup slack at SS, worst mode               >= 0             TBD                 TBD
-hold slack at FF, worst mode                >= 0             TBD                 TBD
-flat setup slack at SS                      >= 0             --                  TBD
-flat hold slack at FF                       >= 0             --                  TBD
-clock insertion, flat, SS and FF            <= 595 ps        --                  TBD
-clock skew, flat, SS and FF                 <= 100 ps        --                  TBD
-lookup to output                            <= 9 cycles      TBD                 TBD
-one-page snoop to acknowledge               <= 10 cycles     TBD                 TBD
-micro-ops per cycle on hits                 8 (6 to 8)       TBD                 TBD
-static IR drop                              1.0% / 1.5%      TBD                 TBD
-SLVT share of instances                     <= 35%           TBD                 TBD
-RVT, LVT, SLVT shares of cell area          --               TBD                 TBD
-RVT and LVT shares of instances             --               TBD                 TBD
-placed cells                                --               TBD                 TBD
-cells outside the approved list             0                TBD                 TBD
-longest scan chain                          <= 600 flops     TBD                 TBD
-DRC, LVS, router violations                 clean            TBD                 TBD
+setup slack at SS, worst mode               >= 0             +50.6 ps            +27.7 ps
+hold slack at FF, worst mode                >= 0             +10.0 ps            +10.0 ps
+flat setup slack at SS                      >= 0             --                  +24.2 ps
+flat hold slack at FF                       >= 0             --                  +10.0
+clock insertion, flat, SS and FF            <= 595 ps        --                  473.5 / 267.8 ps
+clock skew, flat, SS and FF                 <= 100 ps        --                  32.1 / 26.1 ps
+lookup to output                            <= 9 cycles      7                   7
+one-page snoop to acknowledge               <= 10 cycles     7                   7
+micro-ops per cycle on hits                 8 (6 to 8)       8.000               8.000
+static IR drop                              1.0% / 1.5%      0.38%               1.19%
+SLVT share of instances                     <= 35%           0%                  0%
+RVT, LVT, SLVT shares of cell area          --               71.5%, 28.5%, 0%    78.7%, 21.3%, 0%
+RVT and LVT shares of instances             --               71.4%, 28.6%        79.3%, 20.7%
+placed cells                                --               17,307              27,752
+cells outside the approved list             0                0                   0
+longest scan chain                          <= 600 flops     484          370 (484 in the banks)
+DRC, LVS, router violations                 clean            clean               clean
 ==========================================  ===============  ==================  ==================
 
 SRAM paths, power and IR drop rest on typical-only SRAM views and the specified per-macro SRAM power, so those figures are estimates.
