@@ -42,7 +42,7 @@ RVT, LVT, SLVT shares of cell area          --               71.5%, 28.5%, 0%   
 RVT and LVT shares of instances             --               71.4%, 28.6%        79.3%, 20.7%
 placed cells                                --               17,307              27,752
 cells outside the approved list             0                0                   0
-longest scan chain                          <= 600 flops     484          370 (484 in the banks)
+longest scan chain                          <= 600 flops     484                 370, banks 484
 DRC, LVS, router violations                 clean            clean               clean
 ==========================================  ===============  ==================  ==================
 

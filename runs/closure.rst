@@ -24,22 +24,24 @@ with the approved-cell check and equivalence of its netlist with the RTL.
 
 Layouts of commit 844ff41, slack on sign-off's extraction:
 
-===========  =====  =============  ==============  ===========  =============
-Level        Mode   Setup at SS    Hold at FF      Changes      Hold after
-                    before/after   before          (buffers)
-===========  =====  =============  ==============  ===========  =============
-``uoc_bank`` func   +50.2 / +50.1  +2.0 ps         104 inserted +10.0 ps
-``uoc_bank`` shift  +8,800         +8.6 ps         1 inserted   +10.0 ps
-``uoc_top``  func   +27.5 / +27.5  +9.7 ps         1 inserted   +10.0 ps
-``uoc_top``  shift  +113.8         +10.0 ps        none         +10.0 ps
-===========  =====  =============  ==============  ===========  =============
+============  =====  =============  ==============  ============  =============
+Level         Mode   Setup at SS    Hold at FF      Changes       Hold after
+                     before/after   before          (buffers)
+============  =====  =============  ==============  ============  =============
+``uoc_bank``  func   +50.2 / +50.1  +2.0 ps         104 inserted  +10.0 ps
+``uoc_bank``  shift  +8,800         +8.6 ps         1 inserted    +10.0 ps
+``uoc_top``   func   +27.5 / +27.5  +9.7 ps         1 inserted    +10.0 ps
+``uoc_top``   shift  +113.8         +10.0 ps        none          +10.0 ps
+============  =====  =============  ==============  ============  =============
 
 The bank's buffers sit in front of the fill buffer's upper half (53), the
 response registers' scan inputs (44), the pseudo-LRU state (5) and the tag
 address registers (3). Both ECO netlists were proved equal to the RTL, and
-every cell is on the approved list. The same netlists with one inserted
-buffer turned into an inverter (``flow/checks/eco_damage.py``) gave
-NOT-EQUIVALENT at both levels (``eco-eq-case-uoc_bank``, ``-uoc_top``).
+every cell is on the approved list. The same netlists with one buffer turned
+into an inverter (``flow/checks/eco_damage.py``) gave NOT-EQUIVALENT at both
+levels (``eco-eq-case-uoc_bank``, ``-uoc_top``): an ECO buffer in the bank,
+and a hold buffer at the top, whose one ECO buffer drives a scan input that
+equivalence does not compare (b7f5f64).
 
 Removal and sizing did not run on these layouts, since no endpoint was
 under its setup target. They were tried on the top's routed layout of commit

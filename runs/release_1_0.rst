@@ -32,7 +32,7 @@ Sign-off
 ==========================================  ==================  ==================
 Figure                                      ``uoc_bank``        ``uoc_top``
 ==========================================  ==================  ==================
-verdict (``--release``)                     SIGNOFF PASS, 30     SIGNOFF PASS, 30
+verdict (``--release``)                     SIGNOFF PASS, 30    SIGNOFF PASS, 30
                                             checks passed       checks passed
 setup slack, worst mode and corner          +50.6 ps            +27.7 ps
 hold slack, worst mode and corner           +10.0 ps            +10.0 ps
@@ -42,7 +42,7 @@ static IR drop (limit)                      0.38% (1.0%)        1.19% (1.5%)
 power, workload                             15.3 mW             73.1 mW
 placed cells                                17,307              27,752
 synthesized cells                           13,385              14,958
-mutants caught (all / control)              29 of 30 / 20 of     30 of 30 / 20 of
+mutants caught (all / control)              29 of 30 / 20 of    30 of 30 / 20 of
                                             20                  20
 DRC, LVS, router violations                 0, pass, 0          0, pass, 0
 ==========================================  ==================  ==================
