@@ -1,0 +1,92 @@
+{
+ "top": "uoc_bank",
+ "files": [
+  "build/eco/src/rtl/uoc_pkg.sv",
+  "build/eco/src/rtl/uoc_bank.sv",
+  "build/eco/src/rtl/uoc_bank_backptr.sv",
+  "build/eco/src/rtl/uoc_bank_data.sv",
+  "build/eco/src/rtl/uoc_bank_fill.sv",
+  "build/eco/src/rtl/uoc_bank_state.sv",
+  "build/eco/src/rtl/uoc_bank_tag.sv",
+  "build/eco/src/rtl/uoc_icg.sv",
+  "build/eco/src/rtl/uoc_sram_256x128.sv",
+  "build/eco/src/rtl/uoc_sram_64x256.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "uoc_tb",
+  "files": [
+   "build/eco/src/rtl/uoc_apb_bridge.sv",
+   "build/eco/src/rtl/uoc_apb_regs.sv",
+   "build/eco/src/rtl/uoc_core_reset.sv",
+   "build/eco/src/rtl/uoc_counters.sv",
+   "build/eco/src/rtl/uoc_lc_builder.sv",
+   "build/eco/src/rtl/uoc_lc_commit.sv",
+   "build/eco/src/rtl/uoc_lc_page_table.sv",
+   "build/eco/src/rtl/uoc_lc_queue.sv",
+   "build/eco/src/rtl/uoc_lc_sequencer.sv",
+   "build/eco/src/rtl/uoc_line_ctl.sv",
+   "build/eco/src/rtl/uoc_return.sv",
+   "build/eco/src/rtl/uoc_return_pair.sv",
+   "build/eco/src/rtl/uoc_rf_64x64.sv",
+   "build/eco/src/rtl/uoc_sram_64x28.sv",
+   "build/eco/src/rtl/uoc_steer.sv",
+   "build/eco/src/rtl/uoc_sync.sv",
+   "build/eco/src/rtl/uoc_top.sv",
+   "build/eco/src/model/uoc_model_pkg.sv",
+   "build/eco/src/tb/uoc_stim_pkg.sv",
+   "build/eco/src/tb/uoc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_bank0",
+  "plusargs": [
+   "+test=workload",
+   "+test=build,build_gap,three_branches,expand_runs",
+   "+test=snoop_back_to_back,stale_group",
+   "+test=remap_2mb",
+   "+test=shared_set_evict,page_cross",
+   "+test=flush_sweep",
+   "+test=fill_collide,same_line,kept_line,busy_miss",
+   "+test=repeat_miss,hot_rebuild",
+   "+test=reset_core",
+   "+test=reset_apb,replacement",
+   "+test=registers",
+   "+test=random"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "build/eco/src/model/uoc_model_pkg.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_64x256"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/uoc_bank.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_uops_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,106 @@
+{
+ "top": "uoc_top",
+ "files": [
+  "build/eco/src/rtl/uoc_pkg.sv",
+  "build/eco/src/rtl/uoc_apb_bridge.sv",
+  "build/eco/src/rtl/uoc_apb_regs.sv",
+  "build/eco/src/rtl/uoc_bank.sv",
+  "build/eco/src/rtl/uoc_bank_backptr.sv",
+  "build/eco/src/rtl/uoc_bank_data.sv",
+  "build/eco/src/rtl/uoc_bank_fill.sv",
+  "build/eco/src/rtl/uoc_bank_state.sv",
+  "build/eco/src/rtl/uoc_bank_tag.sv",
+  "build/eco/src/rtl/uoc_core_reset.sv",
+  "build/eco/src/rtl/uoc_counters.sv",
+  "build/eco/src/rtl/uoc_icg.sv",
+  "build/eco/src/rtl/uoc_lc_builder.sv",
+  "build/eco/src/rtl/uoc_lc_commit.sv",
+  "build/eco/src/rtl/uoc_lc_page_table.sv",
+  "build/eco/src/rtl/uoc_lc_queue.sv",
+  "build/eco/src/rtl/uoc_lc_sequencer.sv",
+  "build/eco/src/rtl/uoc_line_ctl.sv",
+  "build/eco/src/rtl/uoc_return.sv",
+  "build/eco/src/rtl/uoc_return_pair.sv",
+  "build/eco/src/rtl/uoc_rf_64x64.sv",
+  "build/eco/src/rtl/uoc_sram_256x128.sv",
+  "build/eco/src/rtl/uoc_sram_64x256.sv",
+  "build/eco/src/rtl/uoc_sram_64x28.sv",
+  "build/eco/src/rtl/uoc_steer.sv",
+  "build/eco/src/rtl/uoc_sync.sv",
+  "build/eco/src/rtl/uoc_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  },
+  {
+   "port": "apb_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "apb_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "uoc_tb",
+  "files": [
+   "build/eco/src/model/uoc_model_pkg.sv",
+   "build/eco/src/tb/uoc_stim_pkg.sv",
+   "build/eco/src/tb/uoc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=build,build_gap,three_branches,expand_runs",
+   "+test=snoop_back_to_back,stale_group",
+   "+test=remap_2mb",
+   "+test=shared_set_evict,page_cross",
+   "+test=flush_sweep",
+   "+test=fill_collide,same_line,kept_line,busy_miss",
+   "+test=repeat_miss,hot_rebuild",
+   "+test=reset_core",
+   "+test=reset_apb,replacement",
+   "+test=registers",
+   "+test=random"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "build/eco/src/model/uoc_model_pkg.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_64x256",
+  "fakeram7_64x28",
+  "fakeregfile_64x64",
+  "uoc_bank"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/uoc_top.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_uops_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
