@@ -75,7 +75,7 @@ fetch_dirs         in      2          predicted directions of the next two branc
 uop_valid          out     1          the response to one lookup
 uop_hit            out     1          the response is a hit
 uop_count          out     4          micro-ops in the response (0 on a miss)
-uop_busy           out     1          the lookup missed because a fill's tag slot took its tag read (see Misses and uop_busy)
+uop_busy           out     1          the miss is a fill's slot miss or a miss of the line that a fill is writing (see Misses and uop_busy)
 uop_data           out     SLOTS*96   expanded micro-ops, slot 0 in the low bits
 build_valid        in      1          a group of micro-ops from the decoders
 build_start        in      1          the group starts a new line (a lookup entry point)
@@ -196,12 +196,15 @@ The fill treats a valid way as the same line when its tag and context equal the 
 
 A lookup whose tag read comes before the fill's first tag slot can hit the old line. A lookup whose tag read falls in one of the fill's two tag slots is answered as a miss. From the victim choice to the setting of the valid bit every way that the fill cleared misses, while the other ways answer as usual. From the cycle after the valid bit is set the new line can hit.
 
-A fill waits at most 16 cycles for each tag slot, so under a lookup to its bank in every cycle it still completes, and at most two lookups are answered as misses because of it, both with ``uop_busy`` set. The misses on the ways that it cleared have ``uop_busy`` clear.
+A fill waits at most 16 cycles for each tag slot, so under a lookup to its bank in every cycle it still completes, and at most two lookups lose their tag read to it, both answered as misses with ``uop_busy`` set. Lookups of the fill's own line that miss before its valid bit is set have ``uop_busy`` set too, and misses on the other ways that it cleared have it clear.
 
 Misses and uop_busy
 ~~~~~~~~~~~~~~~~~~~
 
-``uop_busy`` is high in a response exactly when its lookup missed because a fill's tag slot took its tag read. It is low on every hit and on every other miss. A fill takes a slot from a lookup only when the bank has had a lookup in each of the 16 cycles before it, so the lookup is at least the 17th of an unbroken run of lookups to its bank (address bits 7:6). A fill that writes its line can take two slots, 18 cycles apart when both are forced, and a fill that finds its line already cached takes one.
+``uop_busy`` is high in a response exactly when its lookup missed in one of two ways. It is low on every hit and on every other miss.
+
+- A slot miss: a fill's tag slot took the lookup's tag read. A fill takes a slot from a lookup only when the bank has had a lookup in each of the 16 cycles before it, so the lookup is at least the 17th of an unbroken run of lookups to its bank (address bits 7:6). A fill that writes its line can take two slots, 18 cycles apart when both are forced, and a fill that finds its line already cached takes one.
+- A fill-line miss: a fill in the lookup's bank has cleared its victim way and not yet set its line's valid bit, and the fill's line would hit the lookup once valid (same set, tag entry address and context, and the direction bits that the fill's line holds branches for). It runs from the lookup after the fill's first slot to the last lookup before the new line can hit, and ends early if the fill is dropped.
 
 =================================================  ==========  ==================================================================
 Miss                                               uop_busy    Cost to the decoders
@@ -210,19 +213,23 @@ tag read taken by a fill's first or second slot    1           The path is decod
                                                                the line was cached, nothing is lost. If it was not, the next
                                                                lookup of the path misses again with ``uop_busy`` low, and the
                                                                path is built then, one miss later.
+the line that a fill is writing, before its valid  1           The path is decoded for the core and not sent for building. The
+bit is set                                                     line is valid a few cycles later. If a snoop or flush drops the
+                                                               fill, the next lookup misses with ``uop_busy`` low and the path
+                                                               is built then.
 no valid way holds the line (never built,          0           The path is sent for building, as for any miss.
 replaced earlier, or invalidated by a snoop,
 remap, flush or reset)
-a way that a fill has cleared and not yet made     0           The path is sent for building again. A copy of the incoming line,
-valid: the pseudo-LRU victim, a way that holds                 or of a line that it replaces at the same entry point, usually
-the same line, or the incoming line                            finds the new line valid and ends as a kept line. It costs a queue
-                                                               line, one serial commit of at least 14 cycles and one tag slot,
-                                                               which can force one more miss with ``uop_busy``. A copy of the
-                                                               pseudo-LRU victim is a plain rebuild.
+another way that a fill has cleared: the           0           The path is sent for building again, a plain rebuild, since its
+pseudo-LRU victim, or a replaced line at the                   line is gone.
+same entry point whose directions part from
+the fill's line
 ``CTRL.ENABLE`` clear                              0           None. The builder drops every group while ``ENABLE`` is clear.
 =================================================  ==========  ==================================================================
 
-The cleared-way window runs from the lookup after the fill's first slot to the lookup two cycles after its second slot. That is 3 lookups when the second slot is free (5 for a line on two pages) and 19 when it is forced, the forced one being the only one with ``uop_busy``. For example, with a lookup of entry point E in every cycle and a fill of a longer line at E, the lookups whose tag read precedes the first slot hit the old line, the lookup in the first slot misses with ``uop_busy``, the next 17 miss with ``uop_busy`` low, the lookup in the second slot misses with ``uop_busy``, the one after it misses with ``uop_busy`` low, and every later one hits the new line.
+For example, take a lookup of entry point E in every cycle and a fill of a longer line at E whose first slot is free and whose second is forced. The lookups whose tag read precedes the first slot hit the old line. Every lookup from the one after the first slot to the one after the second slot misses with ``uop_busy`` set: 17 fill-line misses, then the slot miss of the second slot, then one more fill-line miss. Every later lookup hits the new line. A lookup of a path B at E whose directions part from the new line's keeps hitting B if B was left valid, and misses with ``uop_busy`` low if B's way was the pseudo-LRU victim.
+
+Release 1.0 answered the 18 fill-line misses of this example with ``uop_busy`` low, so the decoders sent the path for building again for each of them. Every copy then ended as a kept line, at the cost of a queue line, one serial commit of at least 14 cycles and one tag slot.
 
 Snoop and commit
 ~~~~~~~~~~~~~~~~

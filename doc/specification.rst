@@ -195,15 +195,23 @@ The bank registers ``fill_drop`` and abandons a fill whose valid bit is not yet 
 Misses and uop_busy
 ~~~~~~~~~~~~~~~~~~~
 
-``uop_busy`` is set on exactly those misses whose tag read fell in one of a fill's two tag slots. Such a lookup never reads its tag row, so it misses whatever the set holds, and ``uop_busy`` tells the decoders that the line may well be cached and that the path must not be sent for building. Every other miss has ``uop_busy`` clear, and so has every hit. A fill takes a slot from a lookup only after 16 waiting cycles with a lookup in the bank's tag stage in each of them, so the lookup that loses it is at least the 17th of an unbroken run of lookups to that bank, and one fill costs at most two such misses (one for a kept line).
+``uop_busy`` is set on two kinds of miss, and on no other response. Every hit has it clear.
 
-The misses with ``uop_busy`` clear include those on the ways that a fill has cleared at its victim choice and not yet made valid: the pseudo-LRU victim, a way that holds the same line, and the incoming line itself. This window runs from the lookup after the first slot to the lookup two cycles after the second slot. It covers 3 lookups when the second slot is free (5 for a line on two pages, whose valid bit comes later) and 19 when that slot is forced, and the forced one is the only one of them with ``uop_busy``.
+- A slot miss: the lookup's tag read fell in one of a fill's two tag slots. Such a lookup never reads its tag row, so it misses whatever the set holds, and ``uop_busy`` tells the decoders that the line may well be cached and that the path must not be sent for building. A fill takes a slot from a lookup only after 16 waiting cycles with a lookup in the bank's tag stage in each of them, so the lookup that loses it is at least the 17th of an unbroken run of lookups to that bank, and one fill costs at most two such misses (one for a kept line).
+- A fill-line miss (from release 1.1): the lookup compares while a fill in its bank has cleared its victim way and not yet set its line's valid bit, and the fill's line would hit it once valid. That is the same set, the same tag entry address and context, and the hit test's direction terms of the fill's entry (the first direction bit when the line holds a branch, the second when it holds two).
+
+The fill-line window covers the compare cycles from the one after the victim choice up to and including the cycle that sets the valid bit. With both slots free these are F+4 to F+6 in the table above, so the lookups whose tag stage is F+3, F+4 and F+5 (F+3 to F+7 for a line on two pages, whose valid bit comes later). The lookup whose tag stage is the cycle that sets the valid bit compares after it and hits. If the fill is abandoned, the window ends with the cycle in which the registered ``fill_drop`` is first seen high, and the next lookup of the line misses with ``uop_busy`` clear, since the line was never made valid. A kept line clears no way, so its fill opens no window.
+
+The fill has cleared, at its victim choice, every valid way that a lookup of its own line could hit (the ways that hold the same line, see above), so no fill-line lookup can hit, and the compare needs no term of the way hits. It compares the lookup's compare-stage registers with the fill's held entry and set, and adds no register.
+
+Other misses on the ways that a fill has cleared keep ``uop_busy`` clear, because their lines are really gone. These are the misses on the pseudo-LRU victim, and the lookups of a replaced line at the same entry point whose directions part from the fill's line at a branch that only the fill's line holds. Release 1.0 answered every miss in the window with ``uop_busy`` clear but for the second slot's, the fill's own line included.
 
 Each kind of miss costs the decoders the following:
 
-- A miss with ``uop_busy``: the path is decoded for the core and not built. If its line was not cached after all, the next lookup of the path misses with ``uop_busy`` clear and the path is built then, one miss later.
+- A slot miss: the path is decoded for the core and not built. If its line was not cached after all, the next lookup of the path misses with ``uop_busy`` clear and the path is built then, one miss later.
+- A fill-line miss: the path is decoded for the core and not built, and the line is valid a few cycles later. If a snoop or flush drops the fill, the next lookup misses with ``uop_busy`` clear and the path is built then.
 - A miss because no valid way holds the line: the path is built, as it must be.
-- A miss on a cleared way: the path is built again. A copy of the incoming line, or of a line that it replaces at the same entry point, usually finds the new line valid when it commits and ends as a kept line, so it costs a queue line, one serial commit of at least 14 cycles and one tag slot, which can force one more miss with ``uop_busy``. A copy of the pseudo-LRU victim is a plain rebuild.
+- A miss on another cleared way: the path is built again, as a plain rebuild, since its line is gone.
 - A miss while ``CTRL.ENABLE`` is clear: nothing, since the builder drops every group.
 
 Invalidation
