@@ -43,3 +43,36 @@ eco-start-case:
 	  || { cat $(ECO_BUILD)/start_case/check.log; echo "eco-start-case: refused, but not for the bank DEF"; exit 1; }
 	@cat $(ECO_BUILD)/start_case/check.log
 	@echo "eco-start-case: refused, as it must be"
+
+# patched copy of the sources
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_SOURCE_FILES := $(sort $(shell find rtl tb model -type f))
+ECO_SRC_FILES := $(addprefix $(ECO_SRC)/,$(ECO_SOURCE_FILES))
+
+$(ECO_BUILD)/stamps/sources.sha256: $(ECO_PATCHES) $(ECO_SOURCE_FILES) $(ECO_BUILD)/stamps/start.sha256 flow-force
+	$(call flow_stamp,$(filter-out flow-force,$^),)
+
+$(ECO_SRC_FILES) &: $(ECO_BUILD)/stamps/sources.sha256
+	@echo "eco: sources with $(notdir $(ECO_PATCHES))"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	    || { echo "eco: $$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
+	done
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC_FILES)
+
+# synthesis of the patched bank
+$(ECO_BANK)/stamps/1_synth.sha256: $(ECO_RTL_FILES) $(SDC_uoc_bank) $(SYNTH_SCRIPT) $(ECO_BUILD)/stamps/start.sha256 flow-force
+	$(call flow_stamp,$(filter-out flow-force,$^) $(CELL_LIST),$(SYNTH_VERSION) $(FLOW_VTS) $(call flow_slow_libs,uoc_bank))
+
+$(ECO_BANK)/1_synth.v: $(ECO_BANK)/stamps/1_synth.sha256
+	@mkdir -p $(ECO_BANK)/logs
+	@echo "eco: uoc_bank synthesis"
+	@$(call synth_command,uoc_bank,$(ECO_BANK),$(ECO_RTL_FILES)) > $(ECO_BANK)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO_BANK)/logs/1_synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(ECO_BANK)/logs/1_synth.log
+
+.PHONY: eco-uoc_bank-synth
+eco-uoc_bank-synth: $(ECO_BANK)/1_synth.v
