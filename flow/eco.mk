@@ -76,3 +76,30 @@ $(ECO_BANK)/1_synth.v: $(ECO_BANK)/stamps/1_synth.sha256
 
 .PHONY: eco-uoc_bank-synth
 eco-uoc_bank-synth: $(ECO_BANK)/1_synth.v
+
+# The changed registers' input cones, copied from the patched synthesis into
+# release 1.0's routed bank
+$(ECO_BANK)/stamps/8_1_patch.sha256: $(ECO_BANK)/1_synth.v $(ECO_DIR)/registers.txt flow/eco/cones.py flow/checks/netlist.py \
+    flow/common/setup.tcl flow/common/8_1_patch.tcl flow/uoc_bank/settings.tcl $(SDC_uoc_bank) \
+    $(ECO_BUILD)/stamps/start.sha256 flow-force
+	$(call flow_stamp,$(filter-out flow-force,$^) $(ECO_START_DB) $(CELL_LIST),$(PNR_VERSION) $(FLOW_VTS))
+
+$(ECO_BANK)/8_1_patch.odb $(ECO_BANK)/8_1_patch.def $(ECO_BANK)/8_1_patch.v $(ECO_BANK)/8_1_patch.sdc \
+    $(ECO_BANK)/8_1_patch.changes.txt &: \
+    $(ECO_BANK)/stamps/8_1_patch.sha256
+	@echo "eco: uoc_bank 8_1_patch"
+	@python3 flow/eco/cones.py $(ECO_BANK)/1_synth.v --registers $(ECO_DIR)/registers.txt \
+	  --lef $(call flow_lefs,uoc_bank) --out $(ECO_BANK)/8_1_patch.cones.tcl
+	@$(call flow_env,uoc_bank) CLOCK_TREE_BUILT=1 STAGE_IN=$(ECO_START_DB) STAGE_OUT=$(ECO_BANK)/8_1_patch \
+	  ECO_PATCH=$(ECO_BANK)/8_1_patch.cones.tcl $(PNR) flow/common/8_1_patch.tcl > $(ECO_BANK)/logs/8_1_patch.log 2>&1 \
+	  || { tail -20 $(ECO_BANK)/logs/8_1_patch.log; exit 1; }
+	@grep '^eco:' $(ECO_BANK)/logs/8_1_patch.log
+	@for design in $(ECO_BANK)/8_1_patch.v $(ECO_BANK)/8_1_patch.def; do \
+	  python3 flow/checks/check_cells.py $$design --cells $(CELL_LIST) --macro 'fake*' || exit 1; \
+	done
+
+.PHONY: eco-uoc_bank-patch
+eco-uoc_bank-patch: $(ECO_BANK)/8_1_patch.odb
+
+# equivalence of the patched netlist with the patched RTL
+$(eval $(call eq_stage,uoc_bank,8_1_patch,$(ECO_BANK),$(ECO_RTL_FILES)))
