@@ -101,5 +101,82 @@ $(ECO_BANK)/8_1_patch.odb $(ECO_BANK)/8_1_patch.def $(ECO_BANK)/8_1_patch.v $(EC
 .PHONY: eco-uoc_bank-patch
 eco-uoc_bank-patch: $(ECO_BANK)/8_1_patch.odb
 
-# equivalence of the patched netlist with the patched RTL
+# sign-off's extraction of one ECO stage of the bank
+define eco_bank_extract
+signoff run signoff/uoc_bank_eco.toml --only parasitics -D stage=$(1) -j $(FLOW_THREADS) --out $(ECO_BANK)/eco_rc/$(1) \
+  > $(ECO_BANK)/logs/eco_rc_$(1).log 2>&1 || { tail -5 $(ECO_BANK)/logs/eco_rc_$(1).log; exit 1; }; \
+test -s $(ECO_BANK)/eco_rc/$(1)/parasitics/SS.spef -a -s $(ECO_BANK)/eco_rc/$(1)/parasitics/FF.spef \
+  || { echo "eco: no sign-off parasitics of uoc_bank $(1)"; exit 1; }
+endef
+
+# Timing ECO on the patched bank, the release's own scripts one mode a session
+$(ECO_BANK)/stamps/$(ECO_STAGE).sha256: $(ECO_BANK)/8_1_patch.odb $(SDC_uoc_bank) signoff/uoc_bank_eco.toml signoff/uoc_bank.limits.toml \
+    flow/common/setup.tcl flow/common/6_1_eco.tcl flow/common/6_1_eco_report.tcl flow/uoc_bank/settings.tcl \
+    $(ECO_BUILD)/stamps/start.sha256 flow-force
+	$(call flow_stamp,$(filter-out flow-force,$^) $(CELL_LIST) $(MACRO_POWER_LIBS),$(PNR_VERSION) $(SIGNOFF_VERSION) $(FLOW_VTS) $(ECO_MODES))
+
+$(ECO_BANK)/$(ECO_STAGE).odb $(ECO_BANK)/$(ECO_STAGE).def $(ECO_BANK)/$(ECO_STAGE).v $(ECO_BANK)/$(ECO_STAGE).sdc \
+    $(ECO_BANK)/$(ECO_STAGE).spef &: $(ECO_BANK)/stamps/$(ECO_STAGE).sha256
+	@echo "eco: uoc_bank $(ECO_STAGE)"
+	@rm -rf $(ECO_BANK)/eco_rc $(ECO_BANK)/$(ECO_STAGE)_*
+	@in=8_1_patch; \
+	for mode in $(ECO_MODES); do \
+	  $(call eco_bank_extract,$$in); \
+	  $(call flow_env,uoc_bank) SIGNOFF_MODE=$$mode SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 STAGE_IN=$(ECO_BANK)/$$in.odb \
+	    STAGE_SPEF_SLOW=$(ECO_BANK)/eco_rc/$$in/parasitics/SS.spef STAGE_SPEF_FAST=$(ECO_BANK)/eco_rc/$$in/parasitics/FF.spef \
+	    STAGE_OUT=$(ECO_BANK)/$(ECO_STAGE)_$$mode $(PNR) flow/common/6_1_eco.tcl > $(ECO_BANK)/logs/$(ECO_STAGE)_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO_BANK)/logs/$(ECO_STAGE)_$$mode.log; exit 1; }; \
+	  in=$(ECO_STAGE)_$$mode; \
+	done; \
+	for suffix in odb def v sdc; do cp $(ECO_BANK)/$$in.$$suffix $(ECO_BANK)/$(ECO_STAGE).$$suffix; done
+	@$(call eco_bank_extract,$(ECO_STAGE))
+	@cp $(ECO_BANK)/eco_rc/$(ECO_STAGE)/parasitics/SS.spef $(ECO_BANK)/$(ECO_STAGE).spef
+	@cat $(foreach mode,$(ECO_MODES),$(ECO_BANK)/$(ECO_STAGE)_$(mode).changes.tsv) > $(ECO_BANK)/$(ECO_STAGE).changes.tsv
+	@for mode in $(ECO_MODES); do \
+	  $(call flow_env,uoc_bank) SIGNOFF_MODE=$$mode SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 STAGE_IN=$(ECO_BANK)/$(ECO_STAGE).odb \
+	    STAGE_SPEF_SLOW=$(ECO_BANK)/eco_rc/$(ECO_STAGE)/parasitics/SS.spef STAGE_SPEF_FAST=$(ECO_BANK)/eco_rc/$(ECO_STAGE)/parasitics/FF.spef \
+	    ECO_CHANGES=$(ECO_BANK)/$(ECO_STAGE).changes.tsv ECO_REPORT=$(ECO_BANK)/$(ECO_STAGE)_$$mode.after.rpt \
+	    $(PNR) flow/common/6_1_eco_report.tcl > $(ECO_BANK)/logs/$(ECO_STAGE)_report_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO_BANK)/logs/$(ECO_STAGE)_report_$$mode.log; exit 1; }; \
+	  cat $(ECO_BANK)/$(ECO_STAGE)_$$mode.changes.rpt $(ECO_BANK)/$(ECO_STAGE)_$$mode.after.rpt; echo; \
+	done > $(ECO_BANK)/$(ECO_STAGE).changes.rpt
+	@grep -E '^(ECO|before|after|changed|not mended|no changes)' $(ECO_BANK)/$(ECO_STAGE).changes.rpt
+
+$(ECO_BANK)/$(ECO_STAGE).cells.pass: $(ECO_BANK)/$(ECO_STAGE).v $(ECO_BANK)/$(ECO_STAGE).def flow/checks/check_cells.py
+	@for design in $(ECO_BANK)/$(ECO_STAGE).v $(ECO_BANK)/$(ECO_STAGE).def; do \
+	  python3 flow/checks/check_cells.py $$design --cells $(CELL_LIST) --macro 'fake*' || exit 1; \
+	done
+	@touch $@
+
+# GDS and views of the ECO bank, as release 1.0 makes them
+$(ECO_BANK)/stamps/$(ECO_STAGE)_gds.sha256: $(ECO_BANK)/$(ECO_STAGE).def flow/common/gds_merge.py flow-force
+	$(call flow_stamp,$(filter-out flow-force,$^),$(FLOW_CELL_GDS) $(call flow_lefs,uoc_bank))
+
+$(ECO_BANK)/$(ECO_STAGE).gds: $(ECO_BANK)/stamps/$(ECO_STAGE)_gds.sha256
+	@echo "eco: uoc_bank GDS"
+	@klayout -zz -r flow/common/gds_merge.py -rd design=$(ECO_BANK)/$(ECO_STAGE).def -rd gds=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(strip $(call flow_lefs,uoc_bank))" \
+	  -rd cells="$(strip $(FLOW_CELL_GDS))" -rd empty="fake*" \
+	  > $(ECO_BANK)/logs/$(ECO_STAGE)_gds.log 2>&1 || { tail -5 $(ECO_BANK)/logs/$(ECO_STAGE)_gds.log; exit 1; }
+
+$(ECO_BANK)/stamps/7_views.sha256: $(ECO_BANK)/$(ECO_STAGE).odb $(ECO_BANK)/$(ECO_STAGE).spef $(SDC_uoc_bank) \
+    flow/common/setup.tcl flow/common/7_views.tcl flow-force
+	$(call flow_stamp,$(filter-out flow-force,$^),$(PNR_VERSION) $(FLOW_VTS))
+
+$(ECO_BANK)/uoc_bank.lef $(ECO_BANK)/uoc_bank_slow.lib $(ECO_BANK)/uoc_bank_typical.lib $(ECO_BANK)/uoc_bank_fast.lib \
+    $(ECO_BANK)/uoc_bank_slow.latency &: $(ECO_BANK)/stamps/7_views.sha256
+	@for corner in slow typical fast; do \
+	  echo "eco: uoc_bank views, $$corner"; \
+	  $(call flow_env,uoc_bank) NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 VIEW_CORNER=$$corner \
+	    VIEW_SPEF=$(ECO_BANK)/$(ECO_STAGE).spef VIEW_DIR=$(ECO_BANK) STAGE_IN=$(ECO_BANK)/$(ECO_STAGE).odb \
+	    STAGE_OUT=$(ECO_BANK)/7_views_$$corner $(PNR) flow/common/7_views.tcl \
+	    > $(ECO_BANK)/logs/7_views_$$corner.log 2>&1 || { tail -5 $(ECO_BANK)/logs/7_views_$$corner.log; exit 1; }; \
+	done
+
+# equivalence of the patched and the final netlist with the patched RTL
 $(eval $(call eq_stage,uoc_bank,8_1_patch,$(ECO_BANK),$(ECO_RTL_FILES)))
+$(eval $(call eq_stage,uoc_bank,$(ECO_STAGE),$(ECO_BANK),$(ECO_RTL_FILES)))
+
+.PHONY: eco-uoc_bank
+eco-uoc_bank: $(ECO_BANK)/$(ECO_STAGE).odb $(ECO_BANK)/$(ECO_STAGE).gds $(ECO_BANK)/uoc_bank.lef $(ECO_BANK)/$(ECO_STAGE).cells.pass \
+    $(ECO_BANK)/eq/$(ECO_STAGE).pass
