@@ -177,6 +177,23 @@ $(ECO_BANK)/uoc_bank.lef $(ECO_BANK)/uoc_bank_slow.lib $(ECO_BANK)/uoc_bank_typi
 $(eval $(call eq_stage,uoc_bank,8_1_patch,$(ECO_BANK),$(ECO_RTL_FILES)))
 $(eval $(call eq_stage,uoc_bank,$(ECO_STAGE),$(ECO_BANK),$(ECO_RTL_FILES)))
 
+# What the ECO changed against release 1.0, and the tag-to-data-address
+# slack before and after, each from sign-off's extraction
+$(ECO_BANK)/eco.report.txt: $(ECO_BANK)/$(ECO_STAGE).def $(ECO_BANK)/$(ECO_STAGE).spef $(ECO_BANK)/8_1_patch.def \
+    $(ECO_DIR)/registers.txt flow/eco/timing.tcl flow/eco/report.py
+	@for side in before after; do \
+	  if [ $$side = before ]; then db=$(ECO_START_DB); rc=$(ECO_START_SPEF); else db=$(ECO_BANK)/$(ECO_STAGE).odb; rc=$(ECO_BANK)/eco_rc/$(ECO_STAGE)/parasitics; fi; \
+	  $(call flow_env,uoc_bank) SIGNOFF_MODE=func SCAN_EN_FREE=0 CLOCK_TREE_BUILT=1 STAGE_IN=$$db \
+	    STAGE_SPEF_SLOW=$$rc/SS.spef STAGE_SPEF_FAST=$$rc/FF.spef ECO_REGISTERS=$(ECO_DIR)/registers.txt \
+	    TIMING_OUT=$(ECO_BANK)/eco_timing_$$side.txt $(PNR) flow/eco/timing.tcl \
+	    > $(ECO_BANK)/logs/eco_timing_$$side.log 2>&1 || { tail -20 $(ECO_BANK)/logs/eco_timing_$$side.log; exit 1; }; \
+	done
+	@python3 flow/eco/report.py --start build/uoc_bank/6_1_eco.def --patch $(ECO_BANK)/8_1_patch.def \
+	  --final $(ECO_BANK)/$(ECO_STAGE).def \
+	  --timing-changes $(ECO_BANK)/$(ECO_STAGE).changes.tsv \
+	  --before $(ECO_BANK)/eco_timing_before.txt --after $(ECO_BANK)/eco_timing_after.txt > $@
+	@head -12 $@
+
 .PHONY: eco-uoc_bank
 eco-uoc_bank: $(ECO_BANK)/$(ECO_STAGE).odb $(ECO_BANK)/$(ECO_STAGE).gds $(ECO_BANK)/uoc_bank.lef $(ECO_BANK)/$(ECO_STAGE).cells.pass \
-    $(ECO_BANK)/eq/$(ECO_STAGE).pass
+    $(ECO_BANK)/eq/$(ECO_STAGE).pass $(ECO_BANK)/eco.report.txt
