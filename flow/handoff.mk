@@ -1,14 +1,16 @@
 # Hand-off set for chip integration, taken from the stage that sign-off reads
 
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+# An ECO hands off its own tree by setting the level folder and SIGNOFF_STAGE.
+LEVEL_BUILD ?= build
+HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
+HANDOFF_WORK ?= $(LEVEL_BUILD)/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_VT_LEFS := $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 handoff_kit_corner = $(if $(filter slow,$(1)),SS,FF)
 
 # views of the stage that sign-off reads, written by the flow
-handoff_view_dir = build/$(1)
+handoff_view_dir = $(LEVEL_BUILD)/$(1)
 handoff_views = $(call handoff_view_dir,$(1))/$(1).lef \
   $(foreach corner,slow typical fast,$(call handoff_view_dir,$(1))/$(1)_$(corner).lib)
 
@@ -22,7 +24,7 @@ handoff_lefs = $(FLOW_CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(FLOW_LEF_DIR)/
 # arrival. They are written in OpenROAD, the engine that sign-off reads them in, because the router picks
 # another reference register for the port delays.
 define handoff_sdc
-$(HANDOFF_WORK)/$(1).sha256: build/$(1)/$(SIGNOFF_STAGE).v build/$(1)/$(SIGNOFF_STAGE).spef $(SDC_$(1)) \
+$(HANDOFF_WORK)/$(1).sha256: $(LEVEL_BUILD)/$(1)/$(SIGNOFF_STAGE).v $(LEVEL_BUILD)/$(1)/$(SIGNOFF_STAGE).spef $(SDC_$(1)) \
     flow/handoff/write_sdc.tcl $(if $(filter uoc_top,$(1)),$(call handoff_views,uoc_bank)) flow-force
 	$$(call flow_stamp,$$(filter-out flow-force,$$^),$(SIGNOFF_STAGE) $(HANDOFF_MODES) $(HANDOFF_CORNERS) $(FLOW_VTS))
 
@@ -34,8 +36,8 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WO
 	    libs="$$(call handoff_libs,$(1),slow,$(call handoff_view_dir,uoc_bank))"; \
 	    if [ $$$$corner = fast ]; then libs="$$(call handoff_libs,$(1),fast,$(call handoff_view_dir,uoc_bank))"; fi; \
 	    LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner STAGE=$(SIGNOFF_STAGE) LIBS="$$$$libs" \
-	      LEF_FILES="$$(call handoff_lefs,$(1))" NETLIST=build/$(1)/$(SIGNOFF_STAGE).v \
-	      SPEF=build/$(1)/$(SIGNOFF_STAGE).spef SDC_FILE=$(SDC_$(1)) OUT=$(HANDOFF_WORK)/$(1).$$$$mode.$$$$corner.sdc \
+	      LEF_FILES="$$(call handoff_lefs,$(1))" NETLIST=$(LEVEL_BUILD)/$(1)/$(SIGNOFF_STAGE).v \
+	      SPEF=$(LEVEL_BUILD)/$(1)/$(SIGNOFF_STAGE).spef SDC_FILE=$(SDC_$(1)) OUT=$(HANDOFF_WORK)/$(1).$$$$mode.$$$$corner.sdc \
 	      openroad -exit -no_splash -threads $(FLOW_THREADS) flow/handoff/write_sdc.tcl \
 	      > $(HANDOFF_WORK)/$(1).$$$$mode.$$$$corner.log 2>&1 \
 	      || { tail -5 $(HANDOFF_WORK)/$(1).$$$$mode.$$$$corner.log; exit 1; }; \
@@ -50,7 +52,7 @@ HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(level),.odb .def .gds .
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner).sdc)) $(level).vt_mix.txt) \
   cell_list.py cells.txt
 
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix build/$(level)/$(SIGNOFF_STAGE),.odb .def .gds .v .spef) \
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(LEVEL_BUILD)/$(level)/$(SIGNOFF_STAGE),.odb .def .gds .v .spef) \
   $(call handoff_views,$(level)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level).$(mode).$(corner).sdc))) \
   $(CELL_LIST)
@@ -67,7 +69,7 @@ handoff: $(HANDOFF_INPUTS)
 	@echo "handoff: $(SIGNOFF_STAGE) of $(LEVELS) into $(HANDOFF_DIR)"
 	@for level in $(LEVELS); do \
 	  for suffix in odb def gds v spef; do \
-	    cp build/$$level/$(SIGNOFF_STAGE).$$suffix $(HANDOFF_DIR)/$$level.$$suffix || exit 1; \
+	    cp $(LEVEL_BUILD)/$$level/$(SIGNOFF_STAGE).$$suffix $(HANDOFF_DIR)/$$level.$$suffix || exit 1; \
 	  done; \
 	done
 	@cp $(foreach level,$(LEVELS),$(call handoff_views,$(level))) $(HANDOFF_DIR)/
