@@ -15,6 +15,7 @@ MACRO_POWER_LIBS := $(addprefix build/macros/,$(addsuffix .lib,$(MACRO_POWER_NAM
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/eco_top.mk
 -include model/protocol/model.mk
 
 .PHONY: help ci early bench-signoff signoff
