@@ -127,7 +127,8 @@ WORST_PATHS_ARGS ?= --title "Worst paths"
 HISTORY_SOURCE_STAGES ?=
 HISTORY_SOURCE_BUILD ?= build
 history_dir = $(if $(filter $(2),$(HISTORY_SOURCE_STAGES)),$(HISTORY_SOURCE_BUILD),$(LEVEL_BUILD))/$(1)
-history_files = $(call history_dir,$(1),$(2))/$(2).odb $(if $(filter $(HISTORY_SPEF_STAGES),$(2)),$(call history_dir,$(1),$(2))/$(2).spef)
+history_spef = $(or $(HISTORY_SPEF_$(2)),$(call history_dir,$(1),$(2))/$(2).spef)
+history_files = $(call history_dir,$(1),$(2))/$(2).odb $(if $(filter $(HISTORY_SPEF_STAGES),$(2)),$(call history_spef,$(1),$(2)))
 
 define history_source
 $(CHECK_DIR)/paths/$(1).$(2).sha256: flow-force
@@ -142,7 +143,7 @@ $(CHECK_DIR)/paths/$(1).$(2).txt: $(if $(filter $(2),$(HISTORY_SOURCE_STAGES)),$
     $(CELL_LIST) flow/checks/path_history.tcl
 	@mkdir -p $$(@D)
 	@$(call flow_env,$(1)) SIGNOFF_MODE=func SCAN_EN_FREE=0 $(if $(filter-out 3_2_detail,$(2)),CLOCK_TREE_BUILT=1) \
-	  $(if $(filter $(HISTORY_SPEF_STAGES),$(2)),STAGE_SPEF_SLOW=$(call history_dir,$(1),$(2))/$(2).spef STAGE_SPEF_FAST=$(call history_dir,$(1),$(2))/$(2).spef) \
+	  $(if $(filter $(HISTORY_SPEF_STAGES),$(2)),STAGE_SPEF_SLOW=$(call history_spef,$(1),$(2)) STAGE_SPEF_FAST=$(call history_spef,$(1),$(2))) \
 	  STAGE_IN=$(call history_dir,$(1),$(2))/$(2).odb HISTORY_OUT=$$@ HISTORY_COUNT=$(HISTORY_COUNT) \
 	  $(PNR) flow/checks/path_history.tcl > $(CHECK_DIR)/paths/$(1).$(2).log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/paths/$(1).$(2).log; exit 1; }
