@@ -1,4 +1,4 @@
-# The top's ECO stage: release 1.0's layout with the ECO bank
+# The top's ECO stage, and the project's checks and hand-off on the ECO tree
 
 ECO_BUILD ?= build/eco
 ECO_STAGE ?= 8_2_eco
@@ -14,6 +14,7 @@ ECO_TOP_LEFS := $(subst build/uoc_bank/,$(ECO_BANK_DIR)/,$(strip $(call flow_lef
 eco_top_env = $(subst build/uoc_bank/,$(ECO_BANK_DIR)/,$(call flow_env,uoc_top))
 
 # Release 1.0's top is only read: its files have rules of their own, so they are hashed by path.
+# The release stage is named here, because the checks below run with SIGNOFF_STAGE set to the ECO's.
 ECO_RELEASE_STAGE := 6_1_eco
 ECO_TOP_START := build/uoc_top/1_synth.v $(addprefix build/uoc_top/$(ECO_RELEASE_STAGE).,odb def v sdc spef)
 ECO_TOP_COPIES := $(ECO_TOP_DIR)/1_synth.v $(addprefix $(ECO_TOP_DIR)/$(ECO_STAGE).,odb def v sdc spef)
@@ -61,5 +62,28 @@ $(addprefix $(ECO_TOP_DIR)/uoc_top,.lef _slow.lib _typical.lib _fast.lib _slow.l
 	    > $(ECO_TOP_DIR)/logs/7_views_$$corner.log 2>&1 || { tail -5 $(ECO_TOP_DIR)/logs/7_views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: eco-uoc_top
+.PHONY: eco-uoc_top eco-checks eco-handoff
 eco-uoc_top: $(ECO_TOP_COPIES) $(ECO_TOP_DIR)/$(ECO_STAGE).gds $(ECO_TOP_DIR)/uoc_top.lef
+
+# checks and hand-off of release 1.0, run on the ECO tree
+ECO_RELEASE_STAGES := $(HISTORY_STAGES)
+ECO_PATCH_SPEF := $(ECO_BANK_DIR)/eco_rc/$(ECO_PATCH_STAGE)/parasitics/SS.spef
+eco_bank_stages = $(if $(wildcard $(ECO_BANK_DIR)/$(ECO_PATCH_STAGE).odb),$(ECO_PATCH_STAGE)) $(ECO_STAGE)
+eco_spef_stages = $(if $(wildcard $(ECO_PATCH_SPEF)),$(ECO_PATCH_STAGE)) $(ECO_STAGE)
+ECO_CHECK_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_LEVEL_VARS = LEVEL_BUILD=$(ECO_BUILD) SIGNOFF_STAGE=$(ECO_STAGE) 'BLOCK_VIEWS_uoc_top=$(ECO_TOP_BLOCK_VIEWS)'
+
+# The top's own history is release 1.0's stages, read with the ECO bank's views, since its ECO stage is a copy of the last.
+ECO_CHECK_VARS = $(ECO_LEVEL_VARS) TARGETS_STAGE=$(ECO_STAGE) 'CELL_CHECK_FILES=8_*.v 8_*.def' \
+  SIGNOFF_RUN_uoc_bank=$(ECO_BUILD)/signoff/uoc_bank_eco SIGNOFF_RUN_uoc_top=$(ECO_BUILD)/signoff/uoc_top_eco \
+  'CHECK_RTL=$$(ECO_CHECK_RTL)' \
+  'HISTORY_SOURCE_STAGES=$(ECO_RELEASE_STAGES)' 'HISTORY_STAGES_uoc_bank=$(ECO_RELEASE_STAGES) $(eco_bank_stages)' \
+  'HISTORY_SPEF_STAGES=$(HISTORY_SPEF_STAGES) $(eco_spef_stages)' HISTORY_SPEF_$(ECO_PATCH_STAGE)=$(ECO_PATCH_SPEF) \
+  'WORST_PATHS_ARGS=--title "Worst paths of the ECO layouts" --stages uoc_bank $(ECO_RELEASE_STAGES) $(eco_bank_stages)'
+
+eco-checks: eco-uoc_top
+	@test -d $(ECO_SRC)/rtl || { echo "eco: no patched RTL in $(ECO_SRC)/rtl"; exit 1; }
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(LAYOUT_CHECKS)
+
+eco-handoff: eco-uoc_top
+	$(MAKE) --no-print-directory $(ECO_LEVEL_VARS) handoff
