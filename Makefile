@@ -26,6 +26,8 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's checks"
 	@echo "make handoff   build/handoff: database, DEF, GDS, netlist, SPEF, LEF, Liberty, SDC by mode and Vt mix of"
 	@echo "               each level at SIGNOFF_STAGE, the cell-list script and list, and a manifest (flow/handoff.mk)"
+	@echo "make eco-signoff  release 1.1: the ECO on release 1.0's databases in build/eco, its sign-off and checks"
+	@echo "make eco-handoff  build/eco/handoff: the hand-off set of the ECO databases"
 	@echo "make model     protocol models (outside CI)"
 
 # Sign-off reads the SRAMs through copies of their views whose placeholder energies are zero,
@@ -44,7 +46,7 @@ bench-signoff-%: $(MACRO_POWER_LIBS)
 bench-signoff: $(addprefix bench-signoff-,$(LEVELS))
 
 # CI: the bank through placement with its checks, the top from its netlist
-.PHONY: ci ci-place-uoc_bank ci-eq-uoc_bank ci-targets-uoc_bank ci-early-uoc_bank ci-early-uoc_top
+.PHONY: ci ci-place-uoc_bank ci-eq-uoc_bank ci-targets-uoc_bank ci-early-uoc_bank ci-early-uoc_top ci-eco-sources
 ci:
 	scripts/ci.sh
 
@@ -63,6 +65,11 @@ ci-early-uoc_top: $(MACRO_POWER_LIBS)
 	$(MAKE) --no-print-directory uoc_top-synth BLOCK_VIEWS_uoc_top=
 	signoff run signoff/uoc_top.toml --early build/uoc_top/1_synth.v --out $(SIGNOFF_OUT)/uoc_top.early
 
+# release 1.1's patched sources at both levels: lock, design and bench (coverage and mutants run in make eco-signoff)
+ci-eco-sources: eco-sources $(MACRO_POWER_LIBS)
+	signoff run signoff/uoc_bank_eco.toml --only lock,design,bench -j 6 --out $(ECO_BUILD)/signoff/uoc_bank_eco.sources
+	signoff run signoff/uoc_top_eco.toml --only lock,design,bench -j 6 --out $(ECO_BUILD)/signoff/uoc_top_eco.sources
+
 # Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
 # Each sign-off runs alone, bank first, since the top's levels check reads the bank's run.
 # signoff-% stays off .PHONY, since make skips pattern rules for phony targets
@@ -78,3 +85,17 @@ signoff: layouts
 	$(MAKE) --no-print-directory signoff-uoc_bank
 	$(MAKE) --no-print-directory signoff-uoc_top
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory eco-signoff
+
+# Release 1.1: the functional ECO on release 1.0's databases (flow/eco.mk, flow/eco_top.mk), built in
+# build/eco, then its sign-off at both levels, bank first, and the project's checks on the ECO layouts
+.PHONY: eco-layouts eco-signoff
+eco-layouts: eco-uoc_bank eco-uoc_top
+
+eco-signoff-%: $(MACRO_POWER_LIBS)
+	signoff run signoff/$*.toml -j 8 --out $(ECO_BUILD)/signoff/$* $(SIGNOFF_ARGS)
+
+eco-signoff: eco-layouts
+	$(MAKE) --no-print-directory eco-signoff-uoc_bank_eco
+	$(MAKE) --no-print-directory eco-signoff-uoc_top_eco
+	$(MAKE) --no-print-directory eco-checks

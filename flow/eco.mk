@@ -49,7 +49,8 @@ ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_SOURCE_FILES := $(sort $(shell find rtl tb model -type f))
 ECO_SRC_FILES := $(addprefix $(ECO_SRC)/,$(ECO_SOURCE_FILES))
 
-$(ECO_BUILD)/stamps/sources.sha256: $(ECO_PATCHES) $(ECO_SOURCE_FILES) $(ECO_BUILD)/stamps/start.sha256 flow-force
+# The patched copy needs no start, so that CI can run its bench without release 1.0's layouts.
+$(ECO_BUILD)/stamps/sources.sha256: $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow-force
 	$(call flow_stamp,$(filter-out flow-force,$^),)
 
 $(ECO_SRC_FILES) &: $(ECO_BUILD)/stamps/sources.sha256

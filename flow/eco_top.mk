@@ -19,7 +19,7 @@ ECO_RELEASE_STAGE := 6_1_eco
 ECO_TOP_START := build/uoc_top/1_synth.v $(addprefix build/uoc_top/$(ECO_RELEASE_STAGE).,odb def v sdc spef)
 ECO_TOP_COPIES := $(ECO_TOP_DIR)/1_synth.v $(addprefix $(ECO_TOP_DIR)/$(ECO_STAGE).,odb def v sdc spef)
 
-$(ECO_TOP_DIR)/stamps/$(ECO_STAGE).sha256: flow-force
+$(ECO_TOP_DIR)/stamps/$(ECO_STAGE).sha256: $(ECO_BUILD)/stamps/start.sha256 flow-force
 	@for file in $(ECO_TOP_START); do test -s $$file || { echo "eco: no $$file"; exit 1; }; done
 	$(call flow_stamp,$(ECO_TOP_START),$(ECO_STAGE))
 

@@ -20,6 +20,7 @@ steps=(
   "bank-targets:ci-targets-uoc_bank"
   "bank-early:ci-early-uoc_bank"
   "top-early:ci-early-uoc_top"
+  "eco-sources:ci-eco-sources"
 )
 
 passed=0
