@@ -198,3 +198,11 @@ $(ECO_BANK)/eco.report.txt: $(ECO_BANK)/$(ECO_STAGE).def $(ECO_BANK)/$(ECO_STAGE
 .PHONY: eco-uoc_bank
 eco-uoc_bank: $(ECO_BANK)/$(ECO_STAGE).odb $(ECO_BANK)/$(ECO_STAGE).gds $(ECO_BANK)/uoc_bank.lef $(ECO_BANK)/$(ECO_STAGE).cells.pass \
     $(ECO_BANK)/eq/$(ECO_STAGE).pass $(ECO_BANK)/eco.report.txt
+
+# picture of the ECO bank, the added cells marked (runs/ keeps a copy)
+$(ECO_BANK)/$(ECO_STAGE).marked.png: $(ECO_BANK)/$(ECO_STAGE).gds $(ECO_BANK)/$(ECO_STAGE).def flow/eco/image.py
+	@$${PYTHON_EXE:-python3} flow/eco/image.py $(ECO_BANK)/$(ECO_STAGE).gds build/uoc_bank/6_1_eco.def \
+	  $(ECO_BANK)/$(ECO_STAGE).def $@ $(call flow_lefs,uoc_bank)
+
+.PHONY: eco-image
+eco-image: $(ECO_BANK)/$(ECO_STAGE).marked.png
