@@ -57,12 +57,12 @@
    "+test=workload",
    "+test=build,build_gap,three_branches,expand_runs",
    "+test=snoop_back_to_back,stale_group",
-   "+test=remap_2mb",
+   "+test=remap_2mb,fill_drop,fill_pair",
    "+test=shared_set_evict,page_cross",
    "+test=flush_sweep",
    "+test=fill_collide,same_line,kept_line,busy_miss",
    "+test=repeat_miss,hot_rebuild",
-   "+test=reset_core",
+   "+test=reset_core,fill_line,fill_paths",
    "+test=reset_apb,replacement",
    "+test=registers",
    "+test=random"
