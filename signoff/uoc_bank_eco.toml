@@ -87,6 +87,12 @@ macro_mw.fakeram7_64x256 = 1.6
 patch = "tests/faults/kept_line_rewrite_eco.patch"
 fails = "bench"
 
+# The compare that answers a fill's own line busy keeps the hit test's direction terms. Without
+# them the pseudo-LRU victim at the same entry point, another path, is answered busy as well.
+[[fault]]
+patch = "tests/faults/fill_line_directions.patch"
+fails = "bench"
+
 # goals of the ECO: the patched synthesis adds 89 cells to the changed register's cone
 
 [[goal]]
