@@ -90,6 +90,12 @@ macro_mw.fakeram7_64x256 = 1.6
 patch = "tests/faults/kept_line_rewrite_eco.patch"
 fails = "bench"
 
+# The compare that answers a fill's own line busy keeps the hit test's direction terms. Without
+# them the pseudo-LRU victim at the same entry point, another path, is answered busy as well.
+[[fault]]
+patch = "tests/faults/fill_line_directions.patch"
+fails = "bench"
+
 # goals of the ECO: the patched synthesis adds 89 cells, and the copied cone of the changed
 # register is 202, since 124 of them are inverters on register outputs (the scan flops have QN
 # only) that synthesis shares with logic the start already holds
