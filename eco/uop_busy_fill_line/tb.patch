@@ -464,7 +464,7 @@
      end
  
      for (int bank = 0; bank < BANKS; bank++) begin
-@@ -2473,57 +2661,330 @@
+@@ -2473,57 +2661,339 @@
        for (int i = 0; i < WAYS; i++)
          probes.push_back(line_probe(stream_set[bank][i]));
        groups = {straight_group(1, 1, stream_entry(bank, 59, WAYS + 1), STREAM_CTX, 4)};
@@ -634,10 +634,11 @@
 +  endtask
 +
 +  // Paths at one entry point. In set 17 line B (one taken branch) and line X (same address and
-+  // directions, another context) stay valid while line C (that branch not taken) fills another
-+  // way: every lookup of B and of X hits, and only C's own misses carry uop_busy. In set 41 B
-+  // is the first of four lines filled in a row, so the pseudo-LRU way when C arrives, and B's
-+  // misses after the victim choice carry no uop_busy.
++  // directions, another context) stay valid while line C (that branch not taken, then a taken
++  // one) fills another way: every lookup of B and of X hits, and only C's own misses carry
++  // uop_busy, not those with C's first direction and the other second one. In set 41 B is the
++  // first of four lines filled in a row, so the pseudo-LRU way when C (one branch, not taken)
++  // arrives, and B's misses after the victim choice carry no uop_busy.
 +  task automatic run_fill_paths();
 +    ctx_t other_ctx;
 +    va_t entry;
@@ -648,6 +649,7 @@
 +    uoc_set_order order;
 +    probe_t probes[$];
 +    fill_t fills[$];
++    group_t group;
 +    int way;
 +
 +    other_ctx = STREAM_CTX ^ 12'h00c;
@@ -667,7 +669,12 @@
 +        probes.push_back(entry_probe(entry, other_ctx, 2'(dirs)));
 +      end
 +      probes.push_back(entry_probe(entry, other_ctx ^ 12'h100, 2'b00));
-+      entry_groups(2, entry, STREAM_CTX, groups);
++      group = empty_group(1, 1, entry, STREAM_CTX);
++      group = with_uop(group, entry, 1'b0, 1'b0, '0);
++      group = with_uop(group, entry + 4, 1'b1, 1'b0, entry + 60);
++      group = with_uop(group, entry + 8, 1'b1, 1'b1, entry + 40);
++      group = with_uop(group, entry + 40, 1'b0, 1'b0, '0);
++      groups = {group};
 +      stream_fill(bank, probes, stream_others[bank], groups, 0, built);
 +      if (built.size() != 1)
 +        continue;
@@ -676,7 +683,7 @@
 +      if (fills.size() != 1)
 +        continue;
 +      foreach (responses[i]) begin
-+        if (responses[i].addr != entry)
++        if (responses[i].addr != entry || responses[i].cycle == fills[0].first || responses[i].cycle == fills[0].second)
 +          continue;
 +        if (responses[i].ctx == other_ctx)
 +          expect_response(responses[i], 1, 2, "fill_paths, line of another context");
@@ -684,8 +691,10 @@
 +          expect_response(responses[i], 0, 0, "fill_paths, context without a line");
 +        else if (responses[i].dirs[0])
 +          expect_response(responses[i], 1, 2, "fill_paths, B beside the fill of C");
-+        else
++        else if (responses[i].dirs[1])
 +          entry_window(responses[i], fills[0], 0, 4, "fill_paths, C");
++        else
++          expect_response(responses[i], 0, 0, "fill_paths, C's first direction with the other second one");
 +      end
 +    end
 +
@@ -831,7 +840,7 @@
    // Core reset alone in mid-traffic, around a snoop
    task automatic run_reset_core();
      va_t base;
-@@ -3803,6 +4264,8 @@
+@@ -3803,6 +4273,8 @@
      busy_in_bank = '{default: 0};
      busy_total = 0;
      recording = 0;
@@ -840,7 +849,7 @@
      build_busy = 0;
      builds_held = 0;
  
-@@ -3869,6 +4332,10 @@
+@@ -3869,6 +4341,10 @@
          "expand_runs": run_expand_runs();
          "kept_line": run_kept_line();
          "busy_miss": run_busy_miss();
