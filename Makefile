@@ -66,9 +66,16 @@ ci-early-uoc_top: $(MACRO_POWER_LIBS)
 	signoff run signoff/uoc_top.toml --early build/uoc_top/1_synth.v --out $(SIGNOFF_OUT)/uoc_top.early
 
 # release 1.1's patched sources at both levels: lock, design and bench (coverage and mutants run in make eco-signoff)
+# The two levels run side by side, since the patched bench takes two minutes to build.
 ci-eco-sources: eco-sources $(MACRO_POWER_LIBS)
-	signoff run signoff/uoc_bank_eco.toml --only lock,design,bench -j 6 --out $(ECO_BUILD)/signoff/uoc_bank_eco.sources
-	signoff run signoff/uoc_top_eco.toml --only lock,design,bench -j 6 --out $(ECO_BUILD)/signoff/uoc_top_eco.sources
+	@pids=; for level in uoc_bank_eco uoc_top_eco; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out $(ECO_BUILD)/signoff/$$level.sources \
+	    > $(ECO_BUILD)/$$level.sources.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 4 $(ECO_BUILD)/uoc_bank_eco.sources.log $(ECO_BUILD)/uoc_top_eco.sources.log; \
+	grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/uoc_bank_eco.sources.log && grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/uoc_top_eco.sources.log \
+	  && test $$status -eq 0
 
 # Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
 # Each sign-off runs alone, bank first, since the top's levels check reads the bank's run.
