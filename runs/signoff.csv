@@ -15,6 +15,23 @@ uoc_bank,setup_slack_ns,0.050603
 uoc_bank,synth_cells,13385
 uoc_bank,timed_endpoints,15094
 uoc_bank,wire_length_um,206799
+uoc_bank_eco,bench_fill_line_misses,0
+uoc_bank_eco,bench_lookup_latency,7
+uoc_bank_eco,bench_slots_per_line,8
+uoc_bank_eco,bench_snoop_ack_latency,7
+uoc_bank_eco,bench_uops_per_cycle,8
+uoc_bank_eco,cell_area_um2,2415.44
+uoc_bank_eco,core_area_um2,20211.4
+uoc_bank_eco,die_area_um2,20522.8
+uoc_bank_eco,excepted_endpoints,0
+uoc_bank_eco,exceptions,2
+uoc_bank_eco,hold_slack_ns,0.010021
+uoc_bank_eco,period_ns,1.25
+uoc_bank_eco,power_mw,15.2804
+uoc_bank_eco,setup_slack_ns,0.050598
+uoc_bank_eco,synth_cells,13474
+uoc_bank_eco,timed_endpoints,15094
+uoc_bank_eco,wire_length_um,208013
 uoc_top,bench_lookup_latency,7
 uoc_top,bench_slots_per_line,8
 uoc_top,bench_snoop_ack_latency,7
