@@ -81,9 +81,25 @@ ECO_CHECK_VARS = $(ECO_LEVEL_VARS) TARGETS_STAGE=$(ECO_STAGE) 'CELL_CHECK_FILES=
   'HISTORY_SPEF_STAGES=$(HISTORY_SPEF_STAGES) $(eco_spef_stages)' HISTORY_SPEF_$(ECO_PATCH_STAGE)=$(ECO_PATCH_SPEF) \
   'WORST_PATHS_ARGS=--title "Worst paths of the ECO layouts" --stages uoc_bank $(ECO_RELEASE_STAGES) $(eco_bank_stages)'
 
-eco-checks: eco-uoc_top
+eco-checks: eco-uoc_top eco-top-frozen eco-top-frozen-case eco-start-case
 	@test -d $(ECO_SRC)/rtl || { echo "eco: no patched RTL in $(ECO_SRC)/rtl"; exit 1; }
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(LAYOUT_CHECKS)
 
 eco-handoff: eco-uoc_top
 	$(MAKE) --no-print-directory $(ECO_LEVEL_VARS) handoff
+
+# Sign-off's frozen check refuses a start that equals the final layout byte for byte, and the top's
+# ECO keeps release 1.0's DEF exactly, so this comparison stands in for it (signoff/pending).
+.PHONY: eco-top-frozen eco-top-frozen-case
+eco-top-frozen: $(ECO_TOP_COPIES)
+	@sh flow/eco/check_top_frozen.sh build/uoc_top $(ECO_RELEASE_STAGE) $(ECO_TOP_DIR) $(ECO_STAGE)
+
+# a copy with one placed cell moved must fail it
+eco-top-frozen-case: $(ECO_TOP_COPIES)
+	@mkdir -p $(ECO_BUILD)/top_frozen_case
+	@cp $(ECO_TOP_DIR)/$(ECO_STAGE).v $(ECO_BUILD)/top_frozen_case/
+	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&54"); done = 1 } { print }' \
+	  $(ECO_TOP_DIR)/$(ECO_STAGE).def > $(ECO_BUILD)/top_frozen_case/$(ECO_STAGE).def
+	@if sh flow/eco/check_top_frozen.sh build/uoc_top $(ECO_RELEASE_STAGE) $(ECO_BUILD)/top_frozen_case $(ECO_STAGE); then \
+	  echo "eco-top-frozen-case: a moved cell passed"; exit 1; fi
+	@echo "eco-top-frozen-case: refused, as it must be"

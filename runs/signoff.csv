@@ -50,3 +50,22 @@ uoc_top,synth_cells,14958
 uoc_top,timed_endpoints,17002
 uoc_top,uops_per_slot,1
 uoc_top,wire_length_um,593128
+uoc_top_eco,bench_fill_line_misses,0
+uoc_top_eco,bench_lookup_latency,7
+uoc_top_eco,bench_slots_per_line,8
+uoc_top_eco,bench_snoop_ack_latency,7
+uoc_top_eco,bench_uops_per_cycle,8
+uoc_top_eco,cell_area_um2,3252.75
+uoc_top_eco,core_area_um2,110061
+uoc_top_eco,die_area_um2,110795
+uoc_top_eco,excepted_endpoints,296
+uoc_top_eco,exceptions,8
+uoc_top_eco,hold_slack_ns,0.010016
+uoc_top_eco,max_delays_ns,11.25
+uoc_top_eco,period_ns,1.25
+uoc_top_eco,power_mw,73.1014
+uoc_top_eco,setup_slack_ns,0.027712
+uoc_top_eco,synth_cells,14958
+uoc_top_eco,timed_endpoints,17002
+uoc_top_eco,uops_per_slot,1
+uoc_top_eco,wire_length_um,593128
