@@ -137,6 +137,58 @@ A second review of the plan and the requirements, made while the design was alre
      - ``+test=hot_rebuild`` (a loop looked up every cycle with decoders that rebuild after every miss without ``uop_busy``, misses counted over 2,000 cycles). ``+test=kept_line`` (in each bank a copy of a cached line with other micro-ops under the same tag entry, filled under a lookup every cycle: the line must hit with its own micro-ops throughout but for one miss with ``uop_busy``). ``+test=busy_miss`` (a same-line and a pseudo-LRU replacement in each bank under a lookup every cycle: two misses with ``uop_busy`` 18 cycles apart, and the cleared ways missing without it from the lookup after the first slot to two cycles after the second). In every run the bench also checks each response: ``uop_busy`` only after 16 lookups in a row to the bank and at most twice for each line built into it, and never a miss without it for a lookup of a line that stays in its set. A fault in the bank's sign-off configuration, a bank that writes the data of a kept line again, must fail the bench.
      - Failed on the earlier design (875 misses in 2,000 cycles, none flagged, against a bound of 9). Passes after the fix (9 misses, all with ``uop_busy``). ``kept_line`` and ``busy_miss`` pass on the current design, which gives no ``uop_busy`` on a cleared way. The fault passes all twelve runs of commit 1a665e5 and fails ``kept_line`` (sign-off fault check of commit 1cdda66 passed). Copies of the bank that never set ``uop_busy``, or set it on every miss, fail the response checks.
 
+Release 1.1 review
+------------------
+
+Release 1.1 sets ``uop_busy`` on misses of the line that a fill is writing, and is carried into the signed-off layout of release 1.0 as a functional ECO. The change and the plan for its ECO were reviewed in the same way, against the requirements, the plan and the released design. Row 18 is the change itself, rows 19 to 23 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 25 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - 18
+     - A lookup of entry point E in every cycle while a fill writes a longer line at E. Release 1.0 answers the lookups between the victim choice and the valid bit as misses with ``uop_busy`` low (17 in a row when the second slot is forced), and the decoders queue the path for building each time.
+     - major
+     - A lookup that misses while a fill in its bank has cleared its victim way and not yet set the valid bit, and that the fill's line would hit once valid, carries ``uop_busy``. The specification and the interface give the rule, the window and the cost of each kind of miss.
+     - ``+test=fill_line`` (the example with the first slot free and the second forced, and a line on two pages), which prints the misses on E with ``uop_busy`` low as ``FIGURE fill_line_misses``. Every response's ``uop_busy`` is checked both ways against the rule.
+     - Failed on release 1.0's RTL: 18 misses of E with ``uop_busy`` low in each fill, 17 of them in a row, so the figure (two fills with a free first slot) reads 36, and three runs fail. Passes on the patch, with the figure at 0 (run record "Release 1.1 bench").
+   * - 19
+     - The match made in the tag stage and ORed into the register that also gates the way hits turns hits into misses: a kept line's copy in the hot loop, a path B at E while C fills another way, and the lookup in the cycle that sets the valid bit. Registering the match instead adds a non-scan flop that the frozen clock tree refuses.
+     - critical
+     - The compare is made in the compare stage from existing registers (the lookup's compare-stage address, context, set and directions against the fill's held entry and set) in the fill steps between the victim choice and the valid bit, and is ORed into the answer stage's busy bit only. The fill has cleared every way that such a lookup could hit, so no hit is flagged, which an assertion in the bank checks. No flop and no port.
+     - ``+test=hot_rebuild`` with its miss bound unchanged; a path B valid while C fills another way at E, every B lookup a hit; the lookup whose tag stage is the cycle that sets the valid bit, a hit.
+     - Passes on the patch. ``hot_rebuild`` gives 6 misses in 2,000 lookups, all with ``uop_busy``, against its bound of 6. Every B lookup hits, and so does the lookup whose tag stage sets the valid bit. The assertion held in every run.
+   * - 20
+     - Excluding hits through the way hit signals puts the four-way compare on 256 tag outputs and the valid read muxes into the changed register's input cone. Copying that cone adds a second compare tree beside the tag pins, on the one-cycle tag-to-data-address path.
+     - major
+     - The compare's inputs are registers only, so the copied cone is small and off that path. The ECO's sign-off configuration caps the cells added.
+     - ECO sign-off goal ``cells_added``; worst tag-to-data-address setup slack at SS before and after the ECO in the ECO's run record.
+     - 202 cells added against a goal of at most 210, 124 of them inverters that give the true polarity of register outputs, since the scan flops have QN only. Tag to data address at SS: +308.7 ps before, +307.5 ps after (run record "Release 1.1 ECO").
+   * - 21
+     - The top keeps its RTL, but its design file lists the bank RTL, so its bench, gate-level runs and flat timing would run release 1.0's banks while its GDS holds the ECO banks, unseen by the levels check.
+     - critical
+     - The top's ECO sign-off reads the patched bank RTL, testbench and model, the ECO bank's LEF, GDS, Liberty and sign-off run, a GDS merged with the ECO bank, and flat timing on the ECO bank's netlist and extraction. Its frozen table keeps the top's netlist, placement, clock tree, base layers, pins and outline.
+     - Top ECO sign-off: bench with the ``uop_busy`` checks on the ECO banks, levels, frozen. Flat timing of the project's checks on the ECO bank.
+     - In the release 1.1 run the top's ECO sign-off passes its bench with the ``uop_busy`` checks on the ECO banks, its gate-level runs, levels on the ECO bank's run, and 26 further checks. Its frozen check refuses the start, which equals the final layout byte for byte, so that item stands as a tool row in ``signoff/pending``, and the project's own comparison finds the top's DEF and netlist unchanged. Flat timing on the ECO bank: setup +22.5 ps at SS (+24.2 ps on release 1.0, the same build-port path with its input budget's reference 1.7 ps later) and hold +10.0 ps at FF.
+   * - 22
+     - Writing the ECO into release 1.0's build tree resynthesises the top, loses release 1.0's databases and overwrites the frozen check's start. A tool update could also rebuild a different release 1.0 that the ECO then passes against.
+     - critical
+     - The ECO builds in its own tree and reads release 1.0's databases only. A committed sha256 list of release 1.0's DEFs and netlists is checked before the ECO runs. ``make signoff`` builds and signs off release 1.0, then the ECO.
+     - Clean-checkout ``make signoff``: release 1.0's hashes match and both sign-offs pass. A start list with a changed bank DEF hash stops the ECO.
+     - In the release 1.1 run the clean build's DEFs and netlists of both levels match the list, release 1.0 passes its sign-off with ``--release`` at both levels, and the ECO writes only under ``build/eco``. ``make eco-start-case`` refuses a list with one digit of the bank DEF's hash changed.
+   * - 23
+     - When the pseudo-LRU victim is a path B at the fill's own entry point E (same tag and context, other directions), a compare without direction terms flags B's misses, against the rule that a victim's misses keep ``uop_busy`` low.
+     - minor
+     - The compare includes the hit test's direction terms of the fill's entry.
+     - A run with B as the pseudo-LRU victim of C at E: B's misses carry ``uop_busy`` low. A sign-off fault, a bank whose compare leaves out the direction terms, must fail the bench.
+     - Passes on the patch: B's misses after the victim choice carry ``uop_busy`` low. The fault fails ``busy_miss``, ``fill_paths`` (on the bank's assertion) and ``random``, and sign-off's faults check passes.
+
 Cases found sound
 -----------------
 
