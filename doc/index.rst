@@ -12,4 +12,5 @@ Document                                       Contents
 `Design review <design_review.rst>`_           findings of the plan's review, their fixes and the tests that cover them
 `Integration notes <integration.rst>`_         the hand-off set, clocks, resets, pins, power, scan, the neighbours' duties and flat timing
 `Release 1.0 <release.rst>`_                   what release 1.0 holds, its figures from the release run, and what is open
+`Release 1.1 <release_1_1.rst>`_               the functional ECO of release 1.1, its figures, what it changed against release 1.0, and what is open
 =============================================  ==============================================================

@@ -5,6 +5,11 @@ Kangasala-UOC is handed over as one hard block, ``uoc_top``, which holds four pl
 
 Figures in these notes come from the release run of commit 6d443af (run record "Release 1.0 run"), which signed off each level's ECO stage, unless another run is named.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the bank's logic by a functional ECO on release 1.0's layout (release note "Release 1.1"). ``make eco-handoff`` writes its set into ``build/eco/handoff``, with the same files and checks as the set below, taken from the ECO stage ``build/eco/LEVEL/8_2_eco.*``. The top's netlist, placement, pins and outline are release 1.0's, and the bank keeps its outline, pins, placement and clock tree, so the abstracts and the floorplan of the chip do not change. The bank's LEF is the same file as release 1.0's, its Liberty differs by small amounts in its tables, and the GDS of both levels holds the 202 added cells. The top's sign-off and the flat timing were run again on the ECO bank. For the decoders, a miss with ``uop_busy`` set is now also a miss of a line that is about to become valid, and their duty is unchanged: such a path is decoded for the core and not sent for building.
+
 Hand-off set
 ------------
 
