@@ -150,7 +150,10 @@ The top's ECO keeps release 1.0's DEF byte for byte, as the ECO asks, so
 sign-off's frozen check finds its start equal to the final layout and stops,
 and the ``cells_added`` goal, which that check measures, has no figure. Both
 items stand in ``signoff/pending`` as tool rows, and ``--release`` allows no
-open item, so the top of release 1.1 is not signed off. ``make
+open item, so the top of release 1.1 is not signed off. Without
+``--release``, ``make eco-signoff-uoc_top_eco`` on the working build, whose
+ECO layouts are byte for byte the clean build's, gave SIGNOFF OPEN
+(29 passed; open: frozen, goals) at commit 4943131. ``make
 eco-top-frozen`` stands in: it finds the top's DEF and netlist equal to
 release 1.0's (114,856 components, none added, removed or moved), and
 ``make eco-top-frozen-case`` shows it failing on a copy with one cell moved.
