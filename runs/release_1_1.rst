@@ -153,7 +153,7 @@ items stand in ``signoff/pending`` as tool rows, and ``--release`` allows no
 open item, so the top of release 1.1 is not signed off. Without
 ``--release``, ``make eco-signoff-uoc_top_eco`` on the working build, whose
 ECO layouts are byte for byte the clean build's, gave SIGNOFF OPEN
-(29 passed; open: frozen, goals) at commit 4943131. ``make
+(29 passed; open: frozen, goals), run from commit cae08ae with documents still being edited. ``make
 eco-top-frozen`` stands in: it finds the top's DEF and netlist equal to
 release 1.0's (114,856 components, none added, removed or moved), and
 ``make eco-top-frozen-case`` shows it failing on a copy with one cell moved.
