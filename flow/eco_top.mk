@@ -88,8 +88,8 @@ eco-checks: eco-uoc_top eco-top-frozen eco-top-frozen-case eco-start-case
 eco-handoff: eco-uoc_top
 	$(MAKE) --no-print-directory $(ECO_LEVEL_VARS) handoff
 
-# Sign-off's frozen check refuses a start that equals the final layout byte for byte, and the top's
-# ECO keeps release 1.0's DEF exactly, so this comparison stands in for it (signoff/pending).
+# The top's ECO keeps release 1.0's DEF exactly. Sign-off's frozen check compares the netlist with
+# release 1.0's, and this comparison shows the DEF, and with it placement, pins and outline, unchanged.
 .PHONY: eco-top-frozen eco-top-frozen-case
 eco-top-frozen: $(ECO_TOP_COPIES)
 	@sh flow/eco/check_top_frozen.sh build/uoc_top $(ECO_RELEASE_STAGE) $(ECO_TOP_DIR) $(ECO_STAGE)

@@ -11,11 +11,11 @@ synth = "build/eco/uoc_top/1_synth.v"
 def = "build/eco/uoc_top/$stage.def"
 gds = "build/eco/uoc_top/8_2_eco.gds"
 
-# The start is release 1.0's signed-off top, read as DEF since sign-off can't read the layout
-# tool's database.
+# The start is release 1.0's signed-off top netlist. Its DEF is the final layout itself, so the
+# placement, pins and outline rest on make eco-top-frozen, which compares the files byte for byte.
 [frozen]
-start = "build/uoc_top/6_1_eco.def"
-keep = ["netlist", "placement", "clock_tree", "base_layers", "pins", "outline"]
+start = "build/uoc_top/6_1_eco.v"
+keep = ["ports", "netlist", "clock_tree"]
 
 [[mode]]
 name = "func"
