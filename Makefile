@@ -78,21 +78,25 @@ ci-eco-sources: eco-sources $(MACRO_POWER_LIBS)
 	  && test $$status -eq 0
 
 # Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
-# Each sign-off runs alone, bank first, since the top's levels check reads the bank's run.
+# The bank signs off first, since the top's levels check and the ECO's report read its run. Release 1.0's top
+# and checks then run beside release 1.1's ECO, each chain in order, with seven threads a sign-off.
 # signoff-% stays off .PHONY, since make skips pattern rules for phony targets
-.PHONY: layouts signoff
+.PHONY: layouts signoff release-top-checks
 layouts: uoc_bank-eco uoc_bank-views uoc_top-eco uoc_top-views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff-%: $(MACRO_POWER_LIBS)
-	signoff run signoff/$*.toml -j 8 --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS)
 
 signoff: layouts
 	$(MAKE) --no-print-directory signoff-uoc_bank
-	$(MAKE) --no-print-directory signoff-uoc_top
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=7 release-top-checks eco-signoff
+
+release-top-checks:
+	$(MAKE) --no-print-directory -j 1 signoff-uoc_top
+	$(MAKE) --no-print-directory -j 1 checks
 
 # Release 1.1: the functional ECO on release 1.0's databases (flow/eco.mk, flow/eco_top.mk), built in
 # build/eco, then its sign-off at both levels, bank first, and the project's checks on the ECO layouts
@@ -100,9 +104,10 @@ signoff: layouts
 eco-layouts: eco-uoc_bank eco-uoc_top
 
 eco-signoff-%: $(MACRO_POWER_LIBS)
-	signoff run signoff/$*.toml -j 8 --out $(ECO_BUILD)/signoff/$* $(SIGNOFF_ARGS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff/$* $(SIGNOFF_ARGS)
 
-eco-signoff: eco-layouts
-	$(MAKE) --no-print-directory eco-signoff-uoc_bank_eco
-	$(MAKE) --no-print-directory eco-signoff-uoc_top_eco
-	$(MAKE) --no-print-directory eco-checks
+eco-signoff:
+	$(MAKE) --no-print-directory -j 1 eco-layouts
+	$(MAKE) --no-print-directory -j 1 eco-signoff-uoc_bank_eco
+	$(MAKE) --no-print-directory -j 1 eco-signoff-uoc_top_eco
+	$(MAKE) --no-print-directory -j 1 eco-checks
