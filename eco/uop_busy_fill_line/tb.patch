@@ -70,7 +70,7 @@
          return;
        end
        if (value > expected)
-@@ -2284,29 +2290,125 @@
+@@ -2284,29 +2290,139 @@
      return block_address(48'h0000_4c00_0000 + va_t'(16384 * tag), bank, set) + va_t'(4 * (set % 8));
    endfunction
  
@@ -86,12 +86,18 @@
 +    uoc_line line;
 +    bit kept;
 +    bit two_pages;
++    int backptr;
 +    longint gap;
 +    longint drop;
 +    longint first;
 +    longint second;
 +    longint valid;
 +  } fill_t;
++
++  // lookup patterns of a stream
++  localparam int STREAM_EVERY_CYCLE = 0;
++  localparam int STREAM_EVERY_OTHER = 1;
++  localparam int STREAM_RANDOM_GAPS = 2;
 +
 +  // stream settings, which stream_defaults restores
 +  probe_t stream_late[$];
@@ -100,6 +106,8 @@
 +  bit stream_drop;
 +  ppn_t stream_drop_page;
 +  int stream_tail;
++  int stream_pattern;
++  int stream_idle_percent;
 +  longint stream_sent;
 +  longint stream_accept;
 +
@@ -110,6 +118,8 @@
 +    stream_drop = 0;
 +    stream_drop_page = '0;
 +    stream_tail = STREAM_TAIL;
++    stream_pattern = STREAM_EVERY_CYCLE;
++    stream_idle_percent = 0;
 +  endfunction
 +
 +  function automatic probe_t entry_probe(va_t addr, ctx_t ctx, logic [1:0] dirs);
@@ -125,6 +135,7 @@
 +    fill.line = line;
 +    fill.kept = kept;
 +    fill.two_pages = two_pages;
++    fill.backptr = two_pages ? 4 : 2;
 +    fill.gap = -1;
 +    fill.drop = -1;
 +    fill.first = -1;
@@ -191,6 +202,9 @@
 +          choice = stream_only_probes ? 0 : rng.below(4);
 +          if (stream_gap >= 0 && stream_sent != NEVER && cycle + 1 == stream_sent + stream_gap) begin
 +            lookup_idle();
++          end else if (stream_pattern == STREAM_EVERY_OTHER && cycle % 2 == 0 ||
++                       stream_pattern == STREAM_RANDOM_GAPS && rng.chance(stream_idle_percent)) begin
++            lookup_idle();
 +          end else if (choice < 2) begin
 +            if (slot_seen && stream_late.size() > 0 && rng.chance(50))
 +              probe = stream_late[rng.below(stream_late.size())];
@@ -206,7 +220,7 @@
                     STREAM_CTX ^ 12'h800, 2'(rng.below(4)), 0);
            end
          end
-@@ -2314,34 +2416,115 @@
+@@ -2314,32 +2430,119 @@
        end
        begin
          wait_cycles(4);
@@ -265,7 +279,6 @@
 +  function automatic void judge_fills(int bank, ref fill_t fills[$]);
 +    longint from;
 +    longint limit;
-+    bit expected;
 +    bit found;
 +
 +    from = -1;
@@ -307,7 +320,14 @@
 +          fills[k].valid = limit;
 +      end
 +      from = fills[k].valid - 1;
-+    end
+     end
++    judge_busy(bank, fills);
++  endfunction
++
++  // Busy is due exactly on the slots and on the misses that a line being written would hit, from
++  // the lookup after its first slot up to its valid bit.
++  function automatic void judge_busy(int bank, fill_t fills[$]);
++    bit expected;
 +
 +    foreach (responses[i]) begin
 +      expected = 0;
@@ -322,9 +342,9 @@
 +        fail($sformatf("fill into bank %0d: lookup of %s ctx %03h dirs %b in cycle %0d %s with uop_busy %0d, expected %0d",
 +                       bank, hex_addr(responses[i].addr), responses[i].ctx, responses[i].dirs, responses[i].cycle,
 +                       responses[i].hit ? "hit" : "missed", responses[i].busy, expected));
-     end
-   endfunction
- 
++    end
++  endfunction
++
 +  // the response of an entry point against the old line before the first slot, no line in the
 +  // window and the new line from valid on
 +  function automatic void entry_window(response_t response, fill_t fill, int old_count, int new_count, string what);
@@ -334,12 +354,10 @@
 +      expect_response(response, old_count > 0, old_count, {what, ", before the first slot"});
 +    else
 +      expect_response(response, new_count > 0, new_count, {what, ", after the valid bit"});
-+  endfunction
-+
+   endfunction
+ 
    function automatic void expect_response(response_t response, bit hit, int count, string what);
-     if (response.hit != hit || (hit && response.count != count))
-       fail($sformatf("%s: lookup of %s in cycle %0d %s, expected %s", what, hex_addr(response.addr), response.cycle,
-@@ -2356,7 +2539,7 @@
+@@ -2356,7 +2559,7 @@
    uoc_line stream_others[BANKS][$];
    uoc_line stream_set[BANKS][WAYS];
    uoc_set_order stream_order[BANKS];
@@ -348,7 +366,7 @@
  
    task automatic stream_lines(bit with_set);
      int first_ways[WAYS] = '{0, 2, 1, 3};
-@@ -2364,6 +2547,7 @@
+@@ -2364,6 +2567,7 @@
      uoc_line line;
      int way;
  
@@ -356,7 +374,7 @@
      for (int bank = 0; bank < BANKS; bank++) begin
        groups = {straight_group(1, 1, stream_entry(bank, 11, 0), STREAM_CTX, 3)};
        build_one(groups, stream_kept[bank]);
-@@ -2396,13 +2580,13 @@
+@@ -2396,13 +2600,13 @@
    // A fill whose exact tag entry is valid keeps the line and ends after its first slot. The copy
    // holds other operations and immediates under the same tag entry, so a bank that wrote the
    // data again would return them. Under a lookup every cycle the line hits throughout but for
@@ -373,7 +391,7 @@
  
      stream_lines(0);
      for (int bank = 0; bank < BANKS; bank++) begin
-@@ -2410,12 +2594,15 @@
+@@ -2410,12 +2614,15 @@
        others = stream_others[bank];
        others.push_back(stream_same[bank]);
        groups = {straight_group(1, 1, stream_kept[bank].start, STREAM_CTX, 3)};
@@ -392,7 +410,7 @@
          fail("kept line: the copy holds the same micro-ops as the cached line");
      end
  
-@@ -2427,45 +2614,46 @@
+@@ -2427,45 +2634,46 @@
      check_traffic_counters();
    endtask
  
@@ -464,7 +482,7 @@
      end
  
      for (int bank = 0; bank < BANKS; bank++) begin
-@@ -2473,57 +2661,339 @@
+@@ -2473,57 +2681,485 @@
        for (int i = 0; i < WAYS; i++)
          probes.push_back(line_probe(stream_set[bank][i]));
        groups = {straight_group(1, 1, stream_entry(bank, 59, WAYS + 1), STREAM_CTX, 4)};
@@ -565,11 +583,9 @@
 +    end else begin
 +      groups.push_back(straight_group(1, 0, entry, ctx, 4));
 +      groups.push_back(straight_group(0, 1, entry + 16, ctx, count - 4));
-     end
--    if (victim == null)
--      fail($sformatf("stream set: no lookup of bank %0d set 59 after the first slot", bank));
-   endfunction
- 
++    end
++  endfunction
++
 +  // The example of the interface: a lookup of entry point E in every cycle and a fill of a
 +  // longer line at E. The first fill forces both slots and gives the distance from the groups to
 +  // the first slot. The next two leave one cycle without a lookup half way through the first
@@ -779,7 +795,9 @@
 +          entry_window(responses[i], fills[0], 2, 0, "fill_drop");
 +      probe(entry, ctx, 2'b00, EXPECT_MISS);
 +      lookup_idle();
-+    end
+     end
+-    if (victim == null)
+-      fail($sformatf("stream set: no lookup of bank %0d set 59 after the first slot", bank));
 +  endtask
 +
 +  // Two lines sent back to back into one bank, in two sets in banks 0 and 1 and in one set in
@@ -837,10 +855,156 @@
 +    stream_defaults();
 +  endtask
 +
++  // Places a fill's slots and valid bit from the stream's own lookups, all to the fill's bank. A
++  // slot is the first cycle from its earliest one whose lookup cycle was left idle, or the 17th
++  // when the 16 before it all carry a lookup. The first slot can come from the earliest cycle
++  // on, and the second from two cycles after the first. The valid bit is set two cycles after
++  // the second slot, and no earlier than the back-pointer rows allow. These start in the cycle
++  // after the victim choice, one after the other, and take two cycles each (read, write), or
++  // one for a row flagged new, so a line on two pages that are both in the table sets its valid
++  // bit no earlier than six cycles after the first slot. Cycles are those in which the lookups
++  // are driven.
++  function automatic fill_t place_fill(fill_t fill, longint earliest);
++    bit driven[longint];
++
++    foreach (responses[i])
++      driven[responses[i].cycle] = 1;
++    fill.first = earliest;
++    while (fill.first < earliest + FILL_SLOT_WAIT && driven.exists(fill.first))
++      fill.first++;
++    fill.second = fill.first + 2;
++    while (fill.second < fill.first + 2 + FILL_SLOT_WAIT && driven.exists(fill.second))
++      fill.second++;
++    fill.valid = fill.second + 2;
++    if (fill.valid < fill.first + 2 + fill.backptr)
++      fill.valid = fill.first + 2 + fill.backptr;
++    return fill;
++  endfunction
++
++  int gap_lookups[2];
++  int gap_misses;
++
++  // a page of its own for each bank and round, which no other line uses
++  function automatic va_t fresh_page(int bank, int round);
++    return 48'h0000_5600_0000 + va_t'(48'h1000 * (8 * bank + round));
+   endfunction
+ 
++  // Fills of one entry point E whose lookups leave gaps. The first fill runs under a lookup of E
++  // in every cycle and gives the distance from the first group to the earliest first slot. The
++  // same path (two groups, its pages in the table, E's earlier line replaced) is then sent again
++  // with E looked up every other cycle and three times with random gaps, and each response is
++  // judged against the slots and the valid bit that place_fill gives. Lookups of E in another
++  // context, where no line is, take part in the gaps and must never be flagged but on a slot.
++  // With new_page each line's second page is one that no line used before, so every commit
++  // allocates it and its fill writes that row without a read.
++  task automatic gap_fills(int bank, va_t entry, ctx_t ctx, bit two_pages, bit new_page);
++    int counts[6] = '{5, 6, 7, 8, 5, 6};
++    int offset;
++    group_t groups[$];
++    uoc_line built[$];
++    uoc_line none[$];
++    uoc_line old;
++    probe_t probes[$];
++    fill_t fills[$];
++    string kind;
++
++    kind = "one page";
++    if (two_pages)
++      kind = new_page ? "two pages, the second new" : "two pages";
++    stream_defaults();
++    straight_line(entry, ctx, counts[0], groups);
++    if (two_pages)
++      groups[1] = on_pages(groups[1], entry + 16, new_page ? fresh_page(bank, 0) : entry + 48'h1000);
++    build_one(groups, old);
++    wait_lines(commits_expected);
++
++    probes.delete();
++    for (int dirs = 0; dirs < 4; dirs++)
++      probes.push_back(entry_probe(entry, ctx, 2'(dirs)));
++    probes.push_back(entry_probe(entry, ctx ^ 12'h040, 2'(rng.below(4))));
++    offset = 0;
++    for (int round = 1; round < 6; round++) begin
++      stream_defaults();
++      stream_only_probes = 1;
++      if (round == 2)
++        stream_pattern = STREAM_EVERY_OTHER;
++      if (round > 2) begin
++        stream_pattern = STREAM_RANDOM_GAPS;
++        stream_idle_percent = rng.range(15, 55);
++      end
++      straight_line(entry, ctx, counts[round], groups);
++      if (two_pages)
++        groups[1] = on_pages(groups[1], entry + 16, new_page ? fresh_page(bank, round) : entry + 48'h1000);
++      stream_fill(bank, probes, none, groups, 0, built);
++      if (built.size() != 1) begin
++        fail($sformatf("fill at gaps: %0d lines built in bank %0d round %0d, expected one", built.size(), bank, round));
++        return;
++      end
++      fills = {new_fill(built[0], 0, two_pages)};
++      if (new_page)
++        fills[0].backptr = 3;
++      if (round == 1) begin
++        judge_fills(bank, fills);
++        if (fills.size() != 1)
++          return;
++        offset = int'(fills[0].first - stream_sent) - FILL_SLOT_WAIT;
++      end else begin
++        fills[0] = place_fill(fills[0], stream_sent + offset);
++        judge_busy(bank, fills);
++      end
++
++      foreach (responses[i]) begin
++        if (responses[i].ctx != ctx) begin
++          expect_response(responses[i], 0, 0, "fill at gaps, a context without a line");
++          continue;
++        end
++        entry_window(responses[i], fills[0], counts[round - 1], counts[round], "fill at gaps");
++        if (round > 1 && responses[i].cycle > fills[0].first && responses[i].cycle < fills[0].valid &&
++            responses[i].cycle != fills[0].second) begin
++          gap_lookups[two_pages]++;
++          if (!responses[i].busy)
++            gap_misses++;
++        end
++      end
++      $display("NOTE fill at gaps, bank %0d round %0d, %s: idle %0d%%, first slot in cycle %0d, second in cycle %0d, valid in cycle %0d",
++               bank, round, kind, stream_pattern == STREAM_EVERY_OTHER ? 50 : stream_idle_percent,
++               fills[0].first - stream_sent, fills[0].second - stream_sent, fills[0].valid - stream_sent);
++    end
++    stream_defaults();
++  endtask
++
++  // one-page lines at gaps in every bank
++  task automatic run_fill_gaps();
++    gap_lookups = '{0, 0};
++    gap_misses = 0;
++    for (int bank = 0; bank < BANKS; bank++)
++      gap_fills(bank, block_address(48'h0000_5300_0000, bank, 13 + 9 * bank) + va_t'(2 * rng.below(16)), 12'h3dc, 0, 0);
++    $display("NOTE fill at gaps: %0d lookups of a filling line inside its window, %0d of them without uop_busy",
++             gap_lookups[0], gap_misses);
++    $display("FIGURE fill_gap_misses %0d", gap_misses);
++    if (gap_lookups[0] == 0)
++      fail("fill_gaps: no lookup of a filling line inside its window");
++  endtask
++
++  // Lines on two pages at gaps. Their valid bit waits for the second back-pointer row, so a
++  // free second slot leaves the window open up to six cycles after the first slot, or five in
++  // banks 2 and 3, where the second page is new to the table in every commit.
++  task automatic run_fill_rows();
++    gap_lookups = '{0, 0};
++    gap_misses = 0;
++    for (int bank = 0; bank < BANKS; bank++)
++      gap_fills(bank, block_address(48'h0000_5400_0000, bank, 21 + 11 * bank) + va_t'(2 * rng.below(16)), 12'h3dd, 1, bank >= 2);
++    $display("NOTE fill rows: %0d lookups of a filling line on two pages inside its window, %0d of them without uop_busy",
++             gap_lookups[1], gap_misses);
++    $display("FIGURE fill_rows_misses %0d", gap_misses);
++    if (gap_lookups[1] == 0)
++      fail("fill_rows: no lookup of a filling line inside its window");
++  endtask
++
    // Core reset alone in mid-traffic, around a snoop
    task automatic run_reset_core();
      va_t base;
-@@ -3803,6 +4273,8 @@
+@@ -3803,6 +4439,8 @@
      busy_in_bank = '{default: 0};
      busy_total = 0;
      recording = 0;
@@ -849,7 +1013,7 @@
      build_busy = 0;
      builds_held = 0;
  
-@@ -3869,6 +4341,10 @@
+@@ -3869,6 +4507,12 @@
          "expand_runs": run_expand_runs();
          "kept_line": run_kept_line();
          "busy_miss": run_busy_miss();
@@ -857,6 +1021,8 @@
 +        "fill_paths": run_fill_paths();
 +        "fill_drop": run_fill_drop();
 +        "fill_pair": run_fill_pair();
++        "fill_gaps": run_fill_gaps();
++        "fill_rows": run_fill_rows();
          default: fail($sformatf("unknown test %s", name));
        endcase
      end
