@@ -175,3 +175,154 @@ the generic runs a miss with the flag low is accepted even where it may lie in
 a window. A valid bit delayed by an invalidation that holds the back-pointer
 macro is not placed inside a stream. Gate-level simulation of the new tests
 was not run here.
+
+Release 1.1.1: the window judged at gaps
+----------------------------------------
+
+Up to now the bench judged ``uop_busy`` exactly only under a lookup to the
+bank in every cycle. In release 1.1.1 it also places the window when the
+lookups of the filling line leave gaps, from the top's ports alone.
+
+We first tried a small monitor bound to every bank, connected only to the
+bank's ports, which would have judged every response of every run. Sign-off
+refuses any bind into the design, so the bench check failed at both levels
+with:
+
+::
+
+  fail bench/inside: 1 places where the bench reaches inside the design: .../tb/uoc_tb.sv:103 bind uoc_bank
+
+The monitor was dropped. From the top's ports the bench can't see cycle F
+of a fill, and the specification does not give the cycles from the last
+group to the commit's cycle 0, nor the cycles of a commit that allocates or
+evicts a page or has two pages. So each new case measures F first. A fill
+under a lookup in every cycle loses its first slot 16 cycles after the
+earliest one, which gives the distance from the first group to that earliest
+slot. The same path (the same groups, pages and queue state, with the entry
+point's earlier line replaced) is then sent again with gaps. From its own
+lookup schedule the bench places the first slot (the first idle lookup
+cycle from the earliest one, or the 17th when all 16 carry a lookup), the
+victim choice one cycle later, the second slot in the same way from two
+cycles after the first, and the valid bit. The valid bit comes two cycles
+after the second slot, and no earlier than the back-pointer rows allow.
+These are handled one after the other from the cycle after the victim
+choice, two cycles each (read, write) or one for a row flagged new, as the
+specification's Fills in the bank gives them. Every response of these
+streams must then carry ``uop_busy`` exactly on the slot misses and on the
+misses of the fill's line inside the window, and the line must hit from the
+valid bit on.
+
+======================  ==============================================================
+Test                    Case
+======================  ==============================================================
+``fill_gaps``           a one-page line of two groups at entry point E in every bank.
+                        One fill under a lookup of E in every cycle, then E looked up
+                        every other cycle, then three fills with 15 % to 55 % of the
+                        lookup cycles left idle at random. Lookups of E in a context
+                        without a line take part and are never flagged but on a slot
+``fill_rows``           the same on two pages, both in the page table (banks 0 and 1),
+                        so the window lasts up to six cycles after the first slot, or
+                        with a second page that is new to the table in every commit
+                        (banks 2 and 3), up to five cycles after it
+======================  ==============================================================
+
+``fill_gaps`` joins the ``shared_set_evict,page_cross`` run and ``fill_rows``
+the ``flush_sweep`` run, in both run lists, which stay at 12 runs. The
+distance from the first group to the earliest first slot came out at 9
+lookup cycles for the one-page line, 11 for two pages in the table and 12
+with a new second page, since the commit adds its page table write.
+
+A case with the valid bit held back by an invalidation on the back-pointer
+macro was not built, because no legal input reaches it. Every accepted
+snoop, remap or flush drops a fill that has not set its valid bit by the end
+of cycle 1 after acceptance (the specification's Ordering rules, rule 3, and
+the Interface document's Snoop and commit), and the bank abandons it at the
+end of cycle 2, while the invalidation first reads the macro at the end of
+cycle 4. An eviction reads its rows at the ends of W+2 and W+3, with beat 0
+at W+3 at the earliest, so it is done before the fill's first back-pointer
+access at F+4. We also left out a fill that waits for the back-pointer sweep
+after a core reset, because the specification does not say whether it takes
+its tag slots before the sweep ends.
+
+Runs
+~~~~
+
+The runs used the bench and model patches of commit a0f0ddc, with
+``signoff run ... --only design,bench -j 4`` unless listed otherwise. The
+release 1.0 run had the patches without ``rtl.patch`` and one line fewer in
+the bench (the failure when a stream builds other than one line).
+
+==============================  =========================  ==============================================
+Run (output folder)             RTL                        Result
+==============================  =========================  ==============================================
+``build/so_bench_r10``          release 1.0, bank          bench FAIL, 5 of 12 runs fail
+``build/so_bench_bank``         release 1.1, bank          bench PASS, 12 of 12 runs
+``build/so_bench_top``          release 1.1, top level     bench PASS, 12 of 12 runs
+``build/so_src_bank``           release 1.1, bank          lock, design, bench, coverage, mutants PASS
+``build/so_src_top``            release 1.1, top level     lock, design, bench, coverage, mutants PASS
+==============================  =========================  ==============================================
+
+On release 1.0 the two new runs fail beside the three known ones, each on a
+miss of the filling line without the flag:
+
+::
+
+  shared_set_evict,page_cross,fill_gaps  fill into bank 0: lookup of 000053000d1e ctx 3dc dirs 00 in cycle 11732
+                                         missed with uop_busy 0, expected 1 (94 errors)
+  flush_sweep,fill_rows                  fill into bank 0: lookup of 00005400150a ctx 3dd dirs 01 in cycle 16942
+                                         missed with uop_busy 0, expected 1 (111 errors)
+
+The figures count the lookups of the filling line inside the windows of the
+fills at gaps that missed with the flag low. On release 1.0 that is every
+one of them, in every bank and every pattern.
+
+=====================  =========================  =========================
+Figure                 release 1.0                release 1.1
+=====================  =========================  =========================
+``fill_gap_misses``    37 of 37                   0 of 37
+``fill_rows_misses``   54 of 54                   0 of 54
+``fill_line_misses``   36                         0
+=====================  =========================  =========================
+
+The twelve runs simulate in 8.5 s together at the bank level and 9.4 s at
+the top (``build/so_bench_bank``, ``build/so_bench_top``), within the 40 s
+of sign-off's bench rule.
+
+The source runs used ``--only lock,design,bench,coverage,mutants``
+and simulated the twelve runs in 12.8 s (bank) and 11.4 s (top).
+
+=======================  =============================  ==============================
+Figure                   bank (``build/so_src_bank``)   top (``build/so_src_top``)
+=======================  =============================  ==============================
+mutants, all             29 of 30 (96.7 %)              30 of 30 (100 %)
+mutants, control         20 of 20 (100 %)               20 of 20 (100 %)
+line coverage            298 of 300 (99.3 %)            887 of 889 (99.8 %)
+branch coverage          97 of 98 (99.0 %)              340 of 342 (99.4 %)
+=======================  =============================  ==============================
+
+The bank's survivor is again the third-run flag of slot 7 stuck at 1
+(``uoc_bank_data.sv`` line 97). It takes slot 7 out of the second run's
+start as well, so with at most two branches in a line no PC or target
+changes, and no test can catch it. The lines not covered are the same as in
+release 1.1.
+
+Weaknesses
+~~~~~~~~~~
+
+- The generic runs (workload, random and the others outside the streams)
+  keep their earlier checks and are not judged exactly inside windows. A
+  miss with the flag low there is accepted even where it may lie in a
+  window. Only a monitor at the bank's ports could place those windows, and
+  sign-off refuses the bind (quoted above), while the specification does
+  not give the latency from the groups to the commit or the cycles of a
+  page allocation, which the bench would need to place them from the top.
+- The gap cases rest on the fill at gaps taking the same path as the fill
+  that measured it. A change of commit timing between the two shows up as a
+  failure, not as a missed one, but the bench can't tell it from a wrong
+  window.
+- The gaps are cycles without any lookup. Lookups to other banks in those
+  cycles, which free the bank's tag stage just the same, are not mixed in.
+- The back-pointer wait for an invalidation is not reached, since a snoop
+  drops the fill first, and the fill after a core reset that waits for the
+  sweep is not placed.
+- Gate-level simulation of the new tests was not run.
