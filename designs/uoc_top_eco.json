@@ -74,7 +74,7 @@
    "+test=fill_collide,same_line,kept_line,busy_miss",
    "+test=repeat_miss,hot_rebuild",
    "+test=reset_core,fill_line,fill_paths",
-   "+test=reset_apb,replacement",
+   "+test=reset_apb,replacement,fill_sweep",
    "+test=registers",
    "+test=random"
   ]
