@@ -181,7 +181,8 @@ Release 1.1.1: the window judged at gaps
 
 Up to now the bench judged ``uop_busy`` exactly only under a lookup to the
 bank in every cycle. In release 1.1.1 it also places the window when the
-lookups of the filling line leave gaps, from the top's ports alone.
+lookups of the filling line leave gaps, and when a fill waits for the
+back-pointer sweep after a core reset, from the top's ports alone.
 
 We first tried a small monitor bound to every bank, connected only to the
 bank's ports, which would have judged every response of every run. Sign-off
@@ -224,13 +225,18 @@ Test                    Case
                         so the window lasts up to six cycles after the first slot, or
                         with a second page that is new to the table in every commit
                         (banks 2 and 3), up to five cycles after it
+``fill_sweep``          a one-page line of two groups in every bank, built from R+3
+                        after a core reset, so its window stays open until the sweep
+                        has ended. E looked up in every cycle, every other cycle and
+                        twice at random gaps, with a core reset before each fill
 ======================  ==============================================================
 
-``fill_gaps`` joins the ``shared_set_evict,page_cross`` run and ``fill_rows``
-the ``flush_sweep`` run, in both run lists, which stay at 12 runs. The
-distance from the first group to the earliest first slot came out at 9
-lookup cycles for the one-page line, 11 for two pages in the table and 12
-with a new second page, since the commit adds its page table write.
+``fill_gaps`` joins the ``shared_set_evict,page_cross`` run, ``fill_rows``
+the ``flush_sweep`` run and ``fill_sweep`` the ``reset_apb,replacement``
+run, in both run lists, which stay at 12 runs. The distance from the first
+group to the earliest first slot came out at 9 lookup cycles for the
+one-page line, 11 for two pages in the table and 12 with a new second page,
+since the commit adds its page table write.
 
 A case with the valid bit held back by an invalidation on the back-pointer
 macro was not built, because no legal input reaches it. Every accepted
@@ -240,30 +246,54 @@ the Interface document's Snoop and commit), and the bank abandons it at the
 end of cycle 2, while the invalidation first reads the macro at the end of
 cycle 4. An eviction reads its rows at the ends of W+2 and W+3, with beat 0
 at W+3 at the earliest, so it is done before the fill's first back-pointer
-access at F+4. We also left out a fill that waits for the back-pointer sweep
-after a core reset, because the specification does not say whether it takes
-its tag slots before the sweep ends.
+access at F+4.
+
+The sweep does hold a fill back. After a core reset the bank writes all 256
+back-pointer rows, and the core reset table of the specification gives the
+first back-pointer access of a fill at R+260. ``fill_sweep`` resets the core
+before each of its fills and sends the two groups in R+3, the first cycle in
+which the builder takes a fresh group, while E is looked up from R+3 on. The
+page table is empty after the reset, so the commit allocates the line's page
+and the fill carries ``fill_new0``. Its row is then written in R+260 without
+a read and the valid bit is set in R+261. The lookup driven in R+259, whose
+tag stage is that cycle, is the first that must hit, and every lookup of E
+from the one after the first slot up to R+258 must miss with ``uop_busy``.
+That is about 240 lookup cycles. The slots are placed as in ``fill_gaps``,
+from the first fill in each bank, which runs under a lookup in every cycle.
+Its first slot was taken in R+29, so the earliest first slot is in R+13, 10
+lookup cycles after the first group. That is one more than for a page found
+in the table, which is the page table write of the allocation.
+
+The specification leaves one point open here. Its Back-pointer rows section
+says that fills wait for the sweep to end, but not whether the tag slots
+and the victim choice wait as well. The core reset table names only the
+first back-pointer access, so we took the most literal reading, in which
+the slots and the victim choice come as in Fills in the bank and only the
+back-pointer accesses wait. Both RTL versions take the first slot in R+29
+under a lookup in every cycle, which agrees with that reading.
 
 Runs
 ~~~~
 
-The runs used the bench and model patches of commit a0f0ddc, with
-``signoff run ... --only design,bench -j 4`` unless listed otherwise. The
-release 1.0 run had the patches without ``rtl.patch`` and one line fewer in
-the bench (the failure when a stream builds other than one line).
+The runs were first made with the bench and model patches of commit
+a0f0ddc and then again, into the same folders, with those of commit 65c3f27,
+which adds ``fill_sweep``. The table and figures below are from the second
+set. Every run used ``signoff run ... --only design,bench -j 4`` unless
+listed otherwise, and the release 1.0 run had the same patches without
+``rtl.patch``.
 
 ==============================  =========================  ==============================================
 Run (output folder)             RTL                        Result
 ==============================  =========================  ==============================================
-``build/so_bench_r10``          release 1.0, bank          bench FAIL, 5 of 12 runs fail
+``build/so_bench_r10``          release 1.0, bank          bench FAIL, 6 of 12 runs fail
 ``build/so_bench_bank``         release 1.1, bank          bench PASS, 12 of 12 runs
 ``build/so_bench_top``          release 1.1, top level     bench PASS, 12 of 12 runs
 ``build/so_src_bank``           release 1.1, bank          lock, design, bench, coverage, mutants PASS
 ``build/so_src_top``            release 1.1, top level     lock, design, bench, coverage, mutants PASS
 ==============================  =========================  ==============================================
 
-On release 1.0 the two new runs fail beside the three known ones, each on a
-miss of the filling line without the flag:
+On release 1.0 the three runs with the new tests fail beside the three known
+ones, each on a miss of the filling line without the flag:
 
 ::
 
@@ -271,40 +301,47 @@ miss of the filling line without the flag:
                                          missed with uop_busy 0, expected 1 (94 errors)
   flush_sweep,fill_rows                  fill into bank 0: lookup of 00005400150a ctx 3dd dirs 01 in cycle 16942
                                          missed with uop_busy 0, expected 1 (111 errors)
+  reset_apb,replacement,fill_sweep       fill into bank 0: lookup of 00005700111e ctx 3de dirs 01 in cycle 62042
+                                         missed with uop_busy 0, expected 1 (2124 errors)
 
 The figures count the lookups of the filling line inside the windows of the
-fills at gaps that missed with the flag low. On release 1.0 that is every
-one of them, in every bank and every pattern.
+fills at gaps, and of the fills after the sweep, that missed with the flag
+low. On release 1.0 that is every one of them, in every bank and every
+pattern. The top-level run gives the same release 1.1 figures as the bank.
 
-=====================  =========================  =========================
-Figure                 release 1.0                release 1.1
-=====================  =========================  =========================
-``fill_gap_misses``    37 of 37                   0 of 37
-``fill_rows_misses``   54 of 54                   0 of 54
-``fill_line_misses``   36                         0
-=====================  =========================  =========================
+=============================  =========================  =========================
+Figure                         release 1.0                release 1.1
+=============================  =========================  =========================
+``fill_gap_misses``            37 of 37                   0 of 37
+``fill_rows_misses``           54 of 54                   0 of 54
+``fill_after_sweep_misses``    2124 of 2124               0 of 2124
+``fill_line_misses``           36                         0
+=============================  =========================  =========================
 
-The twelve runs simulate in 8.5 s together at the bank level and 9.4 s at
+The twelve runs simulate in 10.4 s together at the bank level and 10.3 s at
 the top (``build/so_bench_bank``, ``build/so_bench_top``), within the 40 s
-of sign-off's bench rule.
+of sign-off's bench rule. ``fill_sweep`` adds about 1 s to its run (3.0 s
+against 2.0 s for ``reset_apb,replacement`` alone in the first set).
 
 The source runs used ``--only lock,design,bench,coverage,mutants``
-and simulated the twelve runs in 12.8 s (bank) and 11.4 s (top).
+and simulated the twelve runs in 9.7 s (bank) and 9.4 s (top).
 
 =======================  =============================  ==============================
 Figure                   bank (``build/so_src_bank``)   top (``build/so_src_top``)
 =======================  =============================  ==============================
-mutants, all             29 of 30 (96.7 %)              30 of 30 (100 %)
+mutants, all             30 of 30 (100 %)               30 of 30 (100 %)
 mutants, control         20 of 20 (100 %)               20 of 20 (100 %)
 line coverage            298 of 300 (99.3 %)            887 of 889 (99.8 %)
 branch coverage          97 of 98 (99.0 %)              340 of 342 (99.4 %)
 =======================  =============================  ==============================
 
-The bank's survivor is again the third-run flag of slot 7 stuck at 1
-(``uoc_bank_data.sv`` line 97). It takes slot 7 out of the second run's
-start as well, so with at most two branches in a line no PC or target
-changes, and no test can catch it. The lines not covered are the same as in
-release 1.1.
+In the first set the bank kept one survivor, the third-run flag of slot 7
+stuck at 1 (``uoc_bank_data.sv`` line 97), and scored 29 of 30. It takes
+slot 7 out of the second run's start as well, so with at most two branches
+in a line no PC or target changes. In the second set sign-off proved that
+mutant equivalent and left it out of the count, which gives 30 of 30. No
+test was added for it. The lines not covered are the same as in release
+1.1.
 
 Weaknesses
 ~~~~~~~~~~
@@ -323,6 +360,11 @@ Weaknesses
 - The gaps are cycles without any lookup. Lookups to other banks in those
   cycles, which free the bank's tag stage just the same, are not mixed in.
 - The back-pointer wait for an invalidation is not reached, since a snoop
-  drops the fill first, and the fill after a core reset that waits for the
-  sweep is not placed.
+  drops the fill first.
+- ``fill_sweep`` places the valid bit from the specification's R+260 and
+  the row flagged new, and its slots from the reading that only the
+  back-pointer accesses wait for the sweep (see above). Its fills are built
+  from R+3 only, so a fill that enters the wait later in the sweep, or one
+  on two pages, is not placed. A snoop accepted during the sweep, which the
+  bank ignores, is not mixed into these fills either.
 - Gate-level simulation of the new tests was not run.
