@@ -49,7 +49,7 @@ A bank's back-pointer macro holds, for every page table entry ``e``, one bit for
 
 A bit that is set means that the line may depend on the entry's page. Bits are never cleared one at a time. A line that is replaced leaves its bit behind, and a freed entry keeps its rows until it is allocated again, when the first fill that uses it writes each row afresh. Such stale bits can only cause extra invalidations.
 
-After every reset the bank writes all 256 rows to zero, one row a cycle, before any other access to the macro. The macro then never returns a row that was not written. Fills wait for the sweep to end, and an invalidation that arrives during the sweep is ignored by the bank, which is safe because none of its lines can be valid yet.
+After every reset the bank writes all 256 rows to zero, one row a cycle, before any other access to the macro. The macro then never returns a row that was not written. A fill's back-pointer accesses wait for the sweep to end, while its tag slots, victim choice and data write go ahead, so a fill committed soon after a reset keeps its window open until the sweep is over (its valid bit is set in R+261 at the earliest, see Core reset). An invalidation that arrives during the sweep is ignored by the bank, which is safe because none of its lines can be valid yet.
 
 Page table entry
 ~~~~~~~~~~~~~~~~
