@@ -264,13 +264,14 @@ Its first slot was taken in R+29, so the earliest first slot is in R+13, 10
 lookup cycles after the first group. That is one more than for a page found
 in the table, which is the page table write of the allocation.
 
-The specification leaves one point open here. Its Back-pointer rows section
-says that fills wait for the sweep to end, but not whether the tag slots
+The specification left one point open here. Its Back-pointer rows section
+said that fills wait for the sweep to end, but not whether the tag slots
 and the victim choice wait as well. The core reset table names only the
 first back-pointer access, so we took the most literal reading, in which
 the slots and the victim choice come as in Fills in the bank and only the
 back-pointer accesses wait. Both RTL versions take the first slot in R+29
-under a lookup in every cycle, which agrees with that reading.
+under a lookup in every cycle, which agrees with that reading, and the
+specification now states it (commit 898b8d4).
 
 Runs
 ~~~~
@@ -362,7 +363,7 @@ Weaknesses
 - The back-pointer wait for an invalidation is not reached, since a snoop
   drops the fill first.
 - ``fill_sweep`` places the valid bit from the specification's R+260 and
-  the row flagged new, and its slots from the reading that only the
+  the row flagged new, and its slots from the rule that only the
   back-pointer accesses wait for the sweep (see above). Its fills are built
   from R+3 only, so a fill that enters the wait later in the sweep, or one
   on two pages, is not placed. A snoop accepted during the sweep, which the
