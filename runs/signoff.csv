@@ -15,7 +15,10 @@ uoc_bank,setup_slack_ns,0.050603
 uoc_bank,synth_cells,13385
 uoc_bank,timed_endpoints,15094
 uoc_bank,wire_length_um,206799
+uoc_bank_eco,bench_fill_after_sweep_misses,0
+uoc_bank_eco,bench_fill_gap_misses,0
 uoc_bank_eco,bench_fill_line_misses,0
+uoc_bank_eco,bench_fill_rows_misses,0
 uoc_bank_eco,bench_lookup_latency,7
 uoc_bank_eco,bench_slots_per_line,8
 uoc_bank_eco,bench_snoop_ack_latency,7
@@ -50,7 +53,10 @@ uoc_top,synth_cells,14958
 uoc_top,timed_endpoints,17002
 uoc_top,uops_per_slot,1
 uoc_top,wire_length_um,593128
+uoc_top_eco,bench_fill_after_sweep_misses,0
+uoc_top_eco,bench_fill_gap_misses,0
 uoc_top_eco,bench_fill_line_misses,0
+uoc_top_eco,bench_fill_rows_misses,0
 uoc_top_eco,bench_lookup_latency,7
 uoc_top_eco,bench_slots_per_line,8
 uoc_top_eco,bench_snoop_ack_latency,7
