@@ -189,6 +189,34 @@ Release 1.1 sets ``uop_busy`` on misses of the line that a fill is writing, and 
      - A run with B as the pseudo-LRU victim of C at E: B's misses carry ``uop_busy`` low. A sign-off fault, a bank whose compare leaves out the direction terms, must fail the bench.
      - Passes on the patch: B's misses after the victim choice carry ``uop_busy`` low. The fault fails ``busy_miss``, ``fill_paths`` (on the bank's assertion) and ``random``, and sign-off's faults check passes.
 
+Release 1.1.1 review
+--------------------
+
+Release 1.1.1 keeps the layouts of release 1.1 and finishes its sign-off. Its two rows are the top's frozen start and the bench's fill-window check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 25 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - 24
+     - The top's ECO changes no file of the top's layout, so a frozen table that starts from release 1.0's top DEF compares the final layout with itself. Sign-off refuses such a start ("frozen.start is the final layout itself"), which left the top of release 1.1 without SIGNOFF PASS and two rows in the pending list.
+     - major
+     - The top's frozen table starts from release 1.0's signed-off top netlist and keeps ports, netlist and clock tree, so sign-off compares the final layout's cells and connections with release 1.0's and measures ``cells_added`` (goal 0). The DEF, placement, pins and outline rest on the byte comparison of ``make eco-top-frozen``, which fails on a copy with one cell moved. The pending list is empty.
+     - Top ECO sign-off with ``--release``; ``make eco-top-frozen`` and ``eco-top-frozen-case``.
+     - In the release 1.1.1 run (commit c698ccb) the top's ECO sign-off gives SIGNOFF PASS with ``--release`` (31 checks). Its frozen check passes ports, netlist and clock tree with 0 cells added, removed and resized. ``make eco-top-frozen`` finds the DEF and netlist equal to release 1.0's (114,856 components) and refuses the copy with one cell moved.
+   * - 25
+     - The release 1.1 bench judged ``uop_busy`` exactly only under a lookup to the bank in every cycle. A bank that answers a lookup of the filling line with the flag low when the lookups leave gaps, or in a window that a line on two pages keeps open longer, passed every run.
+     - major
+     - The bench places the window from the top's ports at gaps: a fill under a lookup in every cycle measures the distance from the first group to the first slot, and the same path is sent again with the entry point looked up every other cycle and at random gaps. The bench places the slots, the victim choice, the back-pointer rows and the valid bit from its own lookup schedule and judges every response of these streams. A bound monitor at the bank's ports, which would judge every run, is refused by sign-off's bench rules.
+     - ``+test=fill_gaps`` (one page), ``+test=fill_rows`` (two pages, the second in the table or new) in every bank. ``+test=fill_sweep`` (a fill built right after a core reset, whose back-pointer access waits for the sweep until R+260) in every bank.
+     - Failed on release 1.0's RTL: every lookup of the filling line inside these windows missed with ``uop_busy`` low (37 of 37, 54 of 54 and 2,124 of 2,124), so the three runs that hold them fail (run record "Release 1.1 bench"). Pass on the patch at both levels in the release 1.1.1 run, gate-level runs included, with all four fill-line figures at 0. The generic runs are still not judged exactly inside windows.
+
 Cases found sound
 -----------------
 

@@ -10,6 +10,8 @@ Release 1.1
 
 Release 1.1 changes the bank's logic by a functional ECO on release 1.0's layout (release note "Release 1.1"). ``make eco-handoff`` writes its set into ``build/eco/handoff``, with the same files and checks as the set below, taken from the ECO stage ``build/eco/LEVEL/8_2_eco.*``. The top's netlist, placement, pins and outline are release 1.0's, and the bank keeps its outline, pins, placement and clock tree, so the abstracts and the floorplan of the chip do not change. The bank's LEF is the same file as release 1.0's, its Liberty differs by small amounts in its tables, and the GDS of both levels holds the 202 added cells. The top's sign-off and the flat timing were run again on the ECO bank. For the decoders, a miss with ``uop_busy`` set is now also a miss of a line that is about to become valid, and their duty is unchanged: such a path is decoded for the core and not sent for building.
 
+Release 1.1.1 hands off the same set as release 1.1, rebuilt in its release run (release note "Release 1.1.1"). Its files equal release 1.1's, the GDS and SPEF but for the time stamps that a rebuild writes, and both levels are signed off with ``--release``, the top included. Nothing changes for the integration.
+
 Hand-off set
 ------------
 
