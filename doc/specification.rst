@@ -214,6 +214,42 @@ Each kind of miss costs the decoders the following:
 - A miss on another cleared way: the path is built again, as a plain rebuild, since its line is gone.
 - A miss while ``CTRL.ENABLE`` is clear: nothing, since the builder drops every group.
 
+Fill timing at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every step of a fill follows from what is driven and seen at the top's ports, so a testbench can place each fill-line window exactly. The cycles below are core clock cycles at the ports, with a build group driven in cycle B and a lookup driven in cycle L.
+
+A group is in the build port register in B+1, and the builder writes it into its line's queue rows in that cycle. A line is written to the queue, that is closed, in B+1 when group B closes it, either before itself (``build_start``, another 8 GB region, a third page or branch, a micro-op too far from its run start) or with itself (``build_last``, a full line, a split). The rest of a split group that also has ``build_last`` is written one cycle later, in B+2. A line written in cycle W can be read by the commit from W+1 on.
+
+The queue holds 32 lines. A line takes its place at the end of its write cycle and gives it back at the end of the cycle in which its commit sees ``fill_done``. Every taken group needs a free place, and a group that closes the line in progress before itself, or that is split, needs two. A group that finds fewer is dropped.
+
+The commit engine starts a line in the first cycle in which it is idle, the queue holds a line and no drop window or flush is open. That cycle is the commit's cycle 0. The engine is idle again two cycles after the bank finishes the fill (sets the valid bit, ends a kept line or abandons the fill), because ``fill_done`` comes one cycle later and the engine leaves its wait state at the end of that cycle. The commit's steps are:
+
+=================================  ===========================================================
+Step (one cycle each)              Taken
+=================================  ===========================================================
+idle, metadata, read, compare      always, for page 0
+write                              when page 0 is not in the page table
+read, compare                      when the line has two pages, for page 1
+write                              when page 1 is not in the page table
+data, beat 0                       always
+beat 1 (beat 0 on the fill bus)    always, this is cycle F of the bank's table
+=================================  ===========================================================
+
+So F is cycle 6 of the commit for a line on one page found in the table, with one more cycle for each page that is allocated and two more for a second page. A page is looked up when its compare runs, so a page that the commit before allocated is found. Of the two ways of a page table set, the older way is the one written less recently, and way 0 counts as the older one after a reset.
+
+In the bank, a lookup driven in cycle L is in the tag stage in L+2 and compares in L+3. Counting from F:
+
+- The first slot is the first cycle from F+2 on with no lookup in the tag stage, or F+18 if every cycle from F+2 to F+17 has one. The victim is chosen in the cycle after the first slot (P).
+- A kept line ends its slots there. Otherwise the second slot is the first cycle from P+1 on with no lookup in the tag stage, or P+17 if every cycle from P+1 to P+16 has one, and the data write follows in the next cycle.
+- The back-pointer accesses start in P+1 and take the macro in cycles in which neither the sweep after a core reset nor an invalidation holds it. A page flagged new is written in one such cycle. Any other page is read in one and written in the next, and if that next cycle is held, the row is read again. The row of page 1 follows the row of page 0. Call D the cycle of the last write.
+- The valid bit is set in V, the later of the cycle two after the second slot and D+1. ``fill_done`` is high in V+1.
+- A kept line sets no valid bit and finishes in D+1, with ``fill_done`` high in D+2.
+
+With both slots free and one page, this gives the table's F+3 for P, F+5 for D and F+6 for V. The fill-line window covers the compares from P+1 to V, which are the lookups driven from P-2 to V-3. A slot taken after 16 waiting cycles takes the tag read of the lookup driven two cycles before it, which misses with ``uop_busy``.
+
+A drop window or flush that opens while a fill is in flight abandons it as described in Fills in the bank. For a snoop, remap or flush, the builder drops every group that it handles and the queue every line that it holds from the cycle after acceptance (from X for a flush) until the cycle after ``fill_drop`` falls, and a commit that has not reached beat 1 returns to idle. A line in the queue is therefore never committed once such a window opens, even if it has no page of the request.
+
 Invalidation
 ------------
 
