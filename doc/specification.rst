@@ -47,7 +47,7 @@ Back-pointer rows
 
 A bank's back-pointer macro holds, for every page table entry ``e``, one bit for each of the bank's 256 lines. The line index is ``{set, way}`` (8 bits). Row ``2*e + line[7]`` holds the line's bit at position ``line[6:0]``. For example, line 0x93 (set 36, way 3) of page table entry 5 is bit 19 of row 11.
 
-A bit that is set means that the line may depend on the entry's page. Bits are never cleared one at a time. A line that is replaced leaves its bit behind, and a freed entry keeps its rows until it is allocated again, when the first fill that uses it writes each row afresh. Such stale bits can only cause extra invalidations.
+A bit that is set means that the line may depend on the entry's page. Bits are never cleared one at a time. A line that is replaced leaves its bit behind, and a freed entry keeps its rows when it is allocated again. The fill that allocates it writes only its own row in its own bank afresh, and the entry's other row and its rows in the other banks keep their old bits. Such stale bits can only cause extra invalidations.
 
 After every reset the bank writes all 256 rows to zero, one row a cycle, before any other access to the macro. The macro then never returns a row that was not written. A fill's back-pointer accesses wait for the sweep to end, while its tag slots, victim choice and data write go ahead, so a fill committed soon after a reset keeps its window open until the sweep is over (its valid bit is set in R+261 at the earliest, see Core reset). An invalidation that arrives during the sweep is ignored by the bank, which is safe because none of its lines can be valid yet.
 
@@ -155,7 +155,7 @@ Cycle  Step        Work in the cycle
 13     wait        ``fill_done`` seen, the line is popped
 =====  ==========  ===================================================================
 
-A page that is missing from the table adds a write cycle after its compare. The page takes a free way of its set if there is one, and otherwise the older way, which is then evicted. An entry that the committing line itself uses (its other page can fall into the same set) is never the victim. The eviction sends the old entry to the banks in the write cycle, exactly as a snoop's match is sent, and the new page number is written at the same edge. A line on two pages repeats the read and compare for page 1. The fill carries ``fill_new0`` or ``fill_new1`` for an entry that this commit has just allocated.
+A page that is missing from the table adds a write cycle after its compare. The page takes a free way of its set if there is one (way 0 when both are free), and otherwise the older way, which is then evicted. An entry that the committing line itself uses (its other page can fall into the same set) is never the victim. The eviction sends the old entry to the banks in the write cycle, exactly as a snoop's match is sent, and the new page number is written at the same edge. A line on two pages repeats the read and compare for page 1. The fill carries ``fill_new0`` or ``fill_new1`` for an entry that this commit has just allocated.
 
 Note that the eviction is kept safe by timing alone, with no handshake. With W the write cycle, the banks read the evicted entry's two back-pointer rows at the ends of W+2 and W+3, and beat 0 of the fill is on the bus at W+3 at the earliest, so the fill's fresh write of the reused entry's row comes at W+7 (F+4) at the earliest. If the commit sequence is ever shortened by four cycles or more, that fresh write would wipe the bits of lines that the eviction has not yet cleared, so any change to the commit timing must keep this margin and be checked again in the pipeline model.
 
@@ -190,7 +190,7 @@ A row flagged new is written at once, without a read, with only this line's bit,
 
 The data write always falls on the data slot of the lookup that lost the second tag slot, or on an idle data slot, so no data macro edge carries a read and a write. Between the victim choice and the valid bit's setting every cleared way misses, while the other ways answer as usual. The back-pointer writes always happen at an earlier edge than the valid bit is set, which is the order that invalidation relies on.
 
-The bank registers ``fill_drop`` and abandons a fill whose valid bit is not yet set at the first edge at which that registered copy is high. The fill makes no tag, data or back-pointer write and sets no valid bit in that cycle, and ``fill_done`` pulses in the next cycle. For a snoop accepted in cycle 0 that edge is the end of cycle 2. The bank tests the drop in every cycle of the fill, because a flush can raise and lower ``fill_drop`` within a few cycles.
+The bank registers ``fill_drop`` and abandons a fill whose valid bit is not yet set at the first edge at which that registered copy is high. The fill makes no tag, data or back-pointer write and sets no valid bit in that cycle, and ``fill_done`` pulses in the next cycle. For a snoop accepted in cycle 0 that edge is the end of cycle 2. A fill whose beat 0 is on the bus in cycle 1 is still waiting for beat 1 then, and is abandoned one edge later. A slot that falls in the abandon cycle is not taken, so the lookup in the tag stage reads its row as usual. A victim choice in that cycle still clears the chosen ways and moves the pseudo-LRU state, so the victim's line is gone although the new line is never written. The bank tests the drop in every cycle of the fill, because a flush can raise and lower ``fill_drop`` within a few cycles.
 
 Misses and uop_busy
 ~~~~~~~~~~~~~~~~~~~
@@ -219,9 +219,9 @@ Fill timing at the ports
 
 Every step of a fill follows from what is driven and seen at the top's ports, so a testbench can place each fill-line window exactly. The cycles below are core clock cycles at the ports, with a build group driven in cycle B and a lookup driven in cycle L.
 
-A group is in the build port register in B+1, and the builder writes it into its line's queue rows in that cycle. A line is written to the queue, that is closed, in B+1 when group B closes it, either before itself (``build_start``, another 8 GB region, a third page or branch, a micro-op too far from its run start) or with itself (``build_last``, a full line, a split). The rest of a split group that also has ``build_last`` is written one cycle later, in B+2. A line written in cycle W can be read by the commit from W+1 on.
+A group is in the build port register in B+1, and the builder writes it into its line's queue rows in that cycle. A line is written to the queue, that is closed, in B+1 when group B closes it, either before itself (``build_start``, another 8 GB region, a third page or branch, a micro-op too far from its run start) or with itself (``build_last``, a full line, a split). The rest of a split group that also has ``build_last`` is written one cycle later, in B+2, and a group handled in that cycle closes it before itself. A line written in cycle W can be read by the commit from W+1 on.
 
-The queue holds 32 lines. A line takes its place at the end of its write cycle and gives it back at the end of the cycle in which its commit sees ``fill_done``. Every taken group needs a free place, and a group that closes the line in progress before itself, or that is split, needs two. A group that finds fewer is dropped.
+The queue holds 32 lines. A line takes its place at the end of its write cycle and gives it back at the end of the cycle in which its commit sees ``fill_done``. Every taken group needs a free place, and a group that closes the line in progress before itself, or that is split, needs two. A group that finds fewer is dropped, as is a group dropped for any other reason listed in Line build.
 
 The commit engine starts a line in the first cycle in which it is idle, the queue holds a line and no drop window or flush is open. That cycle is the commit's cycle 0. The engine is idle again two cycles after the bank finishes the fill (sets the valid bit, ends a kept line or abandons the fill), because ``fill_done`` comes one cycle later and the engine leaves its wait state at the end of that cycle. The commit's steps are:
 
