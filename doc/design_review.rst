@@ -192,7 +192,7 @@ Release 1.1 sets ``uop_busy`` on misses of the line that a fill is writing, and 
 Release 1.1.1 review
 --------------------
 
-Release 1.1.1 keeps the layouts of release 1.1 and finishes its sign-off. Its two rows are the top's frozen start and the bench's fill-window check.
+Release 1.1.1 keeps the layouts of release 1.1 and finishes its sign-off. Its rows are the top's frozen start and the bench's fill-window check, first in the streams and then on every response.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,13 @@ Release 1.1.1 keeps the layouts of release 1.1 and finishes its sign-off. Its tw
      - major
      - The bench places the window from the top's ports at gaps: a fill under a lookup in every cycle measures the distance from the first group to the first slot, and the same path is sent again with the entry point looked up every other cycle and at random gaps. The bench places the slots, the victim choice, the back-pointer rows and the valid bit from its own lookup schedule and judges every response of these streams. A bound monitor at the bank's ports, which would judge every run, is refused by sign-off's bench rules.
      - ``+test=fill_gaps`` (one page), ``+test=fill_rows`` (two pages, the second in the table or new) in every bank. ``+test=fill_sweep`` (a fill built right after a core reset, whose back-pointer access waits for the sweep until R+260) in every bank.
-     - Failed on release 1.0's RTL: every lookup of the filling line inside these windows missed with ``uop_busy`` low (37 of 37, 54 of 54 and 2,124 of 2,124), so the three runs that hold them fail (run record "Release 1.1 bench"). Pass on the patch at both levels in the release 1.1.1 run, gate-level runs included, with all four fill-line figures at 0. The generic runs are still not judged exactly inside windows.
+     - Failed on release 1.0's RTL: every lookup of the filling line inside these windows missed with ``uop_busy`` low (37 of 37, 54 of 54 and 2,124 of 2,124), so the three runs that hold them fail (run record "Release 1.1 bench"). Pass on the patch at both levels in the release 1.1.1 run, gate-level runs included, with all four fill-line figures at 0. The generic runs were not yet judged exactly inside windows.
+   * - 26
+     - Outside the streams of row 25 (the workload, random and most directed runs) the bench accepted a miss of a filling line with ``uop_busy`` low, because it could not place the window from the top's ports. The specification did not give the cycles from the build port to the commit, those of a commit that allocates a page, or what an abandon in the victim choice's cycle does.
+     - major
+     - The specification gives every step of a fill in port cycles ("Fill timing at the ports", and the abandon rules in Fills in the bank). The model follows each line from the build port through the queue, the commit, the page table and the fill, keeps each bank's tag state and back-pointer rows, and judges every response of every run on hit, miss and ``uop_busy``. A run fails when a response can't be judged.
+     - All twelve runs, at both levels.
+     - Failed on release 1.0's RTL in 10 of 12 runs, each on a miss of a filling line with the flag low (run record "Release 1.1 bench"). Pass on the patch at both levels with every response judged (about 74,000 a level, none left out), gate-level runs in the release run included.
 
 Cases found sound
 -----------------

@@ -369,3 +369,154 @@ Weaknesses
   on two pages, is not placed. A snoop accepted during the sweep, which the
   bank ignores, is not mixed into these fills either.
 - Gate-level simulation of the new tests was not run.
+
+Release 1.1.1: every response judged from the top's ports
+----------------------------------------------------------
+
+The streams above judge ``uop_busy`` exactly only where the bench controls
+the fill. Every other run accepted a miss with the flag low wherever it might
+lie inside a window. The specification now gives every step of a fill in
+port cycles (Fills in the bank, "Fill timing at the ports"), so the model
+follows each fill from the build port to its valid bit and judges every
+response of every run.
+
+How the bench knows each window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bound monitor stays out, since sign-off refuses it (quoted above). The
+model package gains ``uoc_fill_path``, which the bench steps once a cycle,
+four cycles behind the ports so that a flush's cycle X and each response are
+known when their cycle is stepped. It is fed only what the bench drives and
+sees: the build groups (through the model's builder, which names the cycle
+that closes each line), every lookup with its bank, snoop and remap
+acceptance and acknowledge, the flush's cycle X (``snoop_ready`` falls in
+X+1), core resets and ``CTRL.ENABLE`` writes. From these it follows:
+
+- the builder's queue write, the 32 places of the build queue with its room
+  rule, and the purge in every drop window and flush;
+- the serial commit, cycle by cycle, with the page table of 64 sets by two
+  ways (free way first, way 0 when both are free, else the older way unless
+  the line's other page sits there), its evictions and the invalidations
+  that snoops, remaps and evictions send to the banks;
+- the fill in its bank: both slots from the lookups in the tag stage, the
+  victim choice, the back-pointer rows with the sweep, rows flagged new and
+  rows held by an invalidation, the valid bit, kept lines and abandoned
+  fills.
+
+Whether a fill keeps a cached line depends on the bank's tag state, which the
+ports do not show. The model therefore keeps each bank's ways, valid bits,
+pseudo-LRU state and back-pointer rows exactly, stale bits of a way's
+earlier line included, and moves the pseudo-LRU state on the hits that the
+bench sees. With the tag state known, every response is compared with the
+model on hit, miss and ``uop_busy``: the flag must be set exactly on the
+slot misses and on the misses of a filling line inside its window. The
+earlier checks stay as they were.
+
+Two cases are left to the responses: a flush whose cycle X the ports hide
+because a snoop is open, and a ``CTRL`` write in flight. Each run prints
+``fill windows: N responses judged, M not judged`` and fails when M is above
+0. No run reached either case.
+
+The workload run now also looks up the lines that it is building, from a
+generator of its own so that the working set is unchanged. Its windows are
+judged like any other, and its power figure moves with the added lookups
+(see Runs).
+
+Points the specification did not settle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first model disagreed with the RTL once in ``random``: a line was
+cleared in the RTL while the model still held it. Its victim choice fell in
+the cycle in which the bank first saw the registered ``fill_drop`` of a 2 MB
+remap, and the model had taken the abandon to cancel the choice. The
+specification said only that an abandoned fill makes no write. It now states
+that a victim choice in the abandon cycle still clears its ways and moves
+the pseudo-LRU state, that a slot in that cycle is not taken, that a fill
+still waiting for beat 1 is abandoned one edge later, that an allocating
+fill rewrites only its own row in its own bank, how the rest of a split last
+group holds its queue place, and which page table way a free set gives
+(commit 56c8917). The model follows the new text, and ``random`` passes.
+
+Runs
+~~~~
+
+Every run below used the bench and model patches of commit 233de8e. The
+bench runs used ``signoff run ... --only design,bench``, and the source runs
+``--only lock,design,bench,coverage,mutants``, each with its own output
+folder. The release 1.0 run had the same patches without ``rtl.patch``.
+
+==============================  =========================  ==================================================
+Run (output folder)             RTL                        Result
+==============================  =========================  ==================================================
+``build/so_bench_r10``          release 1.0, bank          bench FAIL, 10 of 12 runs fail
+``build/so_src_bank``           release 1.1, bank          lock, design, bench, coverage, mutants PASS
+``build/so_src_top``            release 1.1, top level     lock, design, bench, coverage, mutants PASS
+==============================  =========================  ==================================================
+
+==================================  ==============  ==============
+Figure                              bank            top level
+==================================  ==============  ==============
+mutants caught, all                 30 of 30        30 of 30
+mutants caught, control             20 of 20        20 of 20
+mutants proved equivalent           3               2
+lines covered                       99.33%          99.78%
+branches covered                    98.98%          99.42%
+simulation of the twelve runs       8.6 s           10.0 s
+==================================  ==============  ==============
+
+The ECO bank's mutant that survived in release 1.1 (``after_two`` of slot
+7 stuck at 1) is among those proved equivalent in this run.
+
+The workload's power moves with the lookups it now makes. The power check
+of the ECO layouts of release 1.1 gives 15.70 mW for the bank (15.28 mW
+before) and 75.59 mW for the top (73.10 mW). Both were recorded again with
+``--only bench,power --record``.
+
+On release 1.0's RTL the runs fail on a miss of a filling line with the flag
+low (``build/so_bench_r10``). Only ``registers`` and
+``snoop_back_to_back,stale_group`` pass, since their lookups never meet a
+window:
+
+::
+
+  workload                               lookup of 00007a4c000a in cycle 93: busy 0, expected 1 (89 errors)
+  random                                 lookup of 0000a00010a4 in cycle 101: busy 0, expected 1 (65 errors)
+  build,build_gap,...                    cycle 2045, 49 errors
+  remap_2mb,fill_drop,fill_pair          cycle 5581, 92 errors
+  shared_set_evict,page_cross,fill_gaps  cycle 11732, 188 errors
+  flush_sweep,fill_rows                  cycle 16718, 210 errors
+  fill_collide,same_line,...             cycle 911, 137 errors
+  repeat_miss,hot_rebuild                cycle 909, 23 errors
+  reset_core,fill_line,fill_paths        cycle 9371, 203 errors
+  reset_apb,replacement,fill_sweep       cycle 62042, 4248 errors
+
+=============================================  ===========  ===========
+Run                                            Judged       Not judged
+=============================================  ===========  ===========
+``workload``                                   9,318        0
+``build,build_gap,three_branches,...``         1,589        0
+``snoop_back_to_back,stale_group``             2,942        0
+``remap_2mb,fill_drop,fill_pair``              2,309        0
+``shared_set_evict,page_cross,fill_gaps``      3,021        0
+``flush_sweep,fill_rows``                      6,398        0
+``fill_collide,same_line,kept_line,...``       12,163       0
+``repeat_miss,hot_rebuild``                    5,002        0
+``reset_core,fill_line,fill_paths``            2,387        0
+``reset_apb,replacement,fill_sweep``           10,684       0
+``registers``                                  590          0
+``random``                                     18,067       0
+=============================================  ===========  ===========
+
+The counts are equal at both levels. The four fill-line figures stay at 0
+on the patch.
+
+Weaknesses
+~~~~~~~~~~
+
+- The model's readings of the points above rest on the specification's new
+  text. Where that text was written after a disagreement with the RTL, the
+  RTL's agreement is all that supports it.
+- The two cases left to the responses (a flush hidden behind an open snoop,
+  a ``CTRL`` write in flight) are not reached by any run, so they are not
+  judged. A run that reaches them fails.
+- Gate-level runs of this bench are made only in the release run.
