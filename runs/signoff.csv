@@ -30,7 +30,7 @@ uoc_bank_eco,excepted_endpoints,0
 uoc_bank_eco,exceptions,2
 uoc_bank_eco,hold_slack_ns,0.010021
 uoc_bank_eco,period_ns,1.25
-uoc_bank_eco,power_mw,15.2804
+uoc_bank_eco,power_mw,15.6976
 uoc_bank_eco,setup_slack_ns,0.050598
 uoc_bank_eco,synth_cells,13474
 uoc_bank_eco,timed_endpoints,15094
@@ -69,7 +69,7 @@ uoc_top_eco,exceptions,8
 uoc_top_eco,hold_slack_ns,0.010016
 uoc_top_eco,max_delays_ns,11.25
 uoc_top_eco,period_ns,1.25
-uoc_top_eco,power_mw,73.1014
+uoc_top_eco,power_mw,77.2584
 uoc_top_eco,setup_slack_ns,0.027712
 uoc_top_eco,synth_cells,14958
 uoc_top_eco,timed_endpoints,17002
