@@ -209,7 +209,7 @@ Release 1.1.1 keeps the layouts of release 1.1 and finishes its sign-off. Its ro
      - major
      - The top's frozen table starts from release 1.0's signed-off top netlist and keeps ports, netlist and clock tree, so sign-off compares the final layout's cells and connections with release 1.0's and measures ``cells_added`` (goal 0). The DEF, placement, pins and outline rest on the byte comparison of ``make eco-top-frozen``, which fails on a copy with one cell moved. The pending list is empty.
      - Top ECO sign-off with ``--release``; ``make eco-top-frozen`` and ``eco-top-frozen-case``.
-     - In the release 1.1.1 run (commit c698ccb) the top's ECO sign-off gives SIGNOFF PASS with ``--release`` (31 checks). Its frozen check passes ports, netlist and clock tree with 0 cells added, removed and resized. ``make eco-top-frozen`` finds the DEF and netlist equal to release 1.0's (114,856 components) and refuses the copy with one cell moved.
+     - In the release 1.1.1 run (commit ebb12fd) the top's ECO sign-off gives SIGNOFF PASS with ``--release`` (31 checks). Its frozen check passes ports, netlist and clock tree with 0 cells added, removed and resized. ``make eco-top-frozen`` finds the DEF and netlist equal to release 1.0's (114,856 components) and refuses the copy with one cell moved.
    * - 25
      - The release 1.1 bench judged ``uop_busy`` exactly only under a lookup to the bank in every cycle. A bank that answers a lookup of the filling line with the flag low when the lookups leave gaps, or in a window that a line on two pages keeps open longer, passed every run.
      - major

@@ -13,5 +13,5 @@ Document                                       Contents
 `Integration notes <integration.rst>`_         the hand-off set, clocks, resets, pins, power, scan, the neighbours' duties and flat timing
 `Release 1.0 <release.rst>`_                   what release 1.0 holds, its figures from the release run, and what is open
 `Release 1.1 <release_1_1.rst>`_               the functional ECO of release 1.1, its figures, what it changed against release 1.0, and what is open
-`Release 1.1.1 <release_1_1_1.rst>`_           release 1.1 signed off at both levels, the top's frozen start, the bench's fill-window cases, and what is open
+`Release 1.1.1 <release_1_1_1.rst>`_           release 1.1 signed off at both levels, the top's frozen start, the bench's fill-window check on every response, and what is open
 =============================================  ==============================================================

@@ -508,7 +508,9 @@ Run                                            Judged       Not judged
 =============================================  ===========  ===========
 
 The counts are equal at both levels. The four fill-line figures stay at 0
-on the patch.
+on the patch. On release 1.0's RTL they are 36 (``fill_line_misses``), 37
+(``fill_gap_misses``), 51 (``fill_rows_misses``, 54 with the bench of the
+section above) and 2,124 (``fill_after_sweep_misses``).
 
 Weaknesses
 ~~~~~~~~~~

@@ -29,3 +29,5 @@ uoc_bank_release_1_1_cae08ae,uoc_bank,8_2_eco,0.0506,0,0.0100,0,0,20523
 uoc_top_release_1_1_cae08ae,uoc_top,8_2_eco,0.0277,0,0.0100,0,0,110795
 uoc_bank_release_1_1_1_c698ccb,uoc_bank,8_2_eco,0.0506,0,0.0100,0,0,20523
 uoc_top_release_1_1_1_c698ccb,uoc_top,8_2_eco,0.0277,0,0.0100,0,0,110795
+uoc_bank_release_1_1_1_ebb12fd,uoc_bank,8_2_eco,0.0506,0,0.0100,0,0,20523
+uoc_top_release_1_1_1_ebb12fd,uoc_top,8_2_eco,0.0277,0,0.0100,0,0,110795
