@@ -4,19 +4,25 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 LEVELS := uoc_bank uoc_top
-SIGNOFF_OUT := build/signoff
+
+# release 1.x in build, or a speed grade in a tree of its own (GRADE=938, flow/grade.mk)
+include flow/grade.mk
+SIGNOFF_OUT := $(FLOW_BUILD)/signoff
 
 # SRAM views for sign-off, made below
 MACRO_POWER_NAMES := fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
-MACRO_POWER_LIBS := $(addprefix build/macros/,$(addsuffix .lib,$(MACRO_POWER_NAMES)))
+MACRO_POWER_LIBS := $(addprefix $(FLOW_BUILD)/macros/,$(addsuffix .lib,$(MACRO_POWER_NAMES)))
 
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+ifeq ($(GRADE),)
 -include flow/eco.mk
 -include flow/eco_top.mk
+endif
+-include flow/grade_938.mk
 -include model/protocol/model.mk
 
 .PHONY: help ci early bench-signoff signoff
@@ -32,7 +38,7 @@ help:
 
 # Sign-off reads the SRAMs through copies of their views whose placeholder energies are zero,
 # so that power and drop rest on the specified macro power alone (power.macro_mw).
-build/macros/%.lib: flow/macro_power.py
+$(FLOW_BUILD)/macros/%.lib: flow/macro_power.py
 	python3 flow/macro_power.py $(FLOW_LIB_DIR)/$*.lib $@
 
 .PHONY: macro-views
@@ -65,17 +71,23 @@ ci-early-uoc_top: $(MACRO_POWER_LIBS)
 	$(MAKE) --no-print-directory uoc_top-synth BLOCK_VIEWS_uoc_top=
 	signoff run signoff/uoc_top.toml --early build/uoc_top/1_synth.v --out $(SIGNOFF_OUT)/uoc_top.early
 
-# release 1.1's patched sources at both levels: lock, design and bench (coverage and mutants run in make eco-signoff)
-# The two levels run side by side, since the patched bench takes two minutes to build.
-ci-eco-sources: eco-sources $(MACRO_POWER_LIBS)
-	@pids=; for level in uoc_bank_eco uoc_top_eco; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j 4 --out $(ECO_BUILD)/signoff/$$level.sources \
-	    > $(ECO_BUILD)/$$level.sources.log 2>&1 & pids="$$pids $$!"; \
+# Lock, design and bench of two configurations ($(1)) side by side, with their runs and logs in $(2), since
+# the patched bench takes two minutes to build
+define sources_pair
+	@pids=; for config in $(1); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench -j 4 --out $(2)/signoff/$$config.sources \
+	    > $(2)/$$config.sources.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -n 4 $(ECO_BUILD)/uoc_bank_eco.sources.log $(ECO_BUILD)/uoc_top_eco.sources.log; \
-	grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/uoc_bank_eco.sources.log && grep -q '^SIGNOFF PARTIAL' $(ECO_BUILD)/uoc_top_eco.sources.log \
-	  && test $$status -eq 0
+	for config in $(1); do \
+	  tail -n 4 $(2)/$$config.sources.log; grep -q '^SIGNOFF PARTIAL' $(2)/$$config.sources.log || status=1; \
+	done; \
+	test $$status -eq 0
+endef
+
+# release 1.1's patched sources at both levels (coverage and mutants run in make eco-signoff)
+ci-eco-sources: eco-sources $(MACRO_POWER_LIBS)
+	$(call sources_pair,uoc_bank_eco uoc_top_eco,$(ECO_BUILD))
 
 # Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
 # The bank signs off first, since the top's levels check and the ECO's report read its run. Release 1.0's top

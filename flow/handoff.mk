@@ -52,10 +52,13 @@ HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(level),.odb .def .gds .
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner).sdc)) $(level).vt_mix.txt) \
   cell_list.py cells.txt
 
+# A speed grade adds files of its own to the set, such as its spare lists.
+HANDOFF_EXTRA ?=
+
 HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(LEVEL_BUILD)/$(level)/$(SIGNOFF_STAGE),.odb .def .gds .v .spef) \
   $(call handoff_views,$(level)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level).$(mode).$(corner).sdc))) \
-  $(CELL_LIST)
+  $(CELL_LIST) $(HANDOFF_EXTRA)
 
 # make handoff writes build/handoff afresh. For each level (uoc_top, uoc_bank) it holds the database and DEF, the
 # GDS (the top with the banks merged), the netlist, the parasitics, the LEF, the Liberty at SS, TT and FF, the
@@ -79,9 +82,10 @@ handoff: $(HANDOFF_INPUTS)
 	  python3 flow/checks/vt_mix.py $(HANDOFF_DIR)/$$level.v --lef $(HANDOFF_VT_LEFS) > $(HANDOFF_DIR)/$$level.vt_mix.txt \
 	    || { cat $(HANDOFF_DIR)/$$level.vt_mix.txt; exit 1; }; \
 	done
-	@cp flow/cell_list.py $(CELL_LIST) $(HANDOFF_DIR)/
+	@cp flow/cell_list.py $(CELL_LIST) $(HANDOFF_EXTRA) $(HANDOFF_DIR)/
 	$(MAKE) --no-print-directory handoff-check-sdc
-	@python3 flow/handoff/manifest.py --stage $(SIGNOFF_STAGE) --out $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR) $(HANDOFF_FILES)
+	@python3 flow/handoff/manifest.py --stage $(SIGNOFF_STAGE) --out $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR) $(HANDOFF_FILES) \
+	  $(notdir $(HANDOFF_EXTRA))
 
 # each hand-off SDC on the hand-off netlist, Liberty and parasitics, in a timing session of its own
 define handoff_check_sdc

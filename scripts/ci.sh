@@ -6,10 +6,13 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# The two levels' source checks (mutants are most of CI's time) run side by side, the rest in turn.
+# The source checks of both levels and both grades (mutants and bench builds are most of CI's time) run side by
+# side, the rest in turn.
 parallel=(
   "sources-bank:bench-signoff-uoc_bank"
   "sources-top:bench-signoff-uoc_top"
+  "eco-sources:ci-eco-sources"
+  "sources-938:ci-938-sources"
 )
 steps=(
   "cell-list-cases:check-cases"
@@ -20,7 +23,7 @@ steps=(
   "bank-targets:ci-targets-uoc_bank"
   "bank-early:ci-early-uoc_bank"
   "top-early:ci-early-uoc_top"
-  "eco-sources:ci-eco-sources"
+  "bank-placed-938:ci-938-place"
 )
 
 passed=0

@@ -4,6 +4,10 @@ set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 source flow/$level/settings.tcl
+# A speed grade changes some of the level's settings in a file of its own.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/$level/settings_$::env(FLOW_GRADE).tcl
+}
 
 # Liberty by corner; a block's timing views are written one corner a session
 set corners {slow fast}
