@@ -15,6 +15,7 @@ FLOW_RTL = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 CHECK_RTL = $(FLOW_RTL)
 SIGNOFF_RUN_uoc_bank := $(FLOW_BUILD)/signoff/uoc_bank_938
 SIGNOFF_RUN_uoc_top := $(FLOW_BUILD)/signoff/uoc_top_938
+HANDOFF_EXTRA := $(FLOW_BUILD)/checks/spares_uoc_bank.txt $(FLOW_BUILD)/checks/spares_uoc_top.txt
 else
 $(error GRADE is empty for release 1.x, or 938)
 endif

@@ -24,6 +24,8 @@ ci-938-place:
 
 ifeq ($(GRADE),938)
 
+include flow/spares.mk
+
 # release 1.1's sources: release 1.0's with the ECO's patches, in the grade's own tree
 GRADE_PATCHES := $(sort $(wildcard eco/uop_busy_fill_line/*.patch))
 GRADE_SOURCE_FILES := $(sort $(shell find rtl tb model -type f))
@@ -80,7 +82,8 @@ check-pins-case: $(FLOW_BUILD)/uoc_top/uoc_top.lef
 	@echo "check-pins-case: refused, as it must be"
 
 # the project's checks on the grade's layouts, after both sign-off runs
-GRADE_CHECKS := $(LAYOUT_CHECKS) eco-eq-case-uoc_bank eco-eq-case-uoc_top check-pins-uoc_top check-pins-case
+GRADE_CHECKS := $(LAYOUT_CHECKS) eco-eq-case-uoc_bank eco-eq-case-uoc_top check-pins-uoc_top check-pins-case \
+  check-spares-uoc_bank check-spares-uoc_top check-spares-case
 grade-checks: $(GRADE_CHECKS)
 
 # Both levels from the sources to GDS and views, release 1.x's top abstract beside them, then sign-off of
