@@ -330,13 +330,15 @@ set scan_en_net [$scan_en_port getNet]
 
 # Inputs hang on tie cells of their own cluster, a few pins to each. The
 # cells and tie nets are marked dont_touch, because repair removes unloaded
-# cells, merges ties and gives every tie load a new tie cell otherwise.
+# cells, merges ties and gives every tie load a new tie cell otherwise. A tie
+# net takes a name of its own, since sign-off's extraction finds no wires on a
+# net named as an instance is.
 proc tie_pins {cluster pins cx cy} {
   global block db spare_tie spare_tie_loads tie_net tie_loads tie_index
   foreach pin $pins {
     if {$tie_loads == 0 || $tie_loads >= $spare_tie_loads} {
       set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${cluster}_tie_$tie_index]
-      set tie_net [odb::dbNet_create $block spare_${cluster}_tie_$tie_index]
+      set tie_net [odb::dbNet_create $block spare_${cluster}_low_$tie_index]
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $tie_net
@@ -388,7 +390,7 @@ foreach cluster $clusters {
     }
   }
   for {set i 0} {$i < $tie_index} {incr i} {
-    [$block findNet spare_${label}_tie_$i] setDoNotTouch 1
+    [$block findNet spare_${label}_low_$i] setDoNotTouch 1
   }
   puts [format "spares: cluster %-7s at (%.1f, %.1f), %d gates, one flop, %d ties" \
     $label [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $gates_per_cluster $tie_index]
