@@ -22,6 +22,12 @@ ci-938-sources:
 ci-938-place:
 	$(GRADE_938) uoc_bank-check-global uoc_bank-eq-global
 
+# release 1.x's top signal pins, which the grade's top places as they are
+.PHONY: uoc_top-pin-list
+uoc_top-pin-list:
+	$(MAKE) --no-print-directory GRADE= build/uoc_top/2_floorplan.def
+	python3 flow/uoc_top/pin_list.py build/uoc_top/2_floorplan.def flow/uoc_top/pins_release_1.txt
+
 ifeq ($(GRADE),938)
 
 include flow/spares.mk

@@ -1,5 +1,35 @@
 # Top pins: fetch, clock and reset north, micro-ops and build south, snoop and APB east, scan west
 
+# A speed grade takes release 1.x's pin shapes as they are, from the list that
+# flow/uoc_top/pin_list.py wrote, so that the chip floorplan takes either grade.
+if {[info exists pin_list]} {
+  set block [ord::get_db_block]
+  set list_file [open $pin_list]
+  set placed 0
+  foreach line [split [read $list_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [llength [$port getBPins]]} {
+      error "pins: $name of $pin_list is no port, or one that is placed already"
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus PLACED
+    incr placed
+  }
+  close $list_file
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && ![llength [$port getBPins]]} {
+      error "pins: [$port getName] is not in $pin_list"
+    }
+  }
+  puts "pins: $placed placed from $pin_list"
+  return
+}
+
 set spine_pin_left [expr {$spine_left + 1.0}]
 set spine_pin_right [expr {$spine_right - 1.0}]
 
