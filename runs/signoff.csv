@@ -15,6 +15,26 @@ uoc_bank,setup_slack_ns,0.050603
 uoc_bank,synth_cells,13385
 uoc_bank,timed_endpoints,15094
 uoc_bank,wire_length_um,206799
+uoc_bank_938,bench_fill_after_sweep_misses,0
+uoc_bank_938,bench_fill_gap_misses,0
+uoc_bank_938,bench_fill_line_misses,0
+uoc_bank_938,bench_fill_rows_misses,0
+uoc_bank_938,bench_lookup_latency,7
+uoc_bank_938,bench_slots_per_line,8
+uoc_bank_938,bench_snoop_ack_latency,7
+uoc_bank_938,bench_uops_per_cycle,8
+uoc_bank_938,cell_area_um2,2752.94
+uoc_bank_938,core_area_um2,20211.4
+uoc_bank_938,die_area_um2,20522.8
+uoc_bank_938,excepted_endpoints,0
+uoc_bank_938,exceptions,2
+uoc_bank_938,hold_slack_ns,0.010076
+uoc_bank_938,period_ns,1.0666
+uoc_bank_938,power_mw,18.3747
+uoc_bank_938,setup_slack_ns,0.042687
+uoc_bank_938,synth_cells,13876
+uoc_bank_938,timed_endpoints,15140
+uoc_bank_938,wire_length_um,217057
 uoc_bank_eco,bench_fill_after_sweep_misses,0
 uoc_bank_eco,bench_fill_gap_misses,0
 uoc_bank_eco,bench_fill_line_misses,0
@@ -53,6 +73,28 @@ uoc_top,synth_cells,14958
 uoc_top,timed_endpoints,17002
 uoc_top,uops_per_slot,1
 uoc_top,wire_length_um,593128
+uoc_top_938,bench_fill_after_sweep_misses,0
+uoc_top_938,bench_fill_gap_misses,0
+uoc_top_938,bench_fill_line_misses,0
+uoc_top_938,bench_fill_rows_misses,0
+uoc_top_938,bench_lookup_latency,7
+uoc_top_938,bench_slots_per_line,8
+uoc_top_938,bench_snoop_ack_latency,7
+uoc_top_938,bench_uops_per_cycle,8
+uoc_top_938,cell_area_um2,3134.44
+uoc_top_938,core_area_um2,110061
+uoc_top_938,die_area_um2,110795
+uoc_top_938,excepted_endpoints,300
+uoc_top_938,exceptions,10
+uoc_top_938,hold_slack_ns,0.009668
+uoc_top_938,max_delays_ns,16.0666
+uoc_top_938,period_ns,1.0666
+uoc_top_938,power_mw,90.311
+uoc_top_938,setup_slack_ns,0.040394
+uoc_top_938,synth_cells,15237
+uoc_top_938,timed_endpoints,17070
+uoc_top_938,uops_per_slot,1
+uoc_top_938,wire_length_um,602354
 uoc_top_eco,bench_fill_after_sweep_misses,0
 uoc_top_eco,bench_fill_gap_misses,0
 uoc_top_eco,bench_fill_line_misses,0
