@@ -72,7 +72,8 @@ layouts: uoc_bank-eco uoc_bank-views uoc_top-eco uoc_top-views
 RELEASE_1_TOP_LEF := build/uoc_top/uoc_top.lef
 .PHONY: release-1-views check-pins-uoc_top check-pins-case
 release-1-views:
-	$(MAKE) --no-print-directory GRADE= uoc_top-views eco-start-check
+	$(MAKE) --no-print-directory GRADE= uoc_top-views
+	$(MAKE) --no-print-directory GRADE= eco-start-check
 
 check-pins-uoc_top: $(FLOW_BUILD)/uoc_top/uoc_top.lef
 	@test -s $(RELEASE_1_TOP_LEF) || { echo "pins: no $(RELEASE_1_TOP_LEF), make release-1-views first"; exit 1; }
