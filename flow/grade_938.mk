@@ -57,6 +57,9 @@ $(GRADE_FAULTS):
 	@mkdir -p $(@D)
 	sed 's#build/eco/src/#$(GRADE_SRC)/#g' $< > $@
 
+# sign-off plants these faults, so its runs need them
+signoff-uoc_bank_938 signoff-uoc_top_938: $(GRADE_FAULTS)
+
 .PHONY: grade-sources layouts grade-signoff grade-checks grade-ci-sources
 grade-sources: $(GRADE_SRC_FILES) $(GRADE_FAULTS)
 
