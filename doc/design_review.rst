@@ -223,6 +223,46 @@ Release 1.1.1 keeps the layouts of release 1.1 and finishes its sign-off. Its ro
      - All twelve runs, at both levels.
      - Failed on release 1.0's RTL in 10 of 12 runs, each on a miss of a filling line with the flag low (run record "Release 1.1 bench"). Pass on the patch at both levels with every response judged (about 74,000 a level, none left out), gate-level runs in the release run included.
 
+Release 2.0 review
+------------------
+
+Release 2.0 adds a speed grade at 937.5 MHz (Specification, "937.5 MHz speed grade"). Its plan was reviewed against the requirements, the plan's section on the grade and the released design, with the budgets recomputed from the released runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 25 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - 27
+     - A spare flop with its clock tied stops scan stitching, or leaves an unclocked register for sign-off and an unconstrained endpoint for CI; on the tree but off the chains it breaks full scan. A later ECO that clocks a tied spare adds a sink to the frozen tree. The kit has no 2:1 mux cell, so a mix that names one can't be drawn.
+     - major
+     - Each cluster's spare flop is an SDFH scan flop on the ungated core clock, placed before the stitch, which puts it on a chain with its D input tied low. AO22 stands for the mux. Chains stay within 600 flops.
+     - The stitch and ``make check-scan-uoc_bank``, ``check-scan-uoc_top`` (shift through every chain), CI's constraint checks at global placement, and sign-off's ``constrained`` and ``structure``.
+     - Bank: 23 spare flops on 6 chains of at most 488 flops; top: 34 on 32 chains of at most 375. Scan shift passes through every chain; CI's checks and sign-off's ``constrained`` and ``structure`` pass at both levels (run record "937.5 MHz grade: trial placement and first passes").
+   * - 28
+     - A pool of 1% spread evenly gives a bank about 30 spare inverters and one or two clusters near the compare stage, while release 1.1's change took 124 inverters there and needed equality compares, which cost two gates each without XNOR2.
+     - major
+     - About 3% of each level's logic cells, half of them inverters, with XNOR2 and XOR2, in clusters denser beside the control logic: the bank's tag compare and fill, the top's builder and sequencer, and two at the APB registers, which stand apart on the east channel.
+     - ``make check-spares-uoc_bank`` and ``check-spares-uoc_top`` list every spare and measure the pool's reach from each unit and region; ``check-spares-case`` must refuse the bank with its spares taken out.
+     - Bank: 575 spares (2.77% of 20,748 logic cells, 276 inverters) within 33.5 um of 90% of every unit's cells; top: 850 (3.26%, 408 inverters) within 38.0 um. The case is refused ("no spare cells among 20748 logic cells"). The spare lists are in the hand-off set.
+   * - 29
+     - Scaled with the clock, release 1.1.1's top drop of 1.21% becomes about 1.42%, and SLVT leakage (about a hundred times RVT's) with the upsizing of closure can reach the 1.5% at the top, while a bank sits near 0.5% of its 1.0%.
+     - major
+     - The 2.5% is shared out as 0.8% in a bank and 1.7% at the top. SLVT only where repair needs it. The drop is measured at the first full pass and at sign-off.
+     - IR drop in sign-off at both levels, with the scaled SRAM power, and the Vt mix and leakage in the run records.
+     - Bank 0.63% at the first full pass and 0.45% with the spares, against 0.8%; top 1.41% against 1.7%, where the four banks and the top's SRAMs draw 82.3 mW of the workload's 90.3 mW. SLVT is 4.7% of the bank's instances and 13.6% of the top's, and leakage 0.79 mW and 1.34 mW (sign-off runs of the grade, run record "937.5 MHz grade: trial placement and first passes").
+   * - 30
+     - Scaling the snoop budget with the period hands the L2 580 ps for a path that is mostly wire to the far L2. With 500 ps of wire and 180 ps of logic at 800 MHz, the L2 side needs about 655 ps at 937.5 MHz and fails at integration by 75 ps, though both sides sign off.
+     - major
+     - The snoop ports keep 680 ps, which leaves the block about 346 ps from the east pins to the spine's snoop register and back. The fetch, build and micro-op budgets keep their share of the period.
+     - The placed and signed-off timing of the snoop ports at 680 ps; the integration notes give every budget of the grade.
+     - Placed: snoop inputs +237.0 ps, outputs +183.9 ps; after the ECO stage, on sign-off's extraction, +88.4 ps and +75.5 ps. The top's sign-off passes its port budgets at 680 ps.
+
 Cases found sound
 -----------------
 

@@ -177,3 +177,47 @@ Sign-off times each level on its own, the top with the bank's timing model. The 
 6. Take the clock arrival at every edge-triggered register on ``clk`` in both levels, clock gates and SRAMs excepted, as the middle of its early and late arrival. The latest is the insertion delay, and the latest less the earliest is the skew.
 
 The check passes when both slacks are at least 0 and the insertion delay and skew are within 595 ps and 100 ps. Its figures for commit 6d443af stand in the README under "Targets and results". Flat timing gives the design its thinnest setup margin, because it sees the bank registers at their routed clock arrival rather than through the bank's timing model.
+
+937.5 MHz speed grade
+---------------------
+
+Release 2.0 adds a speed grade at 937.5 MHz for the performance variant of the core (Specification, "937.5 MHz speed grade"). It has release 1.1's function, and every port behaves as in release 1.1, cycle for cycle. The outline, the bank placements, the top's signal pin shapes and the die area are release 1.x's, so the chip floorplan takes either grade, and the grade's checks compare the top's signal pins and size with release 1.x's abstract. The top's grid and its M9 pins are release 1.x's (see Power). Inside the bank, the grid leaves out the 33 M4 vias whose pads stood too close to the signal pins of the first data macro. The files of a hand-off set keep their names in both grades, so a set is known by its folder and its manifest.
+
+``clk`` has a period of 1,066.6 ps in mode ``func`` (937.5 MHz, rounded down) and 10 ns in mode ``shift``. ``apb_clk``, the uncertainties and the limits of 595 ps insertion delay and 100 ps skew through both levels are as in Clocks, so the predictor's and the decoders' trees must bring their port registers into the block's window as before.
+
+Budgets
+~~~~~~~
+
+The budgets count from the mean clock arrival at the port registers, with the same driving cell, load and minimum external delay of 0 ps as in release 1.x, and mode ``shift`` keeps the functional figures. The predictor's and the decoders' budgets keep their share of the period. The snoop budget stays 680 ps, because most of the L2's path is wire, and the block's own side of it shrinks to 346.6 ps. The bounds on ``rst_n`` and on the crossings are one core period of the grade.
+
+====================================================  =========  ===========  =======================
+Ports and paths                                       Direction  Release 1.x  Speed grade
+====================================================  =========  ===========  =======================
+``fetch_*``                                           input      560 ps       477.8 ps (44.8%)
+``build_*``                                           input      625 ps       533.3 ps (50.0%)
+``uop_*``                                             output     500 ps       426.6 ps (40.0%)
+``snoop_valid``, ``snoop_kind``, ``snoop_ppn``        input      680 ps       680 ps
+``snoop_ready``, ``snoop_ack``                        output     680 ps       680 ps
+``apb_*`` except ``apb_clk``                          both       4 ns         4 ns
+``scan_in``, ``scan_out``                             both       500 ps       500 ps
+``rst_n`` to its synchroniser                         input      1,250 ps     1,066.6 ps
+``apb_rst_n`` to its synchroniser                     input      10 ns        10 ns
+paths between ``clk`` and ``apb_clk``, either way     crossing   1,250 ps     1,066.6 ps
+scan ports to and from the APB domain's chain         crossing   1,250 ps     5 ns
+====================================================  =========  ===========  =======================
+
+The last four rows are maximum delays with the clock latency ignored. The APB domain's chain takes its scan input from a port timed against ``clk`` and gives its output to one. Those paths carry data only while shifting, when the tester drives both clocks at 100 MHz, so the grade bounds them by half the shift period. At 1,066.6 ps the core's bound left the path from ``scan_in[31]`` 57 ps short, since the port's 500 ps budget counts from the mean clock arrival of about 510 ps. The reset bounds cover the wire to the first stage of the synchroniser (see Resets), and the crossing bound covers the wire and gate delay of every path between the two domains, so that the data that the APB handshake holds settles before its synchronised request. For example, the predictor's outputs must arrive within 477.8 ps of the clock, and the decoders have 426.6 ps from the ``uop_`` pins to their registers.
+
+IR drop
+~~~~~~~
+
+The static IR-drop limit of 2.5% per rail is shared out as 0.8% in a bank and 1.7% at the top, against 1.0% and 1.5% in release 1.x. The top takes more because its drop grows with the clock and with the SLVT cells and upsizing of closure, while a bank's stays near 0.5% (Specification, "937.5 MHz speed grade"). The drop is measured from the block's M9 pins, as before, so the chip's own drop up to them is the chip's to budget. The analysis uses the specified SRAM power scaled to 937.5 MHz, so every drop figure of the grade is an estimate.
+
+The grade uses SLVT combinational cells, at most 35% of the instances, so its ``LEVEL.vt_mix.txt`` shows an SLVT share and its leakage is higher than release 1.x's.
+
+Building the grade and its hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade builds in its own tree, ``build/g938``, from release 1.1's sources, which make assembles there from release 1.0's files and the ECO's patches. ``make signoff-938`` builds both levels to GDS and views, builds release 1.x's top abstract in ``build`` with release 1.x's own settings for the pin comparison, signs off ``uoc_bank_938`` and then ``uoc_top_938``, and runs the project's checks on the grade's layouts. ``make handoff-938`` then writes the grade's set into ``build/g938/handoff``, from the stage that its sign-off reads (``build/g938/LEVEL/6_1_eco.*``), with the same files, manifest and checks as the set under Hand-off set. Release 1.x's set stays with ``make handoff`` in ``build/handoff``, and release 1.1's with ``make eco-handoff`` in ``build/eco/handoff``. As for release 1.x, ``make signoff-938`` must pass on a commit before its hand-off set is used.
+
+The grade's set also holds the spare lists, ``spares_uoc_bank.txt`` and ``spares_uoc_top.txt``, which give every spare cell with its master and place. A later metal-only ECO on the integrated block draws its cells from them. The spares are counted in each level's cells and Vt mix, and each spare flop is clocked from the tree and sits on a scan chain, so the chains shift as described in Scan. Every chain stays within 600 flops.

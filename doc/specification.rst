@@ -497,6 +497,81 @@ total                                12.6 mW          6.4 mW
 
 The top takes the larger share because the current of all four banks, 50.4 mW of macros alone, flows through its M9, M8 and M7 grid, while a bank's own grid is only about 165 um across.
 
+937.5 MHz speed grade
+---------------------
+
+The performance variant of the core runs its clock 1:1 with the LPDDR5X-7500 memory clock, at 937.5 MHz and the same SS corner. Release 2.0 closes the cache for it as a second speed grade beside the 800 MHz product of release 1.x, which stays as it is and can still be built. The constraints give the period as 1,066.6 ps, which is 1/937.5 MHz rounded down.
+
+The speed grade has release 1.1's function and RTL, that is release 1.0's sources with the ``uop_busy`` patch (see Misses and uop_busy). No stage is added or removed, so a lookup is still answered in cycle 7 and a one-page snoop acknowledged in cycle 7, and every port behaves as in release 1.1, cycle for cycle. The outlines, the bank placements and orientations, the top's signal pin shapes and the die areas are release 1.x's, so the chip floorplan takes either grade. The grade has its own constraints, because release 1.x's hold the 1.25 ns period, the bank boundary split and the reset and crossing bounds, and its own sign-off configurations, ``uoc_bank_938`` and ``uoc_top_938``. From synthesis on it is a new implementation, not an ECO. The pin placer places the top's pins by the netlist that it connects, and the grade's top netlist moved 1,360 of the 1,397 signal pins, so the grade's top places them from a list written from release 1.x's floorplan (``flow/uoc_top/pins_release_1.txt``), and a check compares its abstract with release 1.x's. Synthesis, floorplan, scan, clock tree and routing are run again at the new clock, and inside the outlines the logic strips, the macro channels and the bank's pin order may change where a placed report asks for it. Modules, instances, clocks, modes, port prefixes and testbench figures keep their names.
+
+Port budgets at 1,066.6 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The predictor abuts the north edge and the decoders the south edge. Both close at the same clock, and their budgets are mostly logic, so the fetch, build and micro-op budgets keep their share of the period: 44.8%, 50.0% and 40.0%, as 560, 625 and 500 ps are of 1,250 ps. The fetch budget, for example, becomes 0.448 x 1,066.6 ps = 477.8 ps, which leaves 1,066.6 - 477.8 - 40 = 548.8 ps inside the block. The build budget is 0.500 x 1,066.6 = 533.3 ps and the micro-op budget 0.400 x 1,066.6 = 426.6 ps.
+
+The snoop budget is mostly the wire to the far L2, which does not get shorter with the clock, so it stays 680 ps. Scaled with the period it would leave the L2 only 580 ps for that wire and its logic. The block then has 1,066.6 - 680 - 40 = 346.6 ps from the east pins to the spine's snoop register, and as much from its acknowledge register back to the pins.
+
+The APB clock does not change, so the APB ports keep 4 ns, and scan shift keeps its 10 ns period. The APB domain's chain takes its scan input from a port timed against the core clock, and at 1,066.6 ps the core-to-APB bound of one period left that path 57 ps short, because the port's 500 ps count from the mean clock arrival of about 510 ps. The path carries data only while shifting at 100 MHz, so the grade bounds the scan ports' paths to and from the APB domain by half the shift period. Jitter does not scale with the clock, so the uncertainties stay as they are: 40 ps for core setup, 300 ps for APB setup and 8 ps for hold. The clock tree keeps its limits of 595 ps insertion delay and 100 ps skew through both levels. The table gives the outside budget and the time left inside, as in Port budgets under Sizes and margins, in ps.
+
+=====================  ==========  ===========  ===========  =============  =============
+Interface              Direction   1.x outside  1.x inside   Grade outside  Grade inside
+=====================  ==========  ===========  ===========  =============  =============
+``fetch_``             input       560          650          477.8          548.8
+``build_``             input       625          585          533.3          493.3
+``uop_``               output      500          710          426.6          600.0
+``snoop_``             input       680          530          680            346.6
+``snoop_``             output      680          530          680            346.6
+``apb_``               both        4,000        5,700        4,000          5,700
+=====================  ==========  ===========  ===========  =============  =============
+
+Bank boundary
+~~~~~~~~~~~~~
+
+As a first estimate the bank boundary split is scaled with the period (x 0.853), from 0.80 and 0.95 ns to 0.68 and 0.81 ns. The top then keeps 680 ps from its registers to a bank input register and 810 ps from a bank output register through the return mux to its output register, and the bank keeps 346.6 ps behind its input pins and 216.6 ps before its output pins, against 410 and 260 ps in release 1.x. In release 1.1 the bank's worst output path kept +52.4 ps at SS (``u_fill.tag_wdata[200]`` to ``scan_out[3]``, run record "Release 1.1 run"). With the same delays it would keep about 9 ps, and every input path loses 63.4 ps, so the split is set again from the first placed timing of both levels. At the first placement the bank's input paths kept 252.7 ps of their 346.6 ps and its output paths 99.7 ps of their 216.6 ps, while the top's paths into the banks and out of them, timed against the banks' views, kept 643.3 ps and 536.5 ps (run record "937.5 MHz grade: trial placement and first passes"). Neither side needs time from the other, so the split stays at 0.68 and 0.81 ns.
+
+================================  ==================  ==================
+Path (ps)                         Release 1.x,        First estimate,
+                                  top and bank        top and bank
+================================  ==================  ==================
+top register to bank register     800 and 410         680 and 346.6
+bank register to top register     950 and 260         810 and 216.6
+================================  ==================  ==================
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The SRAM power estimates of the requirements are for 800 MHz and scale with the clock, by 937.5 / 800 = 1.172. Scaled alone, release 1.1.1's top drop of 1.21% (``uoc_top_eco``, run record "Release 1.1.1 run") becomes about 1.42%, and the SLVT cells and the upsizing that closure adds can take it to the top's 1.5% of release 1.x. A bank's 0.38% becomes about 0.45%, so a bank stays near 0.5% of its 1.0%. The 2.5% per rail is therefore shared out again for the speed grade, with 0.8% in a bank and 1.7% at the top. The drop is measured at the first placement, and the top's supply straps may change inside the outline if it needs them.
+
+===========  ==========  ===========  ===============  ===============
+Macro        800 MHz     937.5 MHz    Per bank         Top
+===========  ==========  ===========  ===============  ===============
+256x128      2.2 mW      2.58 mW      5 (12.90 mW)
+64x256       1.6 mW      1.88 mW      1 (1.88 mW)
+64x64        0.7 mW      0.82 mW                       8 (6.56 mW)
+64x28        0.4 mW      0.47 mW                       2 (0.94 mW)
+total                                 14.78 mW         7.50 mW
+===========  ==========  ===========  ===============  ===============
+
+The four banks draw 59.12 mW of macro power through the top's grid, against 50.4 mW at 800 MHz. As in Power, these figures rest on the per-macro estimates and are estimates.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Release 1.x uses RVT and LVT cells only. The approved list also allows SLVT cells, but only combinational ones, so flops, latches and clock gates stay RVT or LVT. The speed grade's means of closure come in order of cost: SLVT on the critical paths, then sizing and buffering, then the floorplan inside the same outlines, and last the bank boundary split. SLVT cells must be at most 35% of the instances at each level and over the whole design, with the four banks counted. An SLVT cell leaks about a hundred times as much as its RVT twin, and the top's drop has little room, so SLVT is used only where a path needs it. The run records give the Vt mix, the leakage and the power. SLVT cells sit on their own implant, so the grade's fill step also has SLVT filler and decap cells for the rows beside them.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 is the first layout that a later metal-only ECO will start from, so both levels carry spare cells. We size the pool from the one change that this block has needed so far. Release 1.1 added 202 cells beside the bank's compare-stage registers, about 80 gates and 124 inverters on register outputs (the scan flops have only an inverting output), and its logic was equality compares (release note "Release 1.1"). A pool for a change of that kind needs many inverters, XNOR and XOR gates, and enough cells close to the control logic.
+
+- The pool is about 3% of each level's logic cells: 575 spares in 23 clusters in a bank and 850 in 34 clusters at the top. It is sized at global placement from the cells placed then and the growth that repair, buffering and the clock tree add later (a quarter more in a bank, half as many again at the top).
+- The cells stand in clusters spread over the standard-cell area, denser beside the control logic: the compare stage and the fill in a bank (11 of its 23 clusters), the builder and the sequencer at the top (11 of 34). The APB registers stand apart on the east channel and get two clusters of their own.
+- About half of the pool is inverters. The rest are buffers, NAND2, NOR2, XNOR2, XOR2, AOI21, OAI21 and AO22, all from the approved list. AO22 stands in for a 2:1 mux, which the kit does not have.
+- Gate inputs are tied and outputs left open.
+- Each cluster holds one scan flop, clocked from the tree and stitched into a chain with its D input tied. A later ECO that uses it then adds no sink to the tree and leaves full scan as it is, while a tied clock would leave an unclocked register. Every chain stays within 600 flops with the spare flops in it.
+
+The spares are placed after global placement, before the chains are stitched. They are counted in each level's cell and Vt figures, and the hand-off set lists every spare with its master and place (Integration notes, "937.5 MHz speed grade").
+
 Sizes and margins
 -----------------
 
