@@ -249,7 +249,7 @@ Release 2.0 adds a speed grade at 937.5 MHz (Specification, "937.5 MHz speed gra
      - major
      - About 3% of each level's logic cells, half of them inverters, with XNOR2 and XOR2, in clusters denser beside the control logic: the bank's tag compare and fill, the top's builder and sequencer, and two at the APB registers, which stand apart on the east channel.
      - ``make check-spares-uoc_bank`` and ``check-spares-uoc_top`` list every spare and measure the pool's reach from each unit and region; ``check-spares-case`` must refuse the bank with its spares taken out.
-     - Bank: 575 spares (2.77% of 20,748 logic cells, 276 inverters) within 33.5 um of 90% of every unit's cells; top: 850 (3.26%, 408 inverters) within 38.0 um. The case is refused ("no spare cells among 20748 logic cells"). The spare lists are in the hand-off set.
+     - Bank: 575 spares (2.77% of 20,748 logic cells, 276 inverters) within 33.5 um of 90% of every unit's cells; top: 850 (3.37% of 25,243, 408 inverters) within 37.1 um (release run of commit 02ddd53). The case is refused ("no spare cells among 20748 logic cells"). The spare lists are in the hand-off set.
    * - 29
      - Scaled with the clock, release 1.1.1's top drop of 1.21% becomes about 1.42%, and SLVT leakage (about a hundred times RVT's) with the upsizing of closure can reach the 1.5% at the top, while a bank sits near 0.5% of its 1.0%.
      - major

@@ -105,7 +105,7 @@ the bank and +29.9 ps at the top, with hold at +10.0 and +10.5 ps. SLVT was
 13.2% of the top's instances.
 
 Spares, and the faults that sign-off and the checks found
---------------------------------------------------------
+---------------------------------------------------------
 
 The spare cells went in after global placement (commit 01e5181): 575 in 23
 clusters in the bank and 850 in 34 at the top. Four faults followed, each

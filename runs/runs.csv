@@ -34,3 +34,5 @@ uoc_top_release_1_1_1_ebb12fd,uoc_top,8_2_eco,0.0277,0,0.0100,0,0,110795
 uoc_bank_938_pass1,uoc_bank,6_1_eco,0.0434,0,0.0101,0,0,20523
 uoc_bank_938_pass3_27e4c64,uoc_bank,6_1_eco,0.0427,0,0.0101,0,0,20523
 uoc_top_938_pass5_04f0474,uoc_top,6_1_eco,0.0404,0,0.0097,0,2,110795
+uoc_bank_938_release_2_0_02ddd53,uoc_bank,6_1_eco,0.0427,0,0.0101,0,0,20523
+uoc_top_938_release_2_0_02ddd53,uoc_top,6_1_eco,0.0404,0,0.0097,0,0,110795
