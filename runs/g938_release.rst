@@ -188,8 +188,18 @@ found their DEFs and netlists equal to ``eco/release_1_0.sha256``:
 After the hand-off, release 1.x's own checks ran on those rebuilt layouts,
 each level read through sign-off's extraction in place of a whole sign-off
 run (``signoff run signoff/LEVEL.toml --only parasitics``, then ``make
-checks``). That run had not ended when this record was written, so its
-result is not claimed here.
+checks``, 20:22 to 20:42). Every check passed (exit 0): approved cells,
+the Vt mix (0% SLVT), scan shift through 6 and 32 chains, the four-state
+reset from X and from ones, the floorplan and scan targets, the worst paths,
+both ECO equivalence cases refused, and flat timing with release 1.1.1's
+figures to the hundredth of a picosecond:
+
+.. code-block:: text
+
+   flat_timing:   setup slack    24.23 ps
+   flat_timing:   clock insertion 473.45 ps (at most 595) at u_bank2/u_backptr.have_row$_SDFF_PP0_/CLK, late 504.83
+   flat_timing:   clock skew  32.11 ps (at most 100) over 14201 registers, earliest u_line_ctl.u_sequencer.request_ppn[9]$_DFF_P_/CLK
+   flat_timing:   hold slack     10.02 ps
 
 Hand-off
 --------
