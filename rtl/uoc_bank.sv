@@ -68,6 +68,8 @@ module uoc_bank
   logic [COUNT_W-1:0]      answer_count;
   logic [31:0]             answer_start;
   logic                    choose;
+  logic                    pending;
+  logic [ENTRY_W-1:0]      pending_entry;
   logic [WAY_W-1:0]        lru_way;
   logic [WAY_W-1:0]        victim;
   logic [WAYS-1:0]         victim_ways;
@@ -103,6 +105,8 @@ module uoc_bank
     .fill_set     (line_set),
     .fill_row     (tag_wdata),
     .tag_row      (tag_rdata),
+    .fill_pending (pending),
+    .pending_entry(pending_entry),
     .set_valid    (set_valid),
     .compare_set  (compare_set),
     .hit_way      (hit_way),
@@ -176,6 +180,8 @@ module uoc_bank
     .tag_wdata      (tag_wdata),
     .tag_rdata      (tag_rdata),
     .choose         (choose),
+    .pending        (pending),
+    .pending_entry  (pending_entry),
     .set_valid      (set_valid),
     .lru_way        (lru_way),
     .victim         (victim),

@@ -34,6 +34,8 @@ module uoc_bank_fill
 
   // victim choice
   output logic                      choose,
+  output logic                      pending,
+  output logic [ENTRY_W-1:0]        pending_entry,
   input  logic [WAYS-1:0]           set_valid,
   input  logic [WAY_W-1:0]          lru_way,
   output logic [WAY_W-1:0]          victim,
@@ -209,6 +211,11 @@ module uoc_bank_fill
 
   // victim way and merged row
   assign choose = step == PICK_WAY;
+
+  // The victim is cleared and the line not yet valid from the cycle after the choice until the valid
+  // bit is set, which is what the lookup compare sees in these steps.
+  assign pending = step == WRITE_ROW || step == WRITE_DATA || step == WAIT_LINK;
+  assign pending_entry = entry;
 
   // A way with the same entry point and context is reused when a lookup could
   // hit both lines, that is when their directions agree on every branch that

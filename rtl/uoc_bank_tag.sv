@@ -22,6 +22,10 @@ module uoc_bank_tag
   input  logic [WAYS*ENTRY_W-1:0]   fill_row,
   output logic [WAYS*ENTRY_W-1:0]   tag_row,
 
+  // line that a fill has cleared a way for and not yet made valid
+  input  logic                      fill_pending,
+  input  logic [ENTRY_W-1:0]        pending_entry,
+
   // compare
   input  logic [WAYS-1:0]           set_valid,
   output logic [SET_W-1:0]          compare_set,
@@ -45,6 +49,9 @@ module uoc_bank_tag
   logic [1:0]        compare_directions;
   logic [TAG_W-1:0]  compare_tag;
   logic [COUNT_W-1:0] hit_count;
+  logic              pending_first;
+  logic              pending_second;
+  logic              pending_line;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -117,6 +124,14 @@ module uoc_bank_tag
     end
   end
 
+  // A lookup of the line that a fill is writing misses until the fill sets the valid bit, and is
+  // answered busy. Only registers feed this term, so it stays off the tag-to-data-address path. The
+  // fill has cleared every valid way that such a lookup could hit, so the term never marks a hit.
+  assign pending_first = !(pending_entry[10] | pending_entry[9]) | (pending_entry[11] == compare_directions[0]);
+  assign pending_second = !pending_entry[10] | (pending_entry[12] == compare_directions[1]);
+  assign pending_line = fill_pending & (fill_set == compare_set) & (pending_entry[63:25] == compare_tag)
+                      & (pending_entry[24:13] == compare_context) & pending_first & pending_second;
+
   // Checks start once the reset has been seen for four cycles, since the state is arbitrary before it.
   bit [2:0] reset_cycles = 3'd0;
 
@@ -139,9 +154,11 @@ module uoc_bank_tag
     end else begin
       answer_valid <= compare_busy;
       answer_hit <= |hit_way;
-      answer_busy <= compare_busy & !compare_read;
+      answer_busy <= compare_busy & (!compare_read | pending_line);
     end
   end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd4) !(answer_busy && answer_hit));
 
   logic answer_clock;
 
