@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 LEVELS := uoc_bank uoc_top
 
-# release 1.x in build, or a speed grade in a tree of its own (GRADE=938, flow/grade.mk)
+# 800 MHz in build, or the 937.5 MHz grade in a tree of its own (GRADE=938, flow/grade.mk)
 include flow/grade.mk
 SIGNOFF_OUT := $(FLOW_BUILD)/signoff
 
@@ -18,10 +18,6 @@ MACRO_POWER_LIBS := $(addprefix $(FLOW_BUILD)/macros/,$(addsuffix .lib,$(MACRO_P
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/handoff.mk
-ifeq ($(GRADE),)
--include flow/eco.mk
--include flow/eco_top.mk
-endif
 -include flow/grade_938.mk
 -include model/protocol/model.mk
 
@@ -29,11 +25,12 @@ endif
 
 help:
 	@echo "make ci        checks run on every landing (README: Tests)"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's checks"
+	@echo "make signoff   800 MHz: every level from a clean checkout to GDS, then sign-off and the project's checks"
+	@echo "make signoff-938  the same for the 937.5 MHz grade in build/g938"
+	@echo "make signoff-all  both grades side by side, then the check that their tops' pins are equal"
 	@echo "make handoff   build/handoff: database, DEF, GDS, netlist, SPEF, LEF, Liberty, SDC by mode and Vt mix of"
 	@echo "               each level at SIGNOFF_STAGE, the cell-list script and list, and a manifest (flow/handoff.mk)"
-	@echo "make eco-signoff  release 1.1: the ECO on release 1.0's databases in build/eco, its sign-off and checks"
-	@echo "make eco-handoff  build/eco/handoff: the hand-off set of the ECO databases"
+	@echo "make handoff-938  build/g938/handoff, with the spare lists"
 	@echo "make model     protocol models (outside CI)"
 
 # Sign-off reads the SRAMs through copies of their views whose placeholder energies are zero,
@@ -52,7 +49,7 @@ bench-signoff-%: $(MACRO_POWER_LIBS)
 bench-signoff: $(addprefix bench-signoff-,$(LEVELS))
 
 # CI: the bank through placement with its checks, the top from its netlist
-.PHONY: ci ci-place-uoc_bank ci-eq-uoc_bank ci-targets-uoc_bank ci-early-uoc_bank ci-early-uoc_top ci-eco-sources
+.PHONY: ci ci-place-uoc_bank ci-eq-uoc_bank ci-targets-uoc_bank ci-early-uoc_bank ci-early-uoc_top
 ci:
 	scripts/ci.sh
 
@@ -85,15 +82,10 @@ define sources_pair
 	test $$status -eq 0
 endef
 
-# release 1.1's patched sources at both levels (coverage and mutants run in make eco-signoff)
-ci-eco-sources: eco-sources $(MACRO_POWER_LIBS)
-	$(call sources_pair,uoc_bank_eco uoc_top_eco,$(ECO_BUILD))
-
-# Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own checks.
-# The bank signs off first, since the top's levels check and the ECO's report read its run. Release 1.0's top
-# and checks then run beside release 1.1's ECO, each chain in order, with seven threads a sign-off.
+# Every level from its sources to GDS and views, then the whole sign-off of each level and the project's own
+# checks. The bank signs off first, since the top's levels check reads its run.
 # signoff-% stays off .PHONY, since make skips pattern rules for phony targets
-.PHONY: layouts signoff release-top-checks
+.PHONY: layouts signoff signoff-all
 layouts: uoc_bank-eco uoc_bank-views uoc_top-eco uoc_top-views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
@@ -103,23 +95,11 @@ signoff-%: $(MACRO_POWER_LIBS)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS)
 
 signoff: layouts
-	$(MAKE) --no-print-directory signoff-uoc_bank
-	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=7 release-top-checks eco-signoff
-
-release-top-checks:
+	$(MAKE) --no-print-directory -j 1 signoff-uoc_bank
 	$(MAKE) --no-print-directory -j 1 signoff-uoc_top
 	$(MAKE) --no-print-directory -j 1 checks
 
-# Release 1.1: the functional ECO on release 1.0's databases (flow/eco.mk, flow/eco_top.mk), built in
-# build/eco, then its sign-off at both levels, bank first, and the project's checks on the ECO layouts
-.PHONY: eco-layouts eco-signoff
-eco-layouts: eco-uoc_bank eco-uoc_top
-
-eco-signoff-%: $(MACRO_POWER_LIBS)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff/$* $(SIGNOFF_ARGS)
-
-eco-signoff:
-	$(MAKE) --no-print-directory -j 1 eco-layouts
-	$(MAKE) --no-print-directory -j 1 eco-signoff-uoc_bank_eco
-	$(MAKE) --no-print-directory -j 1 eco-signoff-uoc_top_eco
-	$(MAKE) --no-print-directory -j 1 eco-checks
+# both grades, each chain in order with seven threads a run, then the pins that the chip floorplan relies on
+signoff-all:
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=7 FLOW_THREADS=7 signoff signoff-938
+	$(MAKE) --no-print-directory check-pins-uoc_top

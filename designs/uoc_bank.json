@@ -57,13 +57,13 @@
    "+test=workload",
    "+test=build,build_gap,three_branches,expand_runs",
    "+test=snoop_back_to_back,stale_group",
-   "+test=remap_2mb",
-   "+test=shared_set_evict,page_cross",
-   "+test=flush_sweep",
+   "+test=remap_2mb,fill_drop,fill_pair",
+   "+test=shared_set_evict,page_cross,fill_gaps",
+   "+test=flush_sweep,fill_rows",
    "+test=fill_collide,same_line,kept_line,busy_miss",
    "+test=repeat_miss,hot_rebuild",
-   "+test=reset_core",
-   "+test=reset_apb,replacement",
+   "+test=reset_core,fill_line,fill_paths",
+   "+test=reset_apb,replacement,fill_sweep",
    "+test=registers",
    "+test=random"
   ]

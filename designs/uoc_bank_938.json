@@ -1,16 +1,16 @@
 {
  "top": "uoc_bank",
  "files": [
-  "build/g938/src/rtl/uoc_pkg.sv",
-  "build/g938/src/rtl/uoc_bank.sv",
-  "build/g938/src/rtl/uoc_bank_backptr.sv",
-  "build/g938/src/rtl/uoc_bank_data.sv",
-  "build/g938/src/rtl/uoc_bank_fill.sv",
-  "build/g938/src/rtl/uoc_bank_state.sv",
-  "build/g938/src/rtl/uoc_bank_tag.sv",
-  "build/g938/src/rtl/uoc_icg.sv",
-  "build/g938/src/rtl/uoc_sram_256x128.sv",
-  "build/g938/src/rtl/uoc_sram_64x256.sv"
+  "rtl/uoc_pkg.sv",
+  "rtl/uoc_bank.sv",
+  "rtl/uoc_bank_backptr.sv",
+  "rtl/uoc_bank_data.sv",
+  "rtl/uoc_bank_fill.sv",
+  "rtl/uoc_bank_state.sv",
+  "rtl/uoc_bank_tag.sv",
+  "rtl/uoc_icg.sv",
+  "rtl/uoc_sram_256x128.sv",
+  "rtl/uoc_sram_64x256.sv"
  ],
  "inc": [],
  "clocks": [
@@ -28,26 +28,26 @@
  "bench": {
   "top": "uoc_tb",
   "files": [
-   "build/g938/src/rtl/uoc_apb_bridge.sv",
-   "build/g938/src/rtl/uoc_apb_regs.sv",
-   "build/g938/src/rtl/uoc_core_reset.sv",
-   "build/g938/src/rtl/uoc_counters.sv",
-   "build/g938/src/rtl/uoc_lc_builder.sv",
-   "build/g938/src/rtl/uoc_lc_commit.sv",
-   "build/g938/src/rtl/uoc_lc_page_table.sv",
-   "build/g938/src/rtl/uoc_lc_queue.sv",
-   "build/g938/src/rtl/uoc_lc_sequencer.sv",
-   "build/g938/src/rtl/uoc_line_ctl.sv",
-   "build/g938/src/rtl/uoc_return.sv",
-   "build/g938/src/rtl/uoc_return_pair.sv",
-   "build/g938/src/rtl/uoc_rf_64x64.sv",
-   "build/g938/src/rtl/uoc_sram_64x28.sv",
-   "build/g938/src/rtl/uoc_steer.sv",
-   "build/g938/src/rtl/uoc_sync.sv",
-   "build/g938/src/rtl/uoc_top.sv",
-   "build/g938/src/model/uoc_model_pkg.sv",
-   "build/g938/src/tb/uoc_stim_pkg.sv",
-   "build/g938/src/tb/uoc_tb.sv"
+   "rtl/uoc_apb_bridge.sv",
+   "rtl/uoc_apb_regs.sv",
+   "rtl/uoc_core_reset.sv",
+   "rtl/uoc_counters.sv",
+   "rtl/uoc_lc_builder.sv",
+   "rtl/uoc_lc_commit.sv",
+   "rtl/uoc_lc_page_table.sv",
+   "rtl/uoc_lc_queue.sv",
+   "rtl/uoc_lc_sequencer.sv",
+   "rtl/uoc_line_ctl.sv",
+   "rtl/uoc_return.sv",
+   "rtl/uoc_return_pair.sv",
+   "rtl/uoc_rf_64x64.sv",
+   "rtl/uoc_sram_64x28.sv",
+   "rtl/uoc_steer.sv",
+   "rtl/uoc_sync.sv",
+   "rtl/uoc_top.sv",
+   "model/uoc_model_pkg.sv",
+   "tb/uoc_stim_pkg.sv",
+   "tb/uoc_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -69,7 +69,7 @@
   ]
  },
  "spec": "doc/specification.rst",
- "model": "build/g938/src/model/uoc_model_pkg.sv",
+ "model": "model/uoc_model_pkg.sv",
  "macros": [
   "fakeram_256x128",
   "fakeram7_64x256"

@@ -11,7 +11,6 @@ mkdir -p build/ci
 parallel=(
   "sources-bank:bench-signoff-uoc_bank"
   "sources-top:bench-signoff-uoc_top"
-  "eco-sources:ci-eco-sources"
   "sources-938:ci-938-sources"
 )
 steps=(

@@ -80,3 +80,15 @@ macro_mw.fakeram7_64x256 = 1.6
 [[fault]]
 patch = "tests/faults/kept_line_rewrite.patch"
 fails = "bench"
+
+# The compare that answers a fill's own line busy keeps the hit test's direction terms. Without
+# them the pseudo-LRU victim at the same entry point, another path, is answered busy as well.
+[[fault]]
+patch = "tests/faults/fill_line_directions.patch"
+fails = "bench"
+
+# the banks answer the fill's own line busy
+
+[[goal]]
+figure = "bench_fill_line_misses"
+max = 0

@@ -1,7 +1,7 @@
 include = "signoff/uoc_bank_938.limits.toml"
 design = "designs/uoc_bank_938.json"
 
-# Release 2.0, the 937.5 MHz speed grade, built from release 1.1's sources in its own tree.
+# The 937.5 MHz speed grade, built in its own tree.
 # The ECO stage reads sign-off's extraction of earlier stages with -D stage=NAME.
 [vars]
 stage = "6_1_eco"
@@ -79,16 +79,16 @@ macro_mw.fakeram7_64x256 = 1.88
 # A fill that finds its exact tag entry valid must not write the data macros. The copy of the
 # cached line in the kept_line run holds other micro-ops under the same tag entry.
 [[fault]]
-patch = "build/g938/faults/kept_line_rewrite.patch"
+patch = "tests/faults/kept_line_rewrite.patch"
 fails = "bench"
 
 # The compare that answers a fill's own line busy keeps the hit test's direction terms. Without
 # them the pseudo-LRU victim at the same entry point, another path, is answered busy as well.
 [[fault]]
-patch = "build/g938/faults/fill_line_directions.patch"
+patch = "tests/faults/fill_line_directions.patch"
 fails = "bench"
 
-# release 1.1's function: the banks answer the fill's own line busy
+# the banks answer the fill's own line busy
 
 [[goal]]
 figure = "bench_fill_line_misses"

@@ -150,3 +150,9 @@ scheme = "qualified"
 from = ["u_apb_bridge.read_data"]
 to = ["u_apb_regs.apb_prdata"]
 reason = "the core loads the read data at the edge that raises the acknowledge and holds it until the next request; the APB side samples it only behind its synchronised acknowledge"
+
+# the banks answer the fill's own line busy
+
+[[goal]]
+figure = "bench_fill_line_misses"
+max = 0

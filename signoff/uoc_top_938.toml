@@ -1,7 +1,7 @@
 include = "signoff/uoc_top_938.limits.toml"
 design = "designs/uoc_top_938.json"
 
-# Release 2.0, the 937.5 MHz speed grade, built from release 1.1's sources in its own tree.
+# The 937.5 MHz speed grade, built in its own tree.
 # The ECO stage reads sign-off's extraction of earlier stages with -D stage=NAME.
 [vars]
 stage = "6_1_eco"
@@ -153,7 +153,7 @@ from = ["u_apb_bridge.read_data"]
 to = ["u_apb_regs.apb_prdata"]
 reason = "the core loads the read data at the edge that raises the acknowledge and holds it until the next request; the APB side samples it only behind its synchronised acknowledge"
 
-# release 1.1's function: the banks answer the fill's own line busy
+# the banks answer the fill's own line busy
 
 [[goal]]
 figure = "bench_fill_line_misses"

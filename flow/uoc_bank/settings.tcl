@@ -40,6 +40,8 @@ set eco_hold_buffers 3
 set eco_hold_setup_reserve 40
 
 # Finishing
+# M4 spacing, which the grid's vias keep from the macros' signal pins
+set rail_via_clearance 40
 set fill_cells {}
 foreach vt {R L} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

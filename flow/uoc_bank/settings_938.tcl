@@ -20,8 +20,6 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_loads 4
 
 # Finishing
-# M4 spacing, which the grid's vias keep from the macros' signal pins
-set rail_via_clearance 40
 # SLVT cells sit on their own implant, so the rows next to them take SLVT fill.
 foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
   lappend fill_cells ${cell}_ASAP7_75t_SL

@@ -12,10 +12,14 @@ set channel_width 12.0
 set outline_aspect 1.53
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+# Both grades place release 1.x's signal pins from this list, so the chip floorplan takes either.
+set pin_list flow/uoc_top/pins_release_1.txt
 
 # Placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
+# Repair can take out the buffer behind an input that then meets logic directly.
+set inputs_rebuffered 1
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}

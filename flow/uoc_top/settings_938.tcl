@@ -1,8 +1,5 @@
 # uoc_top settings of the 937.5 MHz speed grade, over the level's own
 
-# Floorplan
-set pin_list flow/uoc_top/pins_release_1.txt
-
 # Spare cells
 # The pool is about 3% of the logic of the routed level, which holds half as
 # many cells again as the placed one (port, repair, clock and hold buffers),
@@ -22,10 +19,6 @@ set spare_flop SDFHx1_ASAP7_75t_R
 set spare_clock clk
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_loads 4
-
-# Placement
-# Repair took out the buffers behind apb_paddr[2] and apb_paddr[3], which then met logic directly.
-set inputs_rebuffered 1
 
 # Finishing
 # SLVT cells sit on their own implant, so the rows next to them take SLVT fill.
