@@ -60,10 +60,12 @@ module uoc_apb_bridge
     end
   end
 
-  // counter read, held until the next read
+  // The read data load only when a counter read is taken, never in a core reset, and have
+  // no reset of their own. The APB side can still sample them behind an acknowledge that
+  // it caught just before the reset, so they must hold through it.
   uoc_icg u_read_gate (
     .clk    (clk),
-    .en     ((start & is_read) | core_reset),
+    .en     (start & is_read & !core_reset),
     .test_en(scan_en),
     .gclk   (read_clk)
   );
