@@ -15,6 +15,7 @@ module uoc_apb_bridge
   output logic        enable,
   output logic        flush_req,
   input  logic        flush_done,
+  output logic        flush_busy,
   output logic [3:0]  counter_select,
   input  logic [31:0] counter_value
 );
@@ -44,16 +45,20 @@ module uoc_apb_bridge
   // Four-phase handshake. A flush is acknowledged on flush_done only while
   // its own request is still up. After an APB reset the flush still runs to
   // the end, but a new request waits for it and is not answered by it.
+  // flush_busy stays up until the request falls, because the FLUSH write
+  // completes on the APB side only then, and the builder waits for that.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       acknowledge <= 1'b0;
       flush_req <= 1'b0;
       flush_waiting <= 1'b0;
+      flush_busy <= 1'b0;
       enable <= 1'b1;
     end else begin
       acknowledge <= request_seen & (acknowledge | (start & !is_flush) | (flush_waiting & flush_done));
       flush_req <= (flush_req | (start & is_flush)) & !flush_done;
       flush_waiting <= request_seen & (flush_waiting | (start & is_flush)) & !flush_done;
+      flush_busy <= request_seen & (flush_busy | (start & is_flush));
       if (start & is_ctrl) begin
         enable <= request_value;
       end

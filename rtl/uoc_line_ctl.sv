@@ -12,6 +12,7 @@ module uoc_line_ctl
   input  logic                   enable,
   input  logic                   flush_req,
   output logic                   flush_done,
+  input  logic                   flush_busy,
 
   input  logic                   build_valid,
   input  logic                   build_start,
@@ -58,6 +59,7 @@ module uoc_line_ctl
   logic drop_recent;
   logic drop_late;
   logic purge;
+  logic build_purge;
   logic line_event;
   logic drop_event;
   logic snoop_event;
@@ -65,6 +67,10 @@ module uoc_line_ctl
   logic evict_event;
 
   assign purge = rst | fill_drop | drop_recent | flush_req;
+
+  // The decoders may mark a group fresh until the FLUSH write completes on the APB side,
+  // so the builder drops every group until the core sees the write's request fall.
+  assign build_purge = purge | flush_busy;
 
   // builder to queue
   logic [5:0]           used;
@@ -94,7 +100,7 @@ module uoc_line_ctl
   uoc_lc_builder u_builder (
     .clk             (clk),
     .rst             (rst),
-    .purge           (purge),
+    .purge           (build_purge),
     .enable          (enable),
     .build_valid     (build_valid),
     .build_start     (build_start),

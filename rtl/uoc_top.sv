@@ -98,6 +98,7 @@ module uoc_top
   // Line control
   logic                   flush_req;
   logic                   flush_done;
+  logic                   flush_busy;
   logic [BANKS-1:0]       fill_valid;
   logic                   fill_beat;
   logic [BEAT_W-1:0]      fill_data;
@@ -126,6 +127,7 @@ module uoc_top
     .enable          (enable),
     .flush_req       (flush_req),
     .flush_done      (flush_done),
+    .flush_busy      (flush_busy),
     .build_valid     (build_valid),
     .build_start     (build_start),
     .build_last      (build_last),
@@ -408,6 +410,7 @@ module uoc_top
     .enable        (enable),
     .flush_req     (flush_req),
     .flush_done    (flush_done),
+    .flush_busy    (flush_busy),
     .counter_select(counter_select),
     .counter_value (counter_value)
   );
