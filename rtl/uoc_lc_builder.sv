@@ -1,5 +1,6 @@
 // Line builder. Each decoder group is registered, rebased and written straight into the
-// build queue row of its line, slot k in queue macro k, so no micro-op is held in flops.
+// build queue row of its line, slot k in queue macro k, so micro-ops are not kept in flops
+// beyond the one of a split's rest that is written a cycle late when its macro is taken.
 // The line in progress keeps only its metadata here, and a line's metadata row is written
 // in the cycle that closes it. A dropped group takes the line in progress with it, and
 // every later group is dropped too until one with build_start opens a line again, or after
@@ -29,6 +30,8 @@ module uoc_lc_builder
   output logic [7:0]             slot_we,
   output logic [7:0]             slot_rest,
   output logic [8*UOP_W-1:0]     slot_data,
+  output logic [7:0]             hold_we,
+  output logic [UOP_W-1:0]       hold_data,
 
   output logic                   old_close,
   output logic [VA_W-1:1]        old_start,
@@ -100,6 +103,8 @@ module uoc_lc_builder
   logic [8:1]         run_low;
   logic               skip;
   logic               stale;
+  logic               hold_valid;
+  logic [1:0]         hold_macro;
 
   // micro-op fields
   logic [3:0] present;
@@ -368,6 +373,17 @@ module uoc_lc_builder
   assign base_branches = fresh ? 2'd0 : line_nbr;
   assign taken_br      = fresh ? br_total[1:0] : taken_line_br;
 
+  // A micro-op of a split's rest held from the last cycle takes its macro in this one. A
+  // group that needs that macro, or a line close that then finds no free metadata pair,
+  // has to be dropped.
+  logic hold_fresh;
+  logic hold_rest;
+  logic hold_pair;
+
+  assign hold_fresh = hold_valid & (group_size > {1'b0, hold_macro});
+  assign hold_rest  = hold_valid & (rest > {1'b0, hold_macro});
+  assign hold_pair  = hold_valid & ~hold_macro[1] & (line_count == 4'd3) & (group_size == 3'd4) & in_last;
+
   // drop when the queue cannot take the group in this cycle
   logic room_one;
   logic room_two;
@@ -382,8 +398,10 @@ module uoc_lc_builder
   assign room_one   = used != 6'd32;
   assign room_two   = used < 6'd31;
   assign rest_far   = |(group_far & ~((4'd1 << take_line) - 4'd1));
-  assign fresh_bad  = (third_fresh < group_size) | (group_far != '0) | ~(close_before ? room_two : room_one);
-  assign line_bad   = split_line & (~room_two | ({1'b0, rest} > line_count) | (rest_br > 3'd2) | rest_far);
+  assign fresh_bad  = (third_fresh < group_size) | (group_far != '0) | ~(close_before ? room_two : room_one)
+                    | hold_fresh;
+  assign line_bad   = (split_line & (~room_two | (rest_br > 3'd2) | rest_far | hold_rest))
+                    | (~split_line & hold_pair);
   assign stale_drop = stale & ~(in_start & in_fresh);
   assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (skip & ~in_start) | stale_drop
                     | (fresh ? fresh_bad : line_bad);
@@ -467,22 +485,42 @@ module uoc_lc_builder
   // slot writes
   logic [1:0] select [8];
 
+  logic [7:0] slot_own;
+
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      slot_rest[m] = group_ok & split & (3'(m) < rest);
-      slot_we[m]   = slot_rest[m]
-                   | (group_ok & (4'(m) >= position) & (4'(m) < position + {1'b0, take}));
+      slot_own[m]  = group_ok & (4'(m) >= position) & (4'(m) < position + {1'b0, take});
+      slot_rest[m] = group_ok & split & (3'(m) < rest) & ~slot_own[m];
+      slot_we[m]   = slot_rest[m] | slot_own[m];
       select[m]    = slot_rest[m] ? 2'(m + 32'(take_line)) : 2'(4'(m) - position);
       slot_data[UOP_W*m +: UOP_W] = uop[select[m]];
     end
   end
 
-  // metadata pair: one that no slot write uses
+  // The rest's micro-op for macro line_count meets the first part's write there when the
+  // rest is the longer, so it is written in the next cycle. Only that one can meet.
+  logic hold;
+
+  assign hold = group_ok & split & ({1'b0, rest} > line_count);
+
+  always_ff @(posedge clk) begin
+    hold_valid <= hold;
+    hold_macro <= line_count[1:0];
+    hold_data  <= uop[line_count[1:0] + take_line[1:0]];
+  end
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      hold_we[m] = hold_valid & ({1'b0, hold_macro} == 3'(m));
+    end
+  end
+
+  // metadata pair: one that no slot or held write uses
   logic [3:1] pair_busy;
 
   always_comb begin
     for (int q = 1; q < 4; q++) begin
-      pair_busy[q] = slot_we[2*q] | slot_we[2*q+1];
+      pair_busy[q] = slot_we[2*q] | slot_we[2*q+1] | hold_we[2*q] | hold_we[2*q+1];
     end
     if (old_close || !pair_busy[3]) begin
       grp_pair = old_close ? 2'd2 : 2'd3;

@@ -10,6 +10,8 @@ module uoc_lc_queue
   input  logic [7:0]           slot_we,
   input  logic [7:0]           slot_rest,
   input  logic [8*UOP_W-1:0]   slot_data,
+  input  logic [7:0]           hold_we,
+  input  logic [UOP_W-1:0]     hold_data,
 
   input  logic                 old_close,
   input  logic [VA_W-1:1]      old_start,
@@ -121,13 +123,17 @@ module uoc_lc_queue
 
     assign grp_meta_we = grp_close & (grp_pair == 2'(m / 2));
     assign old_meta_we = old_close & (m / 2 == 3);
-    assign write       = slot_we[m] | grp_meta_we | old_meta_we;
+    assign write       = slot_we[m] | hold_we[m] | grp_meta_we | old_meta_we;
     assign read        = (meta_read & (meta_pair[head[4:0]] == 2'(m / 2)))
                        | (data_read_low & (m < 4))
                        | (data_read_high & (m >= 4));
 
+    // a held micro-op goes to the line that its split started, now at the tail
     always_comb begin
-      if (slot_we[m]) begin
+      if (hold_we[m]) begin
+        write_row  = {old_line, 1'b0};
+        write_data = hold_data;
+      end else if (slot_we[m]) begin
         write_row  = {slot_rest[m] ? rest_line : grp_line, 1'b0};
         write_data = slot_data[UOP_W*m +: UOP_W];
       end else if (grp_meta_we) begin

@@ -77,6 +77,8 @@ module uoc_line_ctl
   logic [7:0]           slot_we;
   logic [7:0]           slot_rest;
   logic [8*UOP_W-1:0]   slot_data;
+  logic [7:0]           hold_we;
+  logic [UOP_W-1:0]     hold_data;
   logic                 old_close;
   logic [VA_W-1:1]      old_start;
   logic [CTX_W-1:0]     old_ctx;
@@ -117,6 +119,8 @@ module uoc_line_ctl
     .slot_we         (slot_we),
     .slot_rest       (slot_rest),
     .slot_data       (slot_data),
+    .hold_we         (hold_we),
+    .hold_data       (hold_data),
     .old_close       (old_close),
     .old_start       (old_start),
     .old_ctx         (old_ctx),
@@ -161,6 +165,8 @@ module uoc_line_ctl
     .slot_we       (slot_we),
     .slot_rest     (slot_rest),
     .slot_data     (slot_data),
+    .hold_we       (hold_we),
+    .hold_data     (hold_data),
     .old_close     (old_close),
     .old_start     (old_start),
     .old_ctx       (old_ctx),
