@@ -204,6 +204,39 @@ module uoc_lc_builder
     end
   end
 
+  // A line stays in the 8 GB region of its start, so every PC and branch target is checked
+  // against the group's region here, where only the carries out of bits 32:1 are needed.
+  // outside_low flags a micro-op outside the group's region, outside_high one outside the
+  // next region up, where the rest of a split may start.
+  logic [3:0]  port_br;
+  logic [23:0] port_jump [4];
+  logic [7:0]  port_pc_sum [4];
+  logic [23:0] port_target_sum [4];
+  logic        port_high_ones;
+  logic        port_high_zeros;
+  logic [3:0]  port_pc_up;
+  logic [3:0]  port_target_up;
+  logic [3:0]  port_target_down;
+  logic [3:0]  port_outside_low;
+  logic [3:0]  port_outside_high;
+
+  assign port_high_ones  = &build_addr[32:24];
+  assign port_high_zeros = ~|build_addr[32:24];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      port_br[j]           = port_present[j] & build_uops[UOP_W*j+31];
+      port_jump[j]         = {17'b0, port_offset[j]} + {port_disp[j][22], port_disp[j]};
+      port_pc_sum[j]       = {1'b0, build_addr[7:1]} + {1'b0, port_offset[j]};
+      port_target_sum[j]   = {1'b0, build_addr[23:1]} + {1'b0, port_jump[j][22:0]};
+      port_pc_up[j]        = port_high_ones & (&build_addr[23:8]) & port_pc_sum[j][7];
+      port_target_up[j]    = port_high_ones & ~port_jump[j][23] & port_target_sum[j][23];
+      port_target_down[j]  = port_high_zeros & port_jump[j][23] & ~port_target_sum[j][23];
+      port_outside_low[j]  = port_present[j] & (port_pc_up[j] | (port_br[j] & (port_target_up[j] | port_target_down[j])));
+      port_outside_high[j] = port_present[j] & (~port_pc_up[j] | (port_br[j] & ~port_target_up[j]));
+    end
+  end
+
   // next group's block against each run start: {one before, equal, one after}
   logic [2:0] run_relation;
   logic [3:0] group_relation;
@@ -212,6 +245,9 @@ module uoc_lc_builder
   logic [3:0] group_far;
   logic [8:0] pc_low [4];
   logic       group_bit9;
+  logic [3:0] outside_low;
+  logic [3:0] outside_high;
+  logic [3:0] pc_up;
 
   always_ff @(posedge clk) begin
     run_relation    <= {sum_equals(run_block, port_block, 39'd1),
@@ -228,6 +264,9 @@ module uoc_lc_builder
     group_far       <= port_group_far;
     pc_low          <= port_pc_low;
     group_bit9      <= in_addr[9];
+    outside_low     <= port_outside_low;
+    outside_high    <= port_outside_high;
+    pc_up           <= port_pc_up;
   end
 
   // A start at the last group lies in its block or the next one.
@@ -267,6 +306,18 @@ module uoc_lc_builder
     for (int k = 3; k >= 0; k--) begin
       if (far_line[k]) begin
         far_first = 3'(k);
+      end
+    end
+  end
+
+  // first micro-op outside the line's region
+  logic [2:0] region_first;
+
+  always_comb begin
+    region_first = 3'd4;
+    for (int k = 3; k >= 0; k--) begin
+      if (outside_low[k]) begin
+        region_first = 3'(k);
       end
     end
   end
@@ -312,7 +363,8 @@ module uoc_lc_builder
   assign region_differs     = in_addr[VA_W-1:33] != line_start[VA_W-1:33];
   assign third_branch_first = line_nbr[1] & is_br[0];
   assign close_before       = line_closed
-                            | (line_open & in_valid & (in_start | region_differs | third_page | third_branch_first | far_line[0]));
+                            | (line_open & in_valid & (in_start | region_differs | third_page | third_branch_first | far_line[0]
+                                                      | outside_low[0]));
   assign fresh              = close_before | ~line_open;
 
   // Both cases are worked out before close_before is known, because the page compare
@@ -346,6 +398,9 @@ module uoc_lc_builder
     end
     if (far_first < take_line) begin
       take_line = far_first;
+    end
+    if (region_first < take_line) begin
+      take_line = region_first;
     end
     if (space < {1'b0, take_line}) begin
       take_line = space[2:0];
@@ -390,6 +445,7 @@ module uoc_lc_builder
   logic fresh_bad;
   logic line_bad;
   logic rest_far;
+  logic rest_outside;
   logic stale_drop;
   logic group_drop;
   logic group_ok;
@@ -398,9 +454,19 @@ module uoc_lc_builder
   assign room_one   = used != 6'd32;
   assign room_two   = used < 6'd31;
   assign rest_far   = |(group_far & ~((4'd1 << take_line) - 4'd1));
-  assign fresh_bad  = (third_fresh < group_size) | (group_far != '0) | ~(close_before ? room_two : room_one)
-                    | hold_fresh;
-  assign line_bad   = (split_line & (~room_two | (rest_br > 3'd2) | rest_far | hold_rest))
+
+  // the rest stays in the region of its first micro-op
+  always_comb begin
+    rest_outside = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) >= take_line) begin
+        rest_outside = rest_outside | (pc_up[take_line[1:0]] ? outside_high[k] : outside_low[k]);
+      end
+    end
+  end
+  assign fresh_bad  = (third_fresh < group_size) | (group_far != '0) | (outside_low != '0)
+                    | ~(close_before ? room_two : room_one) | hold_fresh;
+  assign line_bad   = (split_line & (~room_two | (rest_br > 3'd2) | rest_far | rest_outside | hold_rest))
                     | (~split_line & hold_pair);
   assign stale_drop = stale & ~(in_start & in_fresh);
   assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (skip & ~in_start) | stale_drop
