@@ -2,9 +2,11 @@
 // build queue row of its line, slot k in queue macro k, so micro-ops are not kept in flops
 // beyond the one of a split's rest that is written a cycle late when its macro is taken.
 // The line in progress keeps only its metadata here, and a line's metadata row is written
-// in the cycle that closes it. A dropped group takes the line in progress with it, and
-// every later group is dropped too until one with build_start opens a line again, or after
-// a reset or a drop window until one with both build_start and build_fresh.
+// in the cycle that closes it. Lines begin and end only between instructions, so a line
+// that a group fills exactly is closed by the next group. A dropped group takes the line
+// in progress with it, and every later group is dropped too until one with build_start
+// opens a line again, or after a reset or a drop window until one with both build_start
+// and build_fresh.
 module uoc_lc_builder
   import uoc_pkg::*;
 (
@@ -105,6 +107,8 @@ module uoc_lc_builder
   logic               stale;
   logic               hold_valid;
   logic [1:0]         hold_macro;
+  logic [COUNT_W-1:0] line_last_first;
+  logic [1:0]         line_last_nbr;
 
   // micro-op fields
   logic [3:0] present;
@@ -159,6 +163,12 @@ module uoc_lc_builder
   function automatic logic sum_equals(logic [38:0] sum, logic [38:0] base, logic [38:0] addend);
     logic [38:0] carry;
     carry = {(base[37:0] & addend[37:0]) | ((base[37:0] | addend[37:0]) & ~sum[37:0]), 1'b0};
+    return (sum ^ base ^ addend) == carry;
+  endfunction
+
+  function automatic logic pc_equals(logic [VA_W-1:1] sum, logic [VA_W-1:1] base, logic [VA_W-1:1] addend);
+    logic [VA_W-1:1] carry;
+    carry = {(base[VA_W-2:1] & addend[VA_W-2:1]) | ((base[VA_W-2:1] | addend[VA_W-2:1]) & ~sum[VA_W-2:1]), 1'b0};
     return (sum ^ base ^ addend) == carry;
   endfunction
 
@@ -237,6 +247,50 @@ module uoc_lc_builder
     end
   end
 
+  // Micro-ops of one instruction share its PC, so a micro-op with the offset of the one
+  // before it and no taken branch between continues that instruction. first_in[v] is the
+  // instruction's first micro-op for micro-op v. Micro-op 0 is compared with the last
+  // micro-op of the group before, which is in the port register or was saved from it.
+  logic [6:0]      last_offset;
+  logic            last_tk;
+  logic [VA_W-1:1] saved_pc;
+  logic            saved_tk;
+  logic [VA_W-1:1] previous_pc;
+  logic            previous_tk;
+  logic [2:0]      port_size;
+  logic [3:0]      port_same;
+  logic [1:0]      port_first_in [4];
+  logic            port_continues;
+
+  assign previous_pc = in_valid ? in_addr + {40'b0, last_offset} : saved_pc;
+  assign previous_tk = in_valid ? last_tk : saved_tk;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      saved_pc <= previous_pc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saved_tk <= 1'b1;
+    end else if (in_valid) begin
+      saved_tk <= last_tk;
+    end
+  end
+
+  always_comb begin
+    port_size        = (build_count > 3'd4) ? 3'd4 : build_count;
+    port_same[0]     = 1'b0;
+    port_first_in[0] = 2'd0;
+    for (int j = 1; j < 4; j++) begin
+      port_same[j]     = port_present[j] & (port_offset[j] == port_offset[j-1]) & ~port_tk[j-1];
+      port_first_in[j] = port_same[j] ? port_first_in[j-1] : 2'(j);
+    end
+    port_continues = port_present[0] & ~build_start & ~previous_tk
+                   & pc_equals(previous_pc, build_addr, {40'b0, port_offset[0]});
+  end
+
   // next group's block against each run start: {one before, equal, one after}
   logic [2:0] run_relation;
   logic [3:0] group_relation;
@@ -248,6 +302,9 @@ module uoc_lc_builder
   logic [3:0] outside_low;
   logic [3:0] outside_high;
   logic [3:0] pc_up;
+  logic       continues;
+  logic [1:0] first_in [4];
+  logic [1:0] last_first;
 
   always_ff @(posedge clk) begin
     run_relation    <= {sum_equals(run_block, port_block, 39'd1),
@@ -267,6 +324,11 @@ module uoc_lc_builder
     outside_low     <= port_outside_low;
     outside_high    <= port_outside_high;
     pc_up           <= port_pc_up;
+    continues       <= port_continues;
+    first_in        <= port_first_in;
+    last_first      <= port_first_in[2'(port_size - 3'd1)];
+    last_offset     <= port_offset[2'(port_size - 3'd1)];
+    last_tk         <= port_tk[2'(port_size - 3'd1)];
   end
 
   // A start at the last group lies in its block or the next one.
@@ -352,27 +414,49 @@ module uoc_lc_builder
   assign union_two  = line_two | new_first | new_second;
   assign union_ppn1 = new_first ? in_ppn : (new_second ? in_second : line_ppn1);
 
-  // close before the group
+  // Limits of the line in progress within the group. A limit that falls inside an
+  // instruction moves back to the instruction's first micro-op.
+  logic [2:0] third_line;
+  logic [3:0] space;
+  logic [2:0] third_stop;
+  logic [2:0] space_stop;
+  logic [2:0] region_stop;
+  logic       take_zero;
+
+  always_comb begin
+    third_line = 3'd4;
+    for (int j = 3; j >= 0; j--) begin
+      if (is_br[j] && ({1'b0, line_nbr} + {1'b0, br_before[j]}) >= 3'd2) begin
+        third_line = 3'(j);
+      end
+    end
+    space       = 4'(SLOTS) - line_count;
+    third_stop  = third_line[2] ? 3'd4 : {1'b0, first_in[third_line[1:0]]};
+    space_stop  = (space >= 4'd4) ? 3'd4 : {1'b0, first_in[space[1:0]]};
+    region_stop = region_first[2] ? 3'd4 : {1'b0, first_in[region_first[1:0]]};
+    take_zero   = (third_stop == 3'd0) | (space_stop == 3'd0) | (region_stop == 3'd0) | far_line[0];
+  end
+
+  // Close before the group, or trim the line when the group continues the line's last
+  // instruction and the line cannot take the group's first micro-op.
   logic line_open;
   logic region_differs;
-  logic third_branch_first;
+  logic cut_first;
   logic close_before;
+  logic trim;
   logic fresh;
 
-  assign line_open          = line_count != '0;
-  assign region_differs     = in_addr[VA_W-1:33] != line_start[VA_W-1:33];
-  assign third_branch_first = line_nbr[1] & is_br[0];
-  assign close_before       = line_closed
-                            | (line_open & in_valid & (in_start | region_differs | third_page | third_branch_first | far_line[0]
-                                                      | outside_low[0]));
-  assign fresh              = close_before | ~line_open;
+  assign line_open      = line_count != '0;
+  assign region_differs = in_addr[VA_W-1:33] != line_start[VA_W-1:33];
+  assign cut_first      = region_differs | third_page | take_zero;
+  assign close_before   = line_closed | (line_open & in_valid & (in_start | (cut_first & ~continues)));
+  assign trim           = line_open & in_valid & ~line_closed & cut_first & continues;
+  assign fresh          = close_before | ~line_open;
 
   // Both cases are worked out before close_before is known, because the page compare
   // is the latest input. A new line takes the whole group or drops it.
   logic [2:0] group_size;
   logic [2:0] third_fresh;
-  logic [2:0] third_line;
-  logic [3:0] space;
   logic [2:0] take_line;
   logic       split_line;
   logic [2:0] rest;
@@ -382,28 +466,23 @@ module uoc_lc_builder
   always_comb begin
     group_size  = (in_count > 3'd4) ? 3'd4 : in_count;
     third_fresh = 3'd4;
-    third_line  = 3'd4;
     for (int j = 3; j >= 0; j--) begin
       if (is_br[j] && br_before[j] == 2'd2) begin
         third_fresh = 3'(j);
       end
-      if (is_br[j] && ({1'b0, line_nbr} + {1'b0, br_before[j]}) >= 3'd2) begin
-        third_line = 3'(j);
-      end
     end
-    space     = 4'(SLOTS) - line_count;
     take_line = group_size;
-    if (third_line < take_line) begin
-      take_line = third_line;
+    if (third_stop < take_line) begin
+      take_line = third_stop;
     end
     if (far_first < take_line) begin
       take_line = far_first;
     end
-    if (region_first < take_line) begin
-      take_line = region_first;
+    if (region_stop < take_line) begin
+      take_line = region_stop;
     end
-    if (space < {1'b0, take_line}) begin
-      take_line = space[2:0];
+    if (space_stop < take_line) begin
+      take_line = space_stop;
     end
     split_line    = take_line < group_size;
     rest          = group_size - take_line;
@@ -449,7 +528,8 @@ module uoc_lc_builder
   logic stale_drop;
   logic group_drop;
   logic group_ok;
-  logic full;
+  logic trim_close;
+  logic full_close;
 
   assign room_one   = used != 6'd32;
   assign room_two   = used < 6'd31;
@@ -464,17 +544,21 @@ module uoc_lc_builder
       end
     end
   end
-  assign fresh_bad  = (third_fresh < group_size) | (group_far != '0) | (outside_low != '0)
+  assign fresh_bad  = (third_fresh < group_size) | (group_far != '0) | (outside_low != '0) | continues
                     | ~(close_before ? room_two : room_one) | hold_fresh;
   assign line_bad   = (split_line & (~room_two | (rest_br > 3'd2) | rest_far | rest_outside | hold_rest))
                     | (~split_line & hold_pair);
   assign stale_drop = stale & ~(in_start & in_fresh);
-  assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (skip & ~in_start) | stale_drop
+  assign group_drop = purge | ~enable | ~room_one | (in_count == 3'd0) | (skip & ~in_start) | stale_drop | trim
                     | (fresh ? fresh_bad : line_bad);
   assign group_ok   = in_valid & ~group_drop;
-  assign full       = ~fresh & ((line_count + {1'b0, take_line}) == COUNT_W'(SLOTS));
-  assign grp_close  = group_ok & (split | full | in_last);
-  assign old_close  = ~purge & (line_closed | (group_ok & close_before));
+  // A line that the group fills exactly stays open, so that the next group can show
+  // whether it ends inside an instruction. That group closes it, or trims it, even when the
+  // group itself is dropped, because the line is complete without it.
+  assign grp_close  = group_ok & (split | in_last);
+  assign trim_close = trim & room_one & (line_last_first != '0);
+  assign full_close = in_valid & (line_count == 4'(SLOTS)) & ~continues & room_one;
+  assign old_close  = ~purge & (line_closed | (group_ok & close_before) | trim_close | full_close);
   assign ev_drop    = in_valid & ~group_ok & ~rst;
 
   // offsets from the run start, for a new line and for the line in progress
@@ -538,12 +622,12 @@ module uoc_lc_builder
   assign grp_ppn0  = fresh ? in_ppn : line_ppn0;
   assign grp_ppn1  = fresh ? group_ppn1 : union_ppn1;
 
-  // metadata of the line closed before the group
+  // metadata of the line closed before the group, without its last instruction on a trim
   assign old_start = line_start;
   assign old_ctx   = line_ctx;
-  assign old_count = line_count;
-  assign old_dirs  = line_dirs;
-  assign old_nbr   = line_nbr;
+  assign old_count = trim ? line_last_first : line_count;
+  assign old_dirs  = trim ? line_dirs & {line_last_nbr[1], |line_last_nbr} : line_dirs;
+  assign old_nbr   = trim ? line_last_nbr : line_nbr;
   assign old_two   = line_two;
   assign old_ppn0  = line_ppn0;
   assign old_ppn1  = line_ppn1;
@@ -661,6 +745,17 @@ module uoc_lc_builder
       line_nbr    <= 2'd0;
       line_two    <= 1'b0;
       line_taken  <= 1'b0;
+    end
+  end
+
+  // start of the line's last instruction, for a trim
+  always_ff @(posedge clk) begin
+    if (group_ok && split) begin
+      line_last_first <= COUNT_W'(last_first - take_line[1:0]);
+      line_last_nbr   <= br_before[last_first] - taken_line_br;
+    end else if (group_ok && !(continues && last_first == 2'd0)) begin
+      line_last_first <= position + COUNT_W'(last_first);
+      line_last_nbr   <= base_branches + br_before[last_first];
     end
   end
 
