@@ -218,11 +218,14 @@ module uoc_lc_builder
   // against the group's region here, where only the carries out of bits 32:1 are needed.
   // outside_low flags a micro-op outside the group's region, outside_high one outside the
   // next region up, where the rest of a split may start.
+  // The target's low 23 bits are one three-operand sum, whose carry into bit 23 (0 to 2)
+  // less the sign of disp moves bits 32:24.
   logic [3:0]  port_br;
-  logic [23:0] port_jump [4];
   logic [7:0]  port_pc_sum [4];
-  logic [23:0] port_target_sum [4];
+  logic [24:0] port_target_sum [4];
+  logic [1:0]  port_target_carry [4];
   logic        port_high_ones;
+  logic        port_high_next;
   logic        port_high_zeros;
   logic [3:0]  port_pc_up;
   logic [3:0]  port_target_up;
@@ -231,17 +234,20 @@ module uoc_lc_builder
   logic [3:0]  port_outside_high;
 
   assign port_high_ones  = &build_addr[32:24];
+  assign port_high_next  = (&build_addr[32:25]) & ~build_addr[24];
   assign port_high_zeros = ~|build_addr[32:24];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       port_br[j]           = port_present[j] & build_uops[UOP_W*j+31];
-      port_jump[j]         = {17'b0, port_offset[j]} + {port_disp[j][22], port_disp[j]};
       port_pc_sum[j]       = {1'b0, build_addr[7:1]} + {1'b0, port_offset[j]};
-      port_target_sum[j]   = {1'b0, build_addr[23:1]} + {1'b0, port_jump[j][22:0]};
+      port_target_sum[j]   = {2'b0, build_addr[23:1]} + {18'b0, port_offset[j]} + {2'b0, port_disp[j][22:0]};
+      port_target_carry[j] = port_target_sum[j][24:23];
       port_pc_up[j]        = port_high_ones & (&build_addr[23:8]) & port_pc_sum[j][7];
-      port_target_up[j]    = port_high_ones & ~port_jump[j][23] & port_target_sum[j][23];
-      port_target_down[j]  = port_high_zeros & port_jump[j][23] & ~port_target_sum[j][23];
+      port_target_up[j]    = (port_high_ones & ~port_disp[j][22] & (port_target_carry[j] != 2'd0))
+                           | (port_high_ones & port_disp[j][22] & port_target_carry[j][1])
+                           | (port_high_next & ~port_disp[j][22] & port_target_carry[j][1]);
+      port_target_down[j]  = port_high_zeros & port_disp[j][22] & (port_target_carry[j] == 2'd0);
       port_outside_low[j]  = port_present[j] & (port_pc_up[j] | (port_br[j] & (port_target_up[j] | port_target_down[j])));
       port_outside_high[j] = port_present[j] & (~port_pc_up[j] | (port_br[j] & ~port_target_up[j]));
     end

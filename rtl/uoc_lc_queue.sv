@@ -128,14 +128,15 @@ module uoc_lc_queue
                        | (data_read_low & (m < 4))
                        | (data_read_high & (m >= 4));
 
-    // a held micro-op goes to the line that its split started, now at the tail
+    // A held micro-op goes to the line that its split started, now at the tail. The slot
+    // write stays first, since its data come late.
     always_comb begin
-      if (hold_we[m]) begin
-        write_row  = {old_line, 1'b0};
-        write_data = hold_data;
-      end else if (slot_we[m]) begin
+      if (slot_we[m]) begin
         write_row  = {slot_rest[m] ? rest_line : grp_line, 1'b0};
         write_data = slot_data[UOP_W*m +: UOP_W];
+      end else if (hold_we[m]) begin
+        write_row  = {old_line, 1'b0};
+        write_data = hold_data;
       end else if (grp_meta_we) begin
         write_row  = {grp_line, 1'b1};
         write_data = grp_meta[UOP_W*(m % 2) +: UOP_W];
