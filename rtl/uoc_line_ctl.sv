@@ -12,6 +12,7 @@ module uoc_line_ctl
   input  logic                   enable,
   input  logic                   flush_req,
   output logic                   flush_done,
+  input  logic                   flush_busy,
 
   input  logic                   build_valid,
   input  logic                   build_start,
@@ -58,6 +59,7 @@ module uoc_line_ctl
   logic drop_recent;
   logic drop_late;
   logic purge;
+  logic build_purge;
   logic line_event;
   logic drop_event;
   logic snoop_event;
@@ -66,11 +68,17 @@ module uoc_line_ctl
 
   assign purge = rst | fill_drop | drop_recent | flush_req;
 
+  // The decoders may mark a group fresh until the FLUSH write completes on the APB side,
+  // so the builder drops every group until the core sees the write's request fall.
+  assign build_purge = purge | flush_busy;
+
   // builder to queue
   logic [5:0]           used;
   logic [7:0]           slot_we;
   logic [7:0]           slot_rest;
   logic [8*UOP_W-1:0]   slot_data;
+  logic [7:0]           hold_we;
+  logic [UOP_W-1:0]     hold_data;
   logic                 old_close;
   logic [VA_W-1:1]      old_start;
   logic [CTX_W-1:0]     old_ctx;
@@ -94,7 +102,7 @@ module uoc_line_ctl
   uoc_lc_builder u_builder (
     .clk             (clk),
     .rst             (rst),
-    .purge           (purge),
+    .purge           (build_purge),
     .enable          (enable),
     .build_valid     (build_valid),
     .build_start     (build_start),
@@ -111,6 +119,8 @@ module uoc_line_ctl
     .slot_we         (slot_we),
     .slot_rest       (slot_rest),
     .slot_data       (slot_data),
+    .hold_we         (hold_we),
+    .hold_data       (hold_data),
     .old_close       (old_close),
     .old_start       (old_start),
     .old_ctx         (old_ctx),
@@ -155,6 +165,8 @@ module uoc_line_ctl
     .slot_we       (slot_we),
     .slot_rest     (slot_rest),
     .slot_data     (slot_data),
+    .hold_we       (hold_we),
+    .hold_data     (hold_data),
     .old_close     (old_close),
     .old_start     (old_start),
     .old_ctx       (old_ctx),
