@@ -99,7 +99,10 @@ signoff: layouts
 	$(MAKE) --no-print-directory -j 1 signoff-uoc_top
 	$(MAKE) --no-print-directory -j 1 checks
 
-# both grades, each chain in order with seven threads a run, then the pins that the chip floorplan relies on
+# Both grades: the layouts one after the other, on the flow's pinned thread count, so that they repeat, then
+# the two sign-off chains side by side with seven threads a run, then the pins that the chip floorplan relies on.
 signoff-all:
-	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=7 FLOW_THREADS=7 signoff signoff-938
+	$(MAKE) --no-print-directory -j 1 layouts
+	$(MAKE) --no-print-directory -j 1 layouts-938
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=7 signoff signoff-938
 	$(MAKE) --no-print-directory check-pins-uoc_top
