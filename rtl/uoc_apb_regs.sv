@@ -76,9 +76,11 @@ module uoc_apb_regs
   assign local_done = start & !needs_core;
   assign core_start = start & needs_core;
 
-  // four-phase handshake, new request only after the last acknowledge fell
+  // Four-phase handshake, new request only after the last acknowledge fell. The request
+  // stays up until the transfer completes at the port, the edge after apb_pready rises,
+  // because the builder waits for a FLUSH write to complete there and sees only the request.
   assign raise = (core_start | core_pending) & !request & !acknowledge_seen;
-  assign core_done = request & acknowledge_seen;
+  assign core_done = request & acknowledge_seen & !apb_pready;
 
   // read data
   assign local_data = is_id ? ID_VALUE : {31'd0, is_ctrl & ctrl_enable};
@@ -103,7 +105,7 @@ module uoc_apb_regs
     end else begin
       busy <= start | (busy & !apb_pready);
       core_pending <= (core_pending | core_start) & !core_done;
-      request <= raise | (request & !acknowledge_seen);
+      request <= raise | (request & !(acknowledge_seen & apb_pready));
       apb_pready <= local_done | core_done;
       apb_pslverr <= local_done & !mapped;
       apb_prdata <= response_data;
