@@ -59,12 +59,12 @@
    "+test=snoop_back_to_back,stale_group",
    "+test=remap_2mb,fill_drop,fill_pair",
    "+test=shared_set_evict,page_cross,fill_gaps",
-   "+test=flush_sweep,fill_rows",
+   "+test=flush_sweep,fill_rows,flush_wait",
    "+test=fill_collide,same_line,kept_line,busy_miss",
    "+test=repeat_miss,hot_rebuild",
-   "+test=reset_core,fill_line,fill_paths",
+   "+test=reset_core,fill_line,fill_paths,reset_read",
    "+test=reset_apb,replacement,fill_sweep",
-   "+test=registers",
+   "+test=registers,split_rest,instruction_edge,region_edge",
    "+test=random"
   ]
  },
