@@ -47,12 +47,16 @@ module uoc_apb_bridge
   // the end, but a new request waits for it and is not answered by it.
   // flush_busy stays up until the request falls, because the FLUSH write
   // completes on the APB side only then, and the builder waits for that.
+  // A core reset keeps an acknowledge, and a flush's wait, while the request
+  // is up. The APB side may already have seen the acknowledge and be loading
+  // the read data, so the core must not take the request again and reload
+  // them under it.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      acknowledge <= 1'b0;
+      acknowledge <= request_seen & acknowledge;
       flush_req <= 1'b0;
       flush_waiting <= 1'b0;
-      flush_busy <= 1'b0;
+      flush_busy <= request_seen & flush_busy;
       enable <= 1'b1;
     end else begin
       acknowledge <= request_seen & (acknowledge | (start & !is_flush) | (flush_waiting & flush_done));
