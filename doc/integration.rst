@@ -162,7 +162,7 @@ The L2
   The snoop port uses a valid and ready handshake. ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` must stay stable until ``snoop_ready`` is high, and each accepted request gets exactly one ``snoop_ack``, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 260 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.
 
 The APB bridge
-  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and a ``CTRL`` write, a ``FLUSH`` write of 1 or a counter read waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set.
+  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and a ``CTRL`` write, a ``FLUSH`` write with bit 0 set or a counter read waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set.
 
 Flat timing
 -----------

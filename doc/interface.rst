@@ -72,7 +72,7 @@ fetch_valid        in      1          a lookup in this cycle
 fetch_addr         in      47         lookup address, bits 47:1
 fetch_ctx          in      12         context ID
 fetch_dirs         in      2          predicted directions of the next two branches (bit 0 first)
-uop_valid          out     1          the response to one lookup
+uop_valid          out     1          the response to one lookup. When it is low, ``uop_hit``, ``uop_count``, ``uop_busy`` and ``uop_data`` are zero
 uop_hit            out     1          the response is a hit
 uop_count          out     4          micro-ops in the response (0 on a miss)
 uop_busy           out     1          the miss is a fill's slot miss or a miss of the line that a fill is writing (see Misses and uop_busy)
@@ -168,10 +168,10 @@ Offset            Name    Access  Meaning
 ================  ======  ======  ==================================================================
 0x000             ID      RO      0x554F4301
 0x004             CTRL    RW      bit 0 ENABLE (reset 1), bits 31:1 read as zero. With ENABLE clear every lookup misses and build groups are dropped
-0x008             FLUSH   WO      writing 1 to bit 0 clears every line and page table entry, and the write completes when the clear is done. Reads return zero
+0x008             FLUSH   WO      a write with bit 0 set clears every line and page table entry, and completes when the clear is done. A write with bit 0 clear does nothing. Reads return zero
 0x010             HITS    RO      lookups answered as hits
 0x014             MISSES  RO      lookups answered as misses
-0x018             LINES   RO      commits that ended with their line valid, written by the bank or found already cached
+0x018             LINES   RO      commits that ended with their line valid, written by the bank or found already cached. A commit that a drop window abandons is not counted, even when its line was already cached
 0x01C             DROPS   RO      build groups driven outside a core reset that the builder did not take, for any reason
 0x020             SNOOPS  RO      one-page snoops and remaps accepted
 0x024             REMAPS  RO      2 MB remaps accepted
@@ -259,9 +259,9 @@ The order is free. A snoop that is open when a flush request reaches the core is
 APB access and a reset of either domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An APB reset ends any access in progress without a response, and ``apb_pready`` stays low while the reset is asserted. An access that starts in the first cycle after ``apb_rst_n`` is high is held with ``apb_pready`` low until the synchronised APB reset is released and then completes normally.
+The APB reset acts through its two-flop synchroniser, so an access can still complete at the first three ``apb_clk`` edges with ``apb_rst_n`` low. From then on an access in progress ends without a response, and ``apb_pready`` stays low until the synchronised reset is released. An access that starts in the first cycle after ``apb_rst_n`` is high is held with ``apb_pready`` low until the synchronised APB reset is released and then completes normally.
 
-A core reset does not end an APB access. An access that crosses to the core domain (a write of ``CTRL``, a write of 1 to ``FLUSH`` or a counter read) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the count since the reset, a ``CTRL`` write sets the core's ``ENABLE`` and a ``FLUSH`` write runs its clear on the already empty cache. Every other access, a ``CTRL`` read included, is answered on the APB side as usual.
+A core reset does not end an APB access. An access that crosses to the core domain (a write of ``CTRL``, a write of ``FLUSH`` with bit 0 set or a counter read) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the count since the reset, a ``CTRL`` write sets the core's ``ENABLE`` and a ``FLUSH`` write runs its clear on the already empty cache. Every other access, a ``CTRL`` read included, is answered on the APB side as usual.
 
 A core reset alone returns the core's ``ENABLE`` to 1 and leaves the ``CTRL`` register with the value last written. An APB reset alone returns ``CTRL`` to 1 and leaves the core's ``ENABLE`` as last written. In both cases software writes ``CTRL`` again to bring the two together.
 
@@ -278,7 +278,7 @@ The group is dropped and counted in ``DROPS``, and the line in progress is dropp
 Build group after a snoop's acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the drop window of a snoop, remap or flush, and after a core reset, every group is dropped and counted in ``DROPS`` until one arrives with ``build_start`` and ``build_fresh`` set. That group is taken as usual. So a group that was decoded from a page's old bytes and reaches the port after ``snoop_ack`` is never built, even if it carries ``build_start``.
+After the drop window of a snoop, remap or flush, and after a core reset, every group is dropped and counted in ``DROPS`` until one arrives with ``build_start`` and ``build_fresh`` set. That group ends the wait on its arrival and is handled as usual, so it can still be dropped for another reason, a full queue for example. So a group that was decoded from a page's old bytes and reaches the port after ``snoop_ack`` is never built, even if it carries ``build_start``.
 
 Fill of a line that is already cached
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

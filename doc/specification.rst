@@ -68,7 +68,7 @@ Bits         Field
 58:47        context ID
 62:59        micro-ops in the line
 63           the line spans two pages
-91:64        page number 0, the page of the line's first micro-op
+91:64        page number 0, the ``build_ppn`` of the group that starts the line (also when the line starts with the rest of a split group)
 119:92       page number 1 (equal to page number 0 for a one-page line)
 121:120      taken bits of the first and second branch (bit 120 first)
 123:122      number of branches (0 to 2)
@@ -114,7 +114,7 @@ The decoder build port delivers a group of up to four micro-ops per cycle with t
 
 The bytes of one group lie in at most two 4 KB pages. ``build_ppn`` is the page of the group's first byte, and ``build_second_ppn`` the other page when ``build_two_pages`` is set. A group needs both when it runs across a page boundary, when one of its instructions has bytes in both pages, or when a taken branch in it leads to another page. A line depends on every page of every group that it takes micro-ops from, and the line's pages are recorded in the page table and the back-pointer rows, so a snoop of either page clears it. For example, a group at 0x1FF8 with four 4-byte instructions has two of them in the page of 0x1000 and two in the page of 0x2000, and its line depends on both.
 
-The line in progress is closed before a group when the group has ``build_start`` set, when its address bits 47:33 differ from the line's (a line never leaves its 8 GB region), when its pages would give the line a third page, or when its first micro-op would be the line's third branch. A group that fills the line, or that holds the line's third branch, is split: the micro-ops that fit end the line, and the rest start a new line at the address of their first micro-op. The line also ends after a group with ``build_last`` set. Both parts of a split group take the group's pages, so the line that starts with the rest can depend on a page that it does not touch, which only costs an extra invalidation. For example, a line that holds five micro-ops and one branch, followed by a group of four with a branch in its second micro-op, takes three micro-ops of that group and is closed full, and the fourth micro-op starts the next line.
+The line in progress is closed before a group when the group has ``build_start`` set, when its address bits 47:33 differ from the line's (a line never leaves its 8 GB region), when its pages would give the line a third page, or when its first micro-op would be the line's third branch. A group that fills the line, or that holds the line's third branch, is split: the micro-ops that fit end the line, and the rest start a new line at the address of their first micro-op. The line also ends after a group with ``build_last`` set, and the next group then starts a line at its own address, with or without ``build_start``, as it does after a full line. Both parts of a split group take the group's pages, so the line that starts with the rest can depend on a page that it does not touch, which only costs an extra invalidation. For example, a line that holds five micro-ops and one branch, followed by a group of four with a branch in its second micro-op, takes three micro-ops of that group and is closed full, and the fourth micro-op starts the next line.
 
 A stored offset (``off``) has 7 bits, so a micro-op must lie 0 to 127 halfwords after the start of its run. A micro-op outside that range closes the line just before it, and within a group the line is split there in the same way. For example, in a line whose run starts at 0x1000, a micro-op at 0x10FE (127 halfwords on) is still taken, and one at 0x1100 closes the line and starts the next one at 0x1100.
 
@@ -123,7 +123,7 @@ A group is dropped when:
 - the queue cannot take all of its writes in that cycle (in particular when all 32 lines are in use),
 - the drop rule of a snoop, remap or flush applies,
 - ``CTRL.ENABLE`` is clear,
-- it starts a line but cannot be taken whole in one cycle, because it holds three branches or would need a split at a micro-op too far from its run start,
+- it starts a line, or is split so that its rest starts one, and the new line cannot take those micro-ops whole in one cycle, because they hold three branches or would need a split at a micro-op too far from its run start,
 - it has ``build_count`` of zero,
 - an earlier group was dropped and no group with ``build_start`` has been taken since, or
 - the builder is waiting for a fresh group (see below).
@@ -182,7 +182,7 @@ A valid way that holds exactly the incoming line's tag entry (every field equal)
 
 Otherwise a valid way is the same line as the incoming one when its tag and context are equal and the two lines' directions agree on every branch that both of them hold (the first ``min(nbr)`` direction bits). Exactly those are the ways that one lookup could hit together with the new line. Every such way is cleared at the victim choice and the new line is written into the lowest of them. When there is none, the victim is the pseudo-LRU way. Lines at one entry point that part at a common branch therefore stay side by side, and no lookup can hit two ways.
 
-The pseudo-LRU state of a set is three bits, all zero after reset. Bit 0 names the pair of ways that was used less recently (0 for ways 0 and 1, 1 for ways 2 and 3), and bits 1 and 2 name the less recently used way within pair 0 and pair 1. The pseudo-LRU way is therefore ``{b0, b0 ? b2 : b1}``. A hit on way ``w`` and the victim choice of a fill for way ``w`` (a kept line included) both point the set away from ``w``: bit 0 becomes the inverse of ``w[1]``, and the bit of ``w``'s pair becomes the inverse of ``w[0]``. An invalid way gets no preference. For example, four fills into one set after reset go to ways 0, 2, 1 and 3 in that order, and a fifth fill with no hit in between replaces way 0 again.
+The pseudo-LRU state of a set is three bits, all zero after a core reset and left as it is by a flush. Bit 0 names the pair of ways that was used less recently (0 for ways 0 and 1, 1 for ways 2 and 3), and bits 1 and 2 name the less recently used way within pair 0 and pair 1. The pseudo-LRU way is therefore ``{b0, b0 ? b2 : b1}``. A hit on way ``w`` and the victim choice of a fill for way ``w`` (a kept line included) both point the set away from ``w``: bit 0 becomes the inverse of ``w[1]``, and the bit of ``w``'s pair becomes the inverse of ``w[0]``. An invalid way gets no preference. For example, four fills into one set after reset go to ways 0, 2, 1 and 3 in that order, and a fifth fill with no hit in between replaces way 0 again.
 
 For example, take a set that holds line A (no branch) and a new line B at the same entry point with one branch, taken. A and B agree on every common branch (there is none), so B replaces A. A second new line C at that entry point with its branch not taken parts from B at that branch and goes into the pseudo-LRU way, next to B. If a line D with no branch then arrives, it agrees with both B and C, so both ways are cleared and D is written into the lower of the two.
 
@@ -219,7 +219,7 @@ Fill timing at the ports
 
 Every step of a fill follows from what is driven and seen at the top's ports, so a testbench can place each fill-line window exactly. The cycles below are core clock cycles at the ports, with a build group driven in cycle B and a lookup driven in cycle L.
 
-A group is in the build port register in B+1, and the builder writes it into its line's queue rows in that cycle. A line is written to the queue, that is closed, in B+1 when group B closes it, either before itself (``build_start``, another 8 GB region, a third page or branch, a micro-op too far from its run start) or with itself (``build_last``, a full line, a split). The rest of a split group that also has ``build_last`` is written one cycle later, in B+2, and a group handled in that cycle closes it before itself. A line written in cycle W can be read by the commit from W+1 on.
+A group is in the build port register in B+1, and the builder writes it into its line's queue rows in that cycle. A line is written to the queue, that is closed, in B+1 when group B closes it, either before itself (``build_start``, another 8 GB region, a third page or branch, a micro-op too far from its run start) or with itself (``build_last``, a full line, a split). The rest of a split group that also has ``build_last`` is written one cycle later, in B+2, and a group handled in that cycle closes it before itself. The rest is written even when the group of B+2 is dropped, but not when a drop window or a core reset starts in B+2. A line written in cycle W can be read by the commit from W+1 on.
 
 The queue holds 32 lines. A line takes its place at the end of its write cycle and gives it back at the end of the cycle in which its commit sees ``fill_done``. Every taken group needs a free place, and a group that closes the line in progress before itself, or that is split, needs two. A group that finds fewer is dropped, as is a group dropped for any other reason listed in Line build.
 
@@ -290,7 +290,7 @@ An eviction for a commit sends the victim entry to the banks on the same ``inval
 Flush
 ~~~~~
 
-Writing 1 to ``FLUSH`` clears every line and every page table entry. The request reaches the core domain through the APB crossing and raises the flush request in cycle X. From X on, the builder and the queue drop everything, and ``snoop_ready`` is low from X+1. A snoop that is already open finishes first. The sequencer then clears the page table valid bits at the end of X+1 and pulses ``inval_all``. Each bank registers the pulse and clears all 256 valid bits at the end of X+3, and ``fill_drop`` is high from X+2 to X+4, so a fill that had not set its valid bit by the end of X+2 is abandoned. The core acknowledges the request in X+5, and the APB write completes after the acknowledge has crossed back.
+A write to ``FLUSH`` with bit 0 set clears every line and every page table entry. The request reaches the core domain through the APB crossing and raises the flush request in cycle X. From X on, the builder and the queue drop everything, and ``snoop_ready`` is low from X+1. A snoop that is already open finishes first, and the flush then goes on with its cycle X+1 in the cycle of that snoop's ``snoop_ack``. The sequencer clears the page table valid bits at the end of X+1 and pulses ``inval_all``. Each bank registers the pulse and clears all 256 valid bits at the end of X+3, and ``fill_drop`` is high from X+2 to X+4, so a fill that had not set its valid bit by the end of X+2 is abandoned. The core acknowledges the request in X+5, and the APB write completes after the acknowledge has crossed back.
 
 How long snoop_ready stays low
 ------------------------------
@@ -370,12 +370,12 @@ output register reset released                                 R+5
 first back-pointer access of a fill after the sweep            R+260
 =============================================================  ===========
 
-A lookup driven in cycle A-1 or later, up to cycle R+2, gets no response. The first lookup after reset, driven in cycle R+3, is answered in cycle R+10. Lookups miss until lines are committed, and no line can become valid before the back-pointer sweep has ended.
+A lookup driven in cycle A-1 or later, up to cycle R+2, gets no response. Build groups driven in those cycles are ignored, and none of them is counted in ``DROPS``. The first lookup after reset, driven in cycle R+3, is answered in cycle R+10. Lookups miss until lines are committed, and no line can become valid before the back-pointer sweep has ended.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` and drops the request to the core domain, so an access in progress ends without a response. The reset also returns ``CTRL`` to 1. The core domain is not touched. Lookups, fills and snoops go on, and the core keeps the ``ENABLE`` that it last received, so a ``CTRL`` read then shows 1 while the core may still run with 0. Software that needs the two to agree writes ``CTRL`` after an APB reset alone.
+The APB side synchronises ``apb_rst_n`` in two flops and uses the result as its reset. The reset clears ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` and drops the request to the core domain, so an access in progress ends without a response. The reset also returns ``CTRL`` to 1. The core domain is not touched. Lookups, fills and snoops go on, and the core keeps the ``ENABLE`` that it last received, so a ``CTRL`` read then shows 1 while the core may still run with 0. A ``CTRL`` write that the reset cuts short can still have reached the core, which then runs with the written value. Software that needs the two to agree writes ``CTRL`` after an APB reset alone.
 
 A flush that had already reached the core domain runs to its end there. The core answers a request only while it is still up, so the flush's acknowledge is not given to the APB side, and a new request waits until the flush is done. The four-phase handshake returns to idle before a new request is raised, so a request that was cut short by the reset can never be answered by a stale acknowledge.
 
@@ -384,7 +384,7 @@ The port takes an access in whichever phase first finds it idle. An access whose
 Register access
 ---------------
 
-``CTRL`` is a register of the APB domain, and the core keeps its own copy of ``ENABLE``. Reads of ``ID`` and ``CTRL``, reads of ``FLUSH``, writes of 0 to ``FLUSH``, writes to the read-only registers and every access to an unmapped offset are answered on the APB side alone, with no wait state. Writes of ``CTRL``, writes of 1 to ``FLUSH`` and reads of the counters cross to the core domain over a four-phase request and acknowledge handshake.
+``CTRL`` is a register of the APB domain, and the core keeps its own copy of ``ENABLE``. Reads of ``ID`` and ``CTRL``, reads of ``FLUSH``, writes to ``FLUSH`` with bit 0 clear, writes to the read-only registers and every access to an unmapped offset are answered on the APB side alone, with no wait state. Writes of ``CTRL``, writes to ``FLUSH`` with bit 0 set and reads of the counters cross to the core domain over a four-phase request and acknowledge handshake.
 
 =======================================  ================================================
 Access                                   ``apb_pready`` high
@@ -392,10 +392,10 @@ Access                                   ``apb_pready`` high
 answered on the APB side                 in the access phase, no wait state
 crossing to the core                     after 3 wait states, 4 when a synchroniser resolves late
 crossing, right after another crossing   1 or 2 wait states more, while the handshake returns to idle
-``FLUSH`` write of 1                     as a crossing, once the clear is done
+``FLUSH`` write with bit 0 set           as a crossing, once the clear is done
 =======================================  ================================================
 
-A counter is read in the core domain at the edge that takes the request and held until the next read. A write of ``CTRL`` loads the APB register when the access is taken and the core's ``ENABLE`` at the core edge that takes the request. The first lookup that sees the new value is the one driven in the cycle after that edge.
+A counter is read in the core domain at the edge that takes the request and held until the next read. A read at the edge that ends cycle T counts every event of cycle T-4 or earlier and none of cycle T or later. The cycle of an event is the response for ``HITS`` and ``MISSES``, the cycle in which the group is driven for ``DROPS``, the acceptance for ``SNOOPS`` and ``REMAPS``, the cycle in which the bank finishes the fill for ``LINES``, and the page table write for ``EVICTS``. A write of ``CTRL`` loads the APB register when the access is taken and the core's ``ENABLE`` at the core edge that takes the request. The first lookup that sees the new value is the one driven in the cycle after that edge, and the first build group that sees it is the one driven in the cycle that ends at that edge.
 
 Note that every access to an unmapped offset, a write as well as a read, ends with ``apb_pslverr`` set.
 
@@ -408,6 +408,8 @@ Clock             Port         Functional (``func``)  Scan shift (``shift``)
 core              ``clk``      1.25 ns (800 MHz)      10 ns
 APB               ``apb_clk``  10 ns, asynchronous    10 ns
 ================  ===========  =====================  ====================
+
+``apb_clk`` may stop between APB accesses, and the core domain runs on without it.
 
 The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word and value and the read data cross without one, because each is held stable while the handshake that qualifies it is up.
 
