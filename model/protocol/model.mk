@@ -17,6 +17,7 @@ model: model-tool
 	$(PROTOCOL_RUN) message 4 "every snoop is acknowledged"
 	$(PROTOCOL_RUN) message 5 "no hit on a line whose page was acknowledged"
 	$(PROTOCOL_RUN) message 6 "valid line is linked from every page"
+	$(PROTOCOL_RUN) message 7 "no hit on a line whose page was acknowledged"
 	$(PROTOCOL_RUN) pipeline 0
 	$(PROTOCOL_RUN) pipeline 1 "valid line is linked from every page"
 	$(PROTOCOL_RUN) pipeline 2 "valid line is linked from every page"

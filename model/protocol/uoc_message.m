@@ -4,7 +4,8 @@ const
   -- 0 as designed; 1 victim may be an entry the line uses; 2 bank ignores
   -- fill_drop; 3 valid bit set before the back-pointer write; 4 core reset
   -- loses the acknowledge of an accepted snoop; 5 builder takes any group
-  -- after the drop window; 6 a group gives its line only its first page
+  -- after the drop window; 6 a group gives its line only its first page;
+  -- 7 builder stops waiting when the core completes a flush
   BROKEN: 0;
 
   DECODE_DEPTH: 2;
@@ -85,7 +86,9 @@ type
     page: Page;
   end;
 
-  FlushState: enum { FLUSH_IDLE, FLUSH_REQUEST, FLUSH_ACTIVE };
+  -- In FLUSH_CROSSING the core has done the flush and the acknowledge is
+  -- still on its way back to the APB port.
+  FlushState: enum { FLUSH_IDLE, FLUSH_REQUEST, FLUSH_ACTIVE, FLUSH_CROSSING };
 
   FillPhase: enum { FILL_NONE, FILL_BUFFERED, FILL_LINKED, FILL_WRITTEN, FILL_VALID_EARLY };
   Fill: record
@@ -395,9 +398,12 @@ begin
   queue[queue_count-1].page1 := p;
 end;
 
+-- The decoders may still mark a group fresh until the FLUSH write has
+-- completed at the APB port, so the wait lasts at least until then.
 function can_build(): boolean;
 begin
-  return !drop & (decoded_count = 0 | !waiting) & queue_count < QUEUE_DEPTH;
+  return !drop & (flush != FLUSH_CROSSING | BROKEN = 7)
+         & (decoded_count = 0 | !waiting) & queue_count < QUEUE_DEPTH;
 end;
 
 -- an old group holds the page whose new bytes came after its fetch
@@ -535,9 +541,7 @@ begin
       for w: Way do
         assert !ways[w].valid "flush completes with a valid line";
       end;
-      decoders_hold();
-      new_data_all();
-      flush := FLUSH_IDLE;
+      flush := FLUSH_CROSSING;
       drop := false;
       send_down(DOWN_DROP_OFF);
       idle_sequencer();
@@ -638,6 +642,15 @@ begin
   for e: Entry do free_entry(e); end;
 end;
 
+rule "FLUSH write completes at the APB port"
+  flush = FLUSH_CROSSING
+==>
+begin
+  decoders_hold();
+  new_data_all();
+  flush := FLUSH_IDLE;
+end;
+
 -- core reset
 
 rule "core reset"
@@ -654,9 +667,10 @@ begin
       new_data(requester.page);
     endif;
   endif;
+  -- The APB side still waits for the write, which completes after the reset
+  -- or after the core has taken the request again and run the flush once more.
   if flush = FLUSH_ACTIVE then
-    new_data_all();
-    flush := FLUSH_IDLE;
+    flush := FLUSH_CROSSING;
   endif;
 end;
 
@@ -795,7 +809,7 @@ liveness "every commit finishes or is dropped"
   commit.phase = COMMIT_IDLE;
 
 liveness "every flush completes"
-  flush != FLUSH_ACTIVE;
+  flush != FLUSH_ACTIVE & flush != FLUSH_CROSSING;
 
 liveness "the builder takes groups again"
   !waiting;
