@@ -152,6 +152,7 @@ The decoders
 
   - Groups are delivered in the order in which their bytes were fetched.
   - ``build_start`` is set on every group that begins a line at a lookup entry point and on every group that does not continue the previous group's path, after a redirect for example. After a dropped group the builder takes nothing until a group with ``build_start``.
+  - Every micro-op carries the PC of its own instruction, the micro-ops of one instruction follow each other, and ``build_last`` is set only on a group that ends with an instruction's last micro-op. A line then never begins or ends inside an instruction.
   - A group's bytes lie in at most two 4 KB pages. ``build_ppn`` names the page of its first byte, and ``build_two_pages`` with ``build_second_ppn`` names the other page whenever any byte of the group lies there, including an instruction that spans the boundary and micro-ops after a taken branch into another page.
   - ``build_fresh`` is set only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset. After each of these events it must be set on the first such group with ``build_start``, because the cache builds nothing until that group arrives. The fetch unit therefore needs to see ``snoop_ack``, the completion of each ``FLUSH`` write and the core reset.
   - A path whose miss came with ``uop_busy`` set is decoded for the core as usual but not sent for building, because its line may already be cached.

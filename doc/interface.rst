@@ -117,6 +117,7 @@ The decoders must keep these rules on the build port.
 
 - Groups are delivered in the order in which their bytes were fetched.
 - A group that does not continue the previous group's path (after a redirect, for example) has ``build_start`` set. The cache cannot check this, because a micro-op carries no instruction length.
+- Every micro-op carries the PC of its own instruction, and the micro-ops of one instruction follow each other, across groups if need be. The cache takes two micro-ops in a row with one PC, the first of them not a taken branch, for one instruction, and never begins or ends a line between them. ``build_last`` is set only on a group that ends with the last micro-op of an instruction.
 - A group's bytes lie in at most two 4 KB pages. ``build_ppn`` is the page of its first byte, and ``build_two_pages`` with ``build_second_ppn`` names the other page whenever any byte of the group lies there, including an instruction that spans the boundary and micro-ops after a taken branch into another page.
 - ``build_fresh`` is set only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset. After each of these events it must be set on the first group with ``build_start`` that meets this, because the cache builds nothing until such a group arrives.
 - A path whose miss came with ``uop_busy`` set is decoded for the core as usual but not sent for building, because its line may already be cached.
@@ -239,7 +240,7 @@ A snoop never waits for a commit. A commit that has set its valid bit by the end
 Flush and commit
 ~~~~~~~~~~~~~~~~
 
-The flush applies the same drop rule from the cycle in which it reaches the core domain until the clear is done. A commit in progress is dropped, or cleared if it has set its valid bit. After the ``FLUSH`` write completes, every lookup misses until new lines are committed.
+The flush applies the same drop rule from the cycle in which it reaches the core domain until the clear is done. A commit in progress is dropped, or cleared if it has set its valid bit. The builder goes on dropping every build group until the core sees the write's request fall, from the second or third core edge after the ``apb_clk`` edge at which the write completes (see the specification's section Flush). After the ``FLUSH`` write completes, every lookup misses until new lines are committed.
 
 Eviction and snoop
 ~~~~~~~~~~~~~~~~~~
@@ -263,6 +264,8 @@ The APB reset acts through its two-flop synchroniser, so an access can still com
 
 A core reset does not end an APB access. An access that crosses to the core domain (a write of ``CTRL``, a write of ``FLUSH`` with bit 0 set or a counter read) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the count since the reset, a ``CTRL`` write sets the core's ``ENABLE`` and a ``FLUSH`` write runs its clear on the already empty cache. Every other access, a ``CTRL`` read included, is answered on the APB side as usual.
 
+An access that the core took just before the reset can complete during it, if the APB side caught the core's acknowledge before the reset lowered it (it is low from A+4, with A as in the specification's section on resets). A counter read then returns the count at the take, because the read data hold through a core reset, and a ``CTRL`` write leaves the core with the ``ENABLE`` of 1 that the reset gave it. If the core's synchronised request is still high in R+3, the core takes the access again, whether or not the APB side caught the acknowledge. A ``CTRL`` write then sets the core's ``ENABLE`` to the written value, a ``FLUSH`` write runs its clear once more on the empty cache, and a counter read returns the count at this second take if the APB side loads ``apb_prdata`` after it. An access whose acknowledge the APB side did not catch completes after the second take.
+
 A core reset alone returns the core's ``ENABLE`` to 1 and leaves the ``CTRL`` register with the value last written. An APB reset alone returns ``CTRL`` to 1 and leaves the core's ``ENABLE`` as last written. In both cases software writes ``CTRL`` again to bring the two together.
 
 Two lookups in consecutive cycles
@@ -273,12 +276,23 @@ Both are accepted and answered in order, in consecutive cycles, seven cycles aft
 Build group while the queue is full
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The group is dropped and counted in ``DROPS``, and the line in progress is dropped with it, so a line with a gap is never built. Every later group is dropped and counted too until a group with ``build_start`` set is taken, which starts the next line at its own address. The same holds after a group dropped for any other reason. Lookups and snoops are not affected.
+The group is dropped and counted in ``DROPS``, and the line in progress is dropped with it, so a line with a gap is never built. Every later group is dropped and counted too until a group with ``build_start`` set is taken, which starts the next line at its own address. The same holds after a group dropped for any other reason, except that a line which is complete without the group is still closed when one queue place is free and no drop window or core reset is in progress: a line that the group before filled exactly, or one that loses its last instruction because the group continues that instruction (see the specification's Line build). Lookups and snoops are not affected.
+
+Build group in the cycle after a long split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group that is split (see the specification's Line build) with a rest longer than the ``n`` micro-ops that its line held before it writes the rest's micro-op for slot ``n`` one cycle late, because the group's own first micro-op takes that queue macro. The group driven in the next cycle is dropped and counted in ``DROPS`` when its writes would meet that one:
+
+- it starts a line and has more than ``n`` micro-ops,
+- it is split and its own rest has more than ``n`` micro-ops, or
+- ``n`` is 1, the rest holds three micro-ops, and the group continues the rest's line with four micro-ops and ``build_last``, which leaves no metadata pair free.
+
+Any other group in that cycle is handled as usual, and the late micro-op is written whatever happens to it. For example, after a line of two not-taken branches at 0x1040 and a group at 0x1044 whose second micro-op is the third branch, a group driven in the next cycle that starts a line may hold at most two micro-ops.
 
 Build group after a snoop's acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the drop window of a snoop, remap or flush, and after a core reset, every group is dropped and counted in ``DROPS`` until one arrives with ``build_start`` and ``build_fresh`` set. That group ends the wait on its arrival and is handled as usual, so it can still be dropped for another reason, a full queue for example. So a group that was decoded from a page's old bytes and reaches the port after ``snoop_ack`` is never built, even if it carries ``build_start``.
+After the drop window of a snoop, remap or flush (for a flush, once the core sees the write's request fall), and after a core reset, every group is dropped and counted in ``DROPS`` until one arrives with ``build_start`` and ``build_fresh`` set. That group ends the wait on its arrival and is handled as usual, so it can still be dropped for another reason, a full queue for example. So a group that was decoded from a page's old bytes and reaches the port after ``snoop_ack`` is never built, even if it carries ``build_start``.
 
 Fill of a line that is already cached
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

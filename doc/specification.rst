@@ -59,7 +59,7 @@ The page inclusion table has 128 entries in 64 sets of two ways. Way ``w`` is ma
 Build queue rows
 ~~~~~~~~~~~~~~~~
 
-The build queue holds 32 lines in its eight 64x64 macros. Queue line ``q`` uses two rows. Row ``2*q`` holds the micro-ops, slot ``k`` in macro ``k``, written straight from the build port as the groups arrive, so the line in progress keeps no micro-ops in flops. Row ``2*q+1`` holds the line's metadata, a 128-bit word in one pair of macros (``2*p`` for bits 63:0, ``2*p+1`` for bits 127:64). The builder picks the pair ``p`` from those that no slot write uses in the cycle that closes the line, and the queue keeps that 2-bit choice for each line in flops.
+The build queue holds 32 lines in its eight 64x64 macros. Queue line ``q`` uses two rows. Row ``2*q`` holds the micro-ops, slot ``k`` in macro ``k``, written straight from the build port as the groups arrive, so the line in progress keeps no micro-ops in flops. Only one micro-op of a split group's rest can wait a cycle in a register (see below). Row ``2*q+1`` holds the line's metadata, a 128-bit word in one pair of macros (``2*p`` for bits 63:0, ``2*p+1`` for bits 127:64). The builder picks the pair ``p`` from those that no slot write uses in the cycle that closes the line, and the queue keeps that 2-bit choice for each line in flops.
 
 ===========  ====================================================================
 Bits         Field
@@ -75,7 +75,7 @@ Bits         Field
 127:124      zero
 ===========  ====================================================================
 
-The commit builds the tag entry, the bank and the set from these fields. In one cycle the queue can take the micro-ops of a group, the rest of a split group in the next line's row, the metadata of the line that the group closes and the metadata of a line closed just before it, because each of these uses macros that no other write uses in that cycle.
+The commit builds the tag entry, the bank and the set from these fields. In one cycle the queue can take the micro-ops of a group, the rest of a split group in the next line's row, the metadata of the line that the group closes and the metadata of a line closed just before it, because each of these uses macros that no other write uses in that cycle. There is one exception. When the line held ``n`` micro-ops before a split group and the rest holds more than ``n``, the rest's micro-op for slot ``n`` and the group's first micro-op both need macro ``n``. The rest's micro-op is then held in a register and written in the next cycle, and a group handled in that cycle is dropped if its own writes need macro ``n`` or leave no metadata pair free (Interface document, "Build group in the cycle after a long split"). For example, a line that holds two branches (``n`` = 2) followed by a group of four whose second micro-op is a third branch writes one micro-op into macro 2 of the old line's row and three into macros 0 to 2 of the next line's row, so the third of those is written a cycle late.
 
 Lookup
 ------
@@ -114,25 +114,31 @@ The decoder build port delivers a group of up to four micro-ops per cycle with t
 
 The bytes of one group lie in at most two 4 KB pages. ``build_ppn`` is the page of the group's first byte, and ``build_second_ppn`` the other page when ``build_two_pages`` is set. A group needs both when it runs across a page boundary, when one of its instructions has bytes in both pages, or when a taken branch in it leads to another page. A line depends on every page of every group that it takes micro-ops from, and the line's pages are recorded in the page table and the back-pointer rows, so a snoop of either page clears it. For example, a group at 0x1FF8 with four 4-byte instructions has two of them in the page of 0x1000 and two in the page of 0x2000, and its line depends on both.
 
-The line in progress is closed before a group when the group has ``build_start`` set, when its address bits 47:33 differ from the line's (a line never leaves its 8 GB region), when its pages would give the line a third page, or when its first micro-op would be the line's third branch. A group that fills the line, or that holds the line's third branch, is split: the micro-ops that fit end the line, and the rest start a new line at the address of their first micro-op. The line also ends after a group with ``build_last`` set, and the next group then starts a line at its own address, with or without ``build_start``, as it does after a full line. Both parts of a split group take the group's pages, so the line that starts with the rest can depend on a page that it does not touch, which only costs an extra invalidation. For example, a line that holds five micro-ops and one branch, followed by a group of four with a branch in its second micro-op, takes three micro-ops of that group and is closed full, and the fourth micro-op starts the next line.
+The line in progress is closed before a group when the group has ``build_start`` set, when the group's address bits 47:33 differ from those of the line's start, or when its pages would give the line a third page. Otherwise the line takes the group's micro-ops up to a cut before the first one that it cannot take: the line's third branch, a micro-op out of reach of its run start (see below), a micro-op whose PC or branch target lies outside the 8 GB region of the line's start, or the micro-op that would be the line's ninth. A cut that would fall inside an instruction moves back to the instruction's first micro-op. A cut before the group's first micro-op closes the line before the group. A cut after it splits the group: the micro-ops before the cut end the line, and the rest start a new line at the PC of their first micro-op. The line also ends after a group with ``build_last`` set, and the next group then starts a line at its own address, with or without ``build_start``. Both parts of a split group take the group's pages, so the line that starts with the rest can depend on a page that it does not touch, which only costs an extra invalidation. For example, a line that holds five micro-ops and one branch, followed by a group of four with a branch in its second micro-op, takes three micro-ops of that group and is full, and the fourth micro-op starts the next line.
 
-A stored offset (``off``) has 7 bits, so a micro-op must lie 0 to 127 halfwords after the start of its run. A micro-op outside that range closes the line just before it, and within a group the line is split there in the same way. For example, in a line whose run starts at 0x1000, a micro-op at 0x10FE (127 halfwords on) is still taken, and one at 0x1100 closes the line and starts the next one at 0x1100.
+A stored offset (``off``) has 7 bits, so a micro-op must lie 0 to 127 halfwords after the start of its run. A micro-op outside that range closes the line just before it, and within a group the line is split there in the same way. For example, in a line whose run starts at 0x1000, a micro-op at 0x10FE (127 halfwords on) is still taken, and one at 0x1100 closes the line and starts the next one at 0x1100. All micro-ops of one instruction share its PC, so such a cut never falls inside an instruction.
+
+Lines begin and end between instructions, because a hit must return whole instructions and a lookup of an instruction's address must return it from its first micro-op. Every micro-op carries the PC of its instruction, so the builder takes a micro-op as continuing the instruction of the micro-op before it when both have the same PC and the one before is not a taken branch. For micro-op 0 of a group without ``build_start``, the one before is the last micro-op of the group driven before it, whether or not that group was taken. A group with ``build_start`` never continues, and neither does the first group after a core reset. For example, take a line that holds the seven micro-ops from 0x1000 to 0x100C and a group at 0x100E whose micro-ops A and B belong to the instruction at 0x100E, followed by C at 0x1010. The line could take A as its eighth micro-op, but the cut would then fall between A and B, so it moves back to A, the line is closed with seven micro-ops, and the group starts a line at 0x100E.
+
+A line that a group fills exactly without ``build_last`` stays open until the next group is handled, because only that group shows whether the line ends inside an instruction. If the group does not continue the line's last micro-op, it closes the line before itself. If a group continues the line's last instruction and the line must be closed before the rest of it (the line is full, or a cut or a third page falls there), the line is closed without that instruction, and the group is dropped. A line that this would leave empty is dropped too. For example, a line that a group fills exactly with A, the first micro-op of the instruction at 0x100E, is closed with its first seven micro-ops when the next group begins with B. Both closes happen even when the group is dropped for another reason, provided that one queue place is free and no drop window or core reset is in progress. A full line that no group follows stays open and is not committed.
 
 A group is dropped when:
 
-- the queue cannot take all of its writes in that cycle (in particular when all 32 lines are in use),
+- the queue cannot take all of its writes in that cycle (in particular when all 32 lines are in use, or in the cycle after a split whose rest is longer than the line before it, see Build queue rows),
 - the drop rule of a snoop, remap or flush applies,
 - ``CTRL.ENABLE`` is clear,
-- it starts a line, or is split so that its rest starts one, and the new line cannot take those micro-ops whole in one cycle, because they hold three branches or would need a split at a micro-op too far from its run start,
+- it starts a line, or is split so that its rest starts one, and the new line cannot take those micro-ops whole, because they hold three branches, would need a split at a micro-op too far from its run start, or hold a PC or branch target outside the 8 GB region of the new line's start,
+- it starts a line with a micro-op that continues the group before it, which can happen after a group with ``build_last``,
+- it continues the line's last instruction where the line must be closed, as above,
 - it has ``build_count`` of zero,
 - an earlier group was dropped and no group with ``build_start`` has been taken since, or
 - the builder is waiting for a fresh group (see below).
 
-A dropped group drops the line in progress with it, and every later group is dropped as well until a group with ``build_start`` set is taken, so a line always begins at a lookup entry point and never has a gap. Dropping only costs hit rate.
+A dropped group drops the line in progress with it, except a full line, or a line without its last instruction, that is closed before it as above, and every later group is dropped as well until a group with ``build_start`` set is taken. A line therefore always begins at a lookup entry point, never has a gap and never begins or ends inside an instruction. Dropping only costs hit rate.
 
-The builder cannot see whether a group follows the previous one on the decoded path, because a micro-op carries no instruction length. The decoders therefore set ``build_start`` on every group that does not continue the previous group's path, after a redirect for example. ``build_start`` closes the line in progress before the group, so that line ends with the micro-ops that it already holds.
+The builder cannot see whether a group follows the previous one on the decoded path, because a micro-op carries no instruction length. The decoders therefore set ``build_start`` on every group that does not continue the previous group's path, after a redirect for example. ``build_start`` closes the line in progress before the group, so that line ends with the micro-ops that it already holds. For the same reason the decoders set ``build_last`` only on a group that ends with the last micro-op of an instruction.
 
-Groups decoded from bytes that were fetched before a snoop's acknowledge can still reach the build port after it, and no later snoop would remove their lines. The builder therefore waits for a fresh group after every snoop or remap, every flush and every core reset. From the start of the drop window (see Ordering rules) or of the reset it drops every group until one arrives with both ``build_start`` and ``build_fresh`` set outside a drop window, and that group is handled as usual. The decoders set ``build_fresh`` only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset, and they set it at least on the first such group with ``build_start``. Until they do, the cache builds nothing.
+Groups decoded from bytes that were fetched before a snoop's acknowledge can still reach the build port after it, and no later snoop would remove their lines. The builder therefore waits for a fresh group after every snoop or remap, every flush and every core reset. From the start of the drop window (see Ordering rules) or of the reset it drops every group until one arrives with both ``build_start`` and ``build_fresh`` set outside a drop window, and that group is handled as usual. For a flush the builder's drop lasts until the core sees the ``FLUSH`` write's request fall (see Flush). The decoders set ``build_fresh`` only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset, and they set it at least on the first such group with ``build_start``. Until they do, the cache builds nothing.
 
 ``DROPS`` counts every group that is driven with ``build_valid`` high outside a core reset and not taken, whatever the reason, including the groups skipped while the builder waits for ``build_start``. A line that is dropped later, in the queue or in its commit, is not counted there, and it is missing from ``LINES``.
 
@@ -219,9 +225,9 @@ Fill timing at the ports
 
 Every step of a fill follows from what is driven and seen at the top's ports, so a testbench can place each fill-line window exactly. The cycles below are core clock cycles at the ports, with a build group driven in cycle B and a lookup driven in cycle L.
 
-A group is in the build port register in B+1, and the builder writes it into its line's queue rows in that cycle. A line is written to the queue, that is closed, in B+1 when group B closes it, either before itself (``build_start``, another 8 GB region, a third page or branch, a micro-op too far from its run start) or with itself (``build_last``, a full line, a split). The rest of a split group that also has ``build_last`` is written one cycle later, in B+2, and a group handled in that cycle closes it before itself. The rest is written even when the group of B+2 is dropped, but not when a drop window or a core reset starts in B+2. A line written in cycle W can be read by the commit from W+1 on.
+A group is in the build port register in B+1, and the builder writes it into its line's queue rows in that cycle. A line is written to the queue, that is closed, in B+1 when group B closes it, either before itself (``build_start``, another 8 GB region, a third page, a cut before its first micro-op), without the line's last instruction, or with itself (``build_last``, a split). A line that group B fills exactly without ``build_last`` is closed in the cycle in which the next group is handled. The rest of a split group that also has ``build_last`` is written one cycle later, in B+2, and a group handled in that cycle closes it before itself. The rest is written even when the group of B+2 is dropped, but not when a drop window or a core reset starts in B+2. A rest micro-op that waits for its macro is written in B+2 too. A line written in cycle W can be read by the commit from W+1 on.
 
-The queue holds 32 lines. A line takes its place at the end of its write cycle and gives it back at the end of the cycle in which its commit sees ``fill_done``. Every taken group needs a free place, and a group that closes the line in progress before itself, or that is split, needs two. A group that finds fewer is dropped, as is a group dropped for any other reason listed in Line build.
+The queue holds 32 lines. A line takes its place at the end of its write cycle and gives it back at the end of the cycle in which its commit sees ``fill_done``. Every taken group needs a free place, and a group that closes the line in progress before itself, or that is split, needs two. A group that finds fewer is dropped, as is a group dropped for any other reason listed in Line build. A full line, or a line without its last instruction, that is closed before a dropped group needs one free place, and without it the line is dropped too.
 
 The commit engine starts a line in the first cycle in which it is idle, the queue holds a line and no drop window or flush is open. That cycle is the commit's cycle 0. The engine is idle again two cycles after the bank finishes the fill (sets the valid bit, ends a kept line or abandons the fill), because ``fill_done`` comes one cycle later and the engine leaves its wait state at the end of that cycle. The commit's steps are:
 
@@ -248,7 +254,7 @@ In the bank, a lookup driven in cycle L is in the tag stage in L+2 and compares 
 
 With both slots free and one page, this gives the table's F+3 for P, F+5 for D and F+6 for V. The fill-line window covers the compares from P+1 to V, which are the lookups driven from P-2 to V-3. A slot taken after 16 waiting cycles takes the tag read of the lookup driven two cycles before it, which misses with ``uop_busy``.
 
-A drop window or flush that opens while a fill is in flight abandons it as described in Fills in the bank. For a snoop, remap or flush, the builder drops every group that it handles and the queue every line that it holds from the cycle after acceptance (from X for a flush) until the cycle after ``fill_drop`` falls, and a commit that has not reached beat 1 returns to idle. A line in the queue is therefore never committed once such a window opens, even if it has no page of the request.
+A drop window or flush that opens while a fill is in flight abandons it as described in Fills in the bank. For a snoop, remap or flush, the builder drops every group that it handles and the queue every line that it holds from the cycle after acceptance (from X for a flush) until the cycle after ``fill_drop`` falls (for a flush the builder goes on until the write's request has fallen, see Flush), and a commit that has not reached beat 1 returns to idle. A line in the queue is therefore never committed once such a window opens, even if it has no page of the request.
 
 Invalidation
 ------------
@@ -292,6 +298,8 @@ Flush
 
 A write to ``FLUSH`` with bit 0 set clears every line and every page table entry. The request reaches the core domain through the APB crossing and raises the flush request in cycle X. From X on, the builder and the queue drop everything, and ``snoop_ready`` is low from X+1. A snoop that is already open finishes first, and the flush then goes on with its cycle X+1 in the cycle of that snoop's ``snoop_ack``. The sequencer clears the page table valid bits at the end of X+1 and pulses ``inval_all``. Each bank registers the pulse and clears all 256 valid bits at the end of X+3, and ``fill_drop`` is high from X+2 to X+4, so a fill that had not set its valid bit by the end of X+2 is abandoned. The core acknowledges the request in X+5, and the APB write completes after the acknowledge has crossed back.
 
+The decoders may mark a group fresh until the ``FLUSH`` write has completed, so the builder goes on dropping every group, with ``build_start`` and ``build_fresh`` or without, until the core sees the APB side's request fall. The APB side keeps its request up until the transfer completes, and lowers it at the ``apb_clk`` edge after the one that raises ``apb_pready``. The core's synchronised copy is low from the second core edge after that one (the third when the synchroniser resolves late). Every group driven before the cycle that begins at that core edge is dropped and counted in ``DROPS``, and from that cycle on the builder waits for a fresh group as after any drop window. The queue, the commit engine and the sequencer keep the timing above. After an APB reset that cuts the write short, the builder's drop ends when the request has fallen in the core domain or when the flush's own drop ends, whichever is later.
+
 How long snoop_ready stays low
 ------------------------------
 
@@ -319,7 +327,7 @@ These rules make invalidation safe. The protocol models check them.
 2. A commit sets its back-pointer bits at an earlier edge than its valid bit.
 3. From the cycle in which a snoop, remap or flush is accepted until its acknowledge or completion, every line in the builder, in the queue and in a commit that has not yet set its valid bit is dropped, and groups arriving at the build port are dropped too. The top raises ``fill_drop`` from the cycle after acceptance up to the acknowledge cycle, and drops groups for one cycle longer, to cover a group still in the build port register. A bank abandons a buffered fill while its registered copy of ``fill_drop`` is high.
 4. Valid bits are cleared before the acknowledge is driven.
-5. After the drop window the builder takes no group until one with ``build_start`` and ``build_fresh`` arrives, so no group decoded from bytes fetched before the acknowledge is built.
+5. After the drop window the builder takes no group until one with ``build_start`` and ``build_fresh`` arrives, so no group decoded from bytes fetched before the acknowledge is built. After a flush the builder's drop lasts until the core sees the ``FLUSH`` write's request fall, which is after the write has completed at the APB port, so no group decoded from bytes fetched before that is built either.
 6. A line depends on every page that its micro-ops' bytes lie in, so a group with bytes in two pages gives its line both.
 
 Rule 1 needs its exception because the table runs ahead of the banks. A snoop frees its entry at the end of cycle 2 but clears the lines at the ends of cycles 5 and 6, an eviction writes the new page at the edge that sends the victim, and a flush clears the table two edges before the banks clear their valid bits. In each of these windows the line is already doomed.
@@ -391,11 +399,11 @@ Access                                   ``apb_pready`` high
 =======================================  ================================================
 answered on the APB side                 in the access phase, no wait state
 crossing to the core                     after 3 wait states, 4 when a synchroniser resolves late
-crossing, right after another crossing   1 or 2 wait states more, while the handshake returns to idle
+crossing, right after another crossing   2 or 3 wait states more, while the handshake returns to idle
 ``FLUSH`` write with bit 0 set           as a crossing, once the clear is done
 =======================================  ================================================
 
-A counter is read in the core domain at the edge that takes the request and held until the next read. A read at the edge that ends cycle T counts every event of cycle T-4 or earlier and none of cycle T or later. The cycle of an event is the response for ``HITS`` and ``MISSES``, the cycle in which the group is driven for ``DROPS``, the acceptance for ``SNOOPS`` and ``REMAPS``, the cycle in which the bank finishes the fill for ``LINES``, and the page table write for ``EVICTS``. A write of ``CTRL`` loads the APB register when the access is taken and the core's ``ENABLE`` at the core edge that takes the request. The first lookup that sees the new value is the one driven in the cycle after that edge, and the first build group that sees it is the one driven in the cycle that ends at that edge.
+A counter is read in the core domain at the edge that takes the request and held until the next read, through a core reset as well. A read at the edge that ends cycle T counts every event of cycle T-4 or earlier and none of cycle T or later. The cycle of an event is the response for ``HITS`` and ``MISSES``, the cycle in which the group is driven for ``DROPS``, the acceptance for ``SNOOPS`` and ``REMAPS``, the cycle in which the bank finishes the fill for ``LINES``, and the page table write for ``EVICTS``. A write of ``CTRL`` loads the APB register when the access is taken and the core's ``ENABLE`` at the core edge that takes the request. The first lookup that sees the new value is the one driven in the cycle after that edge, and the first build group that sees it is the one driven in the cycle that ends at that edge.
 
 Note that every access to an unmapped offset, a write as well as a read, ends with ``apb_pslverr`` set.
 
@@ -411,7 +419,7 @@ APB               ``apb_clk``  10 ns, asynchronous    10 ns
 
 ``apb_clk`` may stop between APB accesses, and the core domain runs on without it.
 
-The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word and value and the read data cross without one, because each is held stable while the handshake that qualifies it is up.
+The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word and value and the read data cross without one, because each is held stable while the handshake that qualifies it is up. The read data load only at the core edge that takes a counter read, and a core reset does not reload them, since the APB side can still load ``apb_prdata`` behind an acknowledge that it caught just before the reset.
 
 Register groups with an enable (the wide data pipeline registers, the fill buffer and the output registers) are clock-gated through ``uoc_icg``, whose test enable is ``scan_en``, so every gate is open in shift. The functional enable of each gate is the group's enable ORed with the synchronised reset, and for valid bits also with the flush.
 
@@ -504,7 +512,7 @@ The top takes the larger share because the current of all four banks, 50.4 mW of
 
 The performance variant of the core runs its clock 1:1 with the LPDDR5X-7500 memory clock, at 937.5 MHz and the same SS corner. Release 2.0 closes the cache for it as a second speed grade beside the 800 MHz product of release 1.x, which stays as it is and can still be built. The constraints give the period as 1,066.6 ps, which is 1/937.5 MHz rounded down.
 
-The speed grade has release 1.1's function and RTL, that is release 1.0's sources with the ``uop_busy`` patch (see Misses and uop_busy). No stage is added or removed, so a lookup is still answered in cycle 7 and a one-page snoop acknowledged in cycle 7, and every port behaves as in release 1.1, cycle for cycle. The outlines, the bank placements and orientations, the top's signal pin shapes and the die areas are release 1.x's, so the chip floorplan takes either grade. The grade has its own constraints, because release 1.x's hold the 1.25 ns period, the bank boundary split and the reset and crossing bounds, and its own sign-off configurations, ``uoc_bank_938`` and ``uoc_top_938``. From synthesis on it is a new implementation, not an ECO. The pin placer places the top's pins by the netlist that it connects, and the grade's top netlist moved 1,360 of the 1,397 signal pins, so the grade's top places them from a list written from release 1.x's floorplan (``flow/uoc_top/pins_release_1.txt``), and a check compares its abstract with release 1.x's. Synthesis, floorplan, scan, clock tree and routing are run again at the new clock, and inside the outlines the logic strips, the macro channels and the bank's pin order may change where a placed report asks for it. Modules, instances, clocks, modes, port prefixes and testbench figures keep their names.
+Both speed grades are built from the same RTL, so every port behaves the same in both, cycle for cycle. No stage is added or removed for the grade, so a lookup is still answered in cycle 7 and a one-page snoop acknowledged in cycle 7. The outlines, the bank placements and orientations, the top's signal pin shapes and the die areas are release 1.x's, so the chip floorplan takes either grade. The grade has its own constraints, because release 1.x's hold the 1.25 ns period, the bank boundary split and the reset and crossing bounds, and its own sign-off configurations, ``uoc_bank_938`` and ``uoc_top_938``. From synthesis on it is a new implementation, not an ECO. The pin placer places the top's pins by the netlist that it connects, and the grade's top netlist moved 1,360 of the 1,397 signal pins, so the grade's top places them from a list written from release 1.x's floorplan (``flow/uoc_top/pins_release_1.txt``), and a check compares its abstract with release 1.x's. Synthesis, floorplan, scan, clock tree and routing are run again at the new clock, and inside the outlines the logic strips, the macro channels and the bank's pin order may change where a placed report asks for it. Modules, instances, clocks, modes, port prefixes and testbench figures keep their names.
 
 Port budgets at 1,066.6 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
