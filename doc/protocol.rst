@@ -20,13 +20,13 @@ inval done              bank to top   the valid bits under an entry are cleared
 snoop, ack              L2 and top    one-page snoop or 2 MB remap, and its acknowledge
 ======================  ============  ==========================================================
 
-A message that its receiver does not expect stops the check with an error: a fill while a fill is buffered, a ``fill done`` or ``inval done`` with nothing outstanding, and an acknowledge that the L2 did not ask for. The APB flush and the core reset are rules of their own. The reset is one atomic step that clears the core and acknowledges an accepted snoop.
+A message that its receiver does not expect stops the check with an error: a fill while a fill is buffered, a ``fill done`` or ``inval done`` with nothing outstanding, and an acknowledge that the L2 did not ask for. The APB flush and the core reset are rules of their own. A flush takes three steps: the write reaches the core, the core finishes the clear (the bank's ``inval done``), and the write completes at the APB port once the acknowledge has crossed back. The reset is one atomic step that clears the core and acknowledges an accepted snoop.
 
 The victim way is chosen freely among the ways that the design allows (the way that holds the same line, or else any way), which covers every pseudo-LRU state. A lookup is an invariant over all states rather than a message, since it changes nothing that the protocol depends on.
 
-The message model also has the decoders and the builder. The L2 keeps a version of each page's bytes. A version moves on at the acknowledge of a snoop or remap of the page, and the versions of all pages move on at the end of a flush. A core reset that acknowledges an accepted snoop moves the snooped page on too. The model keeps no version numbers, only a flag on each copy that is older than the L2's bytes. Below, an event is a ``snoop_ack``, the end of a flush or the end of a core reset, as the decoders see it.
+The message model also has the decoders and the builder. The L2 keeps a version of each page's bytes. A version moves on at the acknowledge of a snoop or remap of the page, and the versions of all pages move on when a ``FLUSH`` write completes at the APB port. A core reset that acknowledges an accepted snoop moves the snooped page on too. The model keeps no version numbers, only a flag on each copy that is older than the L2's bytes. Below, an event is a ``snoop_ack``, the completion of a ``FLUSH`` write or the end of a core reset, as the decoders see it.
 
-The decoders deliver groups in the order in which they fetched them, and they can hold two groups across an event. Such a group is old if one of its pages has moved on since its fetch. A group fetched after the latest event is fresh, and the decoders deliver it with ``build_fresh`` when it has ``build_start``. The builder builds a line from one group in one step, and the line records the group's page, or both pages for a group with ``build_two_pages``. From the start of every drop window and from every core reset the builder waits. While it waits, it drops every group until a fresh one arrives outside a drop window.
+The decoders deliver groups in the order in which they fetched them, and they can hold two groups across an event. Such a group is old if one of its pages has moved on since its fetch. A group fetched after the latest event is fresh, and the decoders deliver it with ``build_fresh`` when it has ``build_start``. The builder builds a line from one group in one step, and the line records the group's page, or both pages for a group with ``build_two_pages``. From the start of every drop window and from every core reset the builder waits. While it waits, it drops every group until a fresh one arrives outside a drop window, and after a flush it builds nothing before the write has completed at the APB port.
 
 Pipeline model
 --------------
@@ -91,21 +91,21 @@ Sizes and results
 
 The models use the smallest size at which requests meet: one bank of one set with two ways, a page table of one set with two ways, three pages in that set, two blocks and one queued line. In the message model a 2 MB remap covers all three pages, and the decoders hold at most two groups. The pipeline model has three line kinds: block 1 on page 0, block 2 on page 1, and block 1 again on pages 0 and 2 (same tag entry, other micro-ops). Its snoops are of page 0, page 2 and the 2 MB remap, because a snoop of page 1 repeats page 0 with the other block.
 
-The checks run on four threads. States and times below are from runs of the models as committed in 8424b5b, in wall clock on the project machine. Most of each time goes to the final liveness proof, which runs on one thread (80 s of the message model's 127 s).
+The checks run on four threads. States and times below are from a ``make model`` run of the models as committed in 050f2d5, in wall clock on the project machine. Most of each time goes to the final liveness proof, which runs on one thread (about 58 s of the message model's 95 s).
 
 ================  ==========  ==============  ===========================================
 Model             States      Time            Result
 ================  ==========  ==============  ===========================================
-message           4,086,046   127 s           no error, liveness proved
-pipeline          2,316,816   167 s           no error, liveness proved
+message           4,088,475   95 s            no error, liveness proved
+pipeline          2,316,816   127 s           no error, liveness proved
 ================  ==========  ==============  ===========================================
 
-The held groups add less than 1 % to the message model's states, because the builder may drop each of them as soon as its event has passed. The broken variants below stop within 6 s, except message variant 4, whose liveness failure shows only after the whole state space has been explored (4,512,416 states, 203 s). A full ``make model`` takes about 11 minutes.
+The held groups add less than 1 % to the message model's states, because the builder may drop each of them as soon as its event has passed, and the flush's crossing step adds fewer than 2,500. The broken variants below stop within 6 s, except message variant 4, whose liveness failure shows only after the whole state space has been explored (4,515,405 states, 149 s). The whole ``make model`` run took 7 minutes 47 seconds.
 
 Broken variants
 ---------------
 
-Each model has a constant ``BROKEN`` that selects a known fault. ``make model`` runs every variant and passes only if the checker stops on the property that the fault breaks. The counterexamples of the pipeline variants and of message variants 1 to 4 are kept as bench case descriptions under ``tests/cases/``, and message variants 5 and 6 have the directed testbench runs in the table.
+Each model has a constant ``BROKEN`` that selects a known fault. ``make model`` runs every variant and passes only if the checker stops on the property that the fault breaks. The counterexamples of the pipeline variants and of message variants 1 to 4 are kept as bench case descriptions under ``tests/cases/``, and message variants 5 to 7 have the directed testbench runs in the table.
 
 =========================  =================================================  ==========================================  ==================================
 Variant                    Fault                                              Property that fails                          Bench case
@@ -118,9 +118,11 @@ message 3, pipeline 5      valid bit set before the back-pointer writes       ru
 message 4                  core reset drops the acknowledge of a snoop        liveness, every snoop is acknowledged        ``protocol_reset_snoop_ack``
 message 5                  the builder takes any group after the drop window  rule 5, a valid line is stale                ``test=stale_group``
 message 6                  a group gives its line only its first page         rule 1                                       ``test=page_cross``
+message 7                  the builder stops waiting when the core has done   rule 5, a valid line is stale                ``test=flush_wait``
+                           the flush
 =========================  =================================================  ==========================================  ==================================
 
-In variant 5 a snoop of page P is accepted, and a core reset acknowledges it while the decoders hold a group of P fetched before it. The builder takes that group, and its line is committed and set valid with P's old bytes. ``test=stale_group`` drives a plain acknowledge, a flush and a core reset, but not a core reset that acknowledges an accepted snoop. In variant 6 a group on pages P and Q gives its line only P, so the line is set valid with no page table entry for Q, and a snoop of Q would miss it.
+In variant 5 a snoop of page P is accepted, and a core reset acknowledges it while the decoders hold a group of P fetched before it. The builder takes that group, and its line is committed and set valid with P's old bytes. ``test=stale_group`` drives a plain acknowledge, a flush and a core reset, but not a core reset that acknowledges an accepted snoop. In variant 6 a group on pages P and Q gives its line only P, so the line is set valid with no page table entry for Q, and a snoop of Q would miss it. In variant 7 a core reset comes while a flush is running, the builder drops the groups that the decoders held across the reset, and it then builds a group that was fetched after the reset but before the ``FLUSH`` write completed, which the decoders may mark fresh. The write completes while the line is in the bank, and the line is set valid with bytes older than the flush. ``test=flush_wait`` delivers such a group between the core's acknowledge and the write's completion without a core reset.
 
 Decisions and findings
 ----------------------
@@ -137,7 +139,7 @@ When a valid bit is set and cleared at the same edge, the pipeline model lets th
 
 In the message model a snoop that matches no entry still waits for its ``drop on`` to reach the bank before it is acknowledged, which the fixed seven-cycle latency gives in hardware.
 
-A page moves on at the acknowledge, which is the latest point at which the L2 may start to serve the new bytes. If the L2 serves them earlier, more of the groups fetched before the acknowledge hold new bytes, which can only help. A flush is taken to follow a change of every page, and the decoders see its end when the core completes it. The ``FLUSH`` write completes on the APB side a few cycles later, which only leaves fewer groups fresh.
+A page moves on at the acknowledge, which is the latest point at which the L2 may start to serve the new bytes. If the L2 serves them earlier, more of the groups fetched before the acknowledge hold new bytes, which can only help. A flush is taken to follow a change of every page, and the pages move on when the ``FLUSH`` write completes at the APB port, which is when the decoders see it. The core has done the flush some cycles earlier, while its acknowledge crosses back, and a group fetched in that time can carry ``build_fresh``. The builder therefore must not stop waiting before the write has completed at the APB port (variant 7).
 
 The wait for a fresh group is safe only because the decoders deliver groups in the order in which they fetched them. A group fetched before an acknowledge that overtook the first fresh group would be built. The model's decoders are a queue, and this order is a duty of the decoders.
 
@@ -159,12 +161,12 @@ What the models leave out
 - The pipeline model looks up block 1 only, and its pseudo-LRU state moves on fills only.
 - A line is known by its block alone, and directions are not modelled. Lines that part at a common branch and a fill that clears two matching ways are left to the testbench (``test=build`` and ``test=repeat_miss``).
 - One queued line. The builder is one step, so a line that is half built when a snoop arrives is covered by the queue's drop, and the extra cycle of build-port drop is not modelled.
-- The builder's own bookkeeping is left to the testbench: the line in progress, a third page that closes it, a group split between two lines, and the drop of a group on a full queue with the skip to the next ``build_start`` (``test=page_cross`` and ``test=build_gap``). A full queue makes the model's builder wait instead.
+- The builder's own bookkeeping is left to the testbench: the line in progress, a third page that closes it, a group split between two lines and the late write of a long rest, the cuts at instruction edges and at the 8 GB region, and the drop of a group on a full queue with the skip to the next ``build_start`` (``test=page_cross``, ``test=build_gap``, ``test=split_rest``, ``test=instruction_edge`` and ``test=region_edge``). A full queue makes the model's builder wait instead.
 - A group is fetched in one step, and a second page equal to the first is not modelled, since it counts once.
 - The decoders are assumed to mark the first fresh group with ``build_start``. The liveness check that the builder stops waiting relies on this.
 - A fill that finds its line already cached in an identical tag entry, which ends without a write, is not modelled. Both models write the way again, and ``uop_busy`` is not modelled.
 - A flush is raised in a cycle in which no snoop is open, so a flush waiting behind a snoop is modelled as a later flush. Its drop then starts later, which is the harsher case.
-- The core reset is modelled only in the message model, as one step. The reset sequence's cycles, the APB crossing, the counters and ``CTRL.ENABLE`` are not modelled.
+- The core reset is modelled only in the message model, as one step. The reset sequence's cycles, the counters and ``CTRL.ENABLE`` are not modelled, and of the APB crossing only the completion of a ``FLUSH`` write, as a step after the core's clear. A core reset during a flush leaves the write to complete later, and the clear that the core then runs again on the empty cache is not modelled.
 - The lookup response after the data read (cycles 4 to 7) is a pure delay and is not modelled.
 - Rumur reports no coverage, so it is not known whether the correct design ever reaches the re-read of a back-pointer row.
 
