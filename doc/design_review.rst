@@ -263,6 +263,52 @@ Release 2.0 adds a speed grade at 937.5 MHz (Specification, "937.5 MHz speed gra
      - The placed and signed-off timing of the snoop ports at 680 ps; the integration notes give every budget of the grade.
      - Placed: snoop inputs +237.0 ps, outputs +183.9 ps; after the ECO stage, on sign-off's extraction, +88.4 ps and +75.5 ps. The top's sign-off passes its port budgets at 680 ps.
 
+Line builder and APB crossing
+-----------------------------
+
+Release 1.1.1 and release 2.0 share five faults of the line builder, the flush handshake and the core side of the APB crossing. Each row gives the case at the ports. The repairs go into one re-implementation of both speed grades. Each fault has a directed testbench run, which was run on the RTL before the repairs (commit 4b8a8d0, with the testbench of commit 747913a) and after them (commit a315ccf, seed 1, where every run of the bench's list passes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 25 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - 31
+     - A line at 0x1040 holds two not-taken branches, and the next group, at 0x1044, holds a plain micro-op, the line's third branch and two more plain ones. The group is split after its first micro-op, and its rest of three is longer than the line before it, so the rest's writes meet the first part's in queue macro 2. The builder dropped the group with the line in progress, both lookups missed, and every rebuild of the path was dropped again. A split at a micro-op out of reach (a line of one micro-op at 0x2000 and a group at 0x20C8) did the same.
+     - major
+     - The rest's micro-op for the shared macro waits a cycle in a register and is written in the next cycle. Only a group in that cycle whose writes need that macro, or the last free metadata pair, is dropped (Specification, "Build queue rows").
+     - ``+test=split_rest`` (both cases above, then groups driven in the cycle after a long rest, some of them dropped by the rule; both lines of each split must hit with their counts). ``+test=random`` builds such splits too.
+     - Failed before the repairs (``LINES`` 0 where 16 were due, ``DROPS`` 18 where 3 were). Passes after them. The random runs of seeds 1 to 4 after the repairs meet 151 to 165 splits with a long rest and 19 to 33 groups in the cycle after one, all judged by the model.
+   * - 32
+     - The decoders hold a group G fetched before a ``FLUSH`` write. The core raises the flush request in X and ``snoop_ready`` is low from X+1 to X+5. In the first cycle with ``snoop_ready`` high again, while the write's acknowledge is still crossing back, G arrives with ``build_start``, ``build_last`` and ``build_fresh``, which is legal because no ``FLUSH`` write has completed since its fetch. The builder ended its wait on G, and lookups after the write had completed hit the old micro-ops (15 of 15 over three flushes).
+     - critical
+     - The builder drops every group from X until the core sees the write's request fall, and the APB side keeps the request up until the transfer completes at the port (Specification, "Flush"). The message protocol model completes the write at the APB port as a step of its own, after the core's clear.
+     - ``+test=flush_wait`` (G delivered in six rounds, from X+6 to the cycle before the write completes, then lookups of G). Message model variant 7, whose builder stops waiting when the core has done the flush.
+     - Failed before the repairs (``DROPS`` 0 where 1 was due, and G hit after the write in every round). With the request falling at the edge that raises ``apb_pready`` (commit af8f25e), the round with G one cycle before the write's completion still failed, so the request now stays up until the completing edge (commit 61dcde3). All six rounds pass after the repairs. The message model holds with 4,088,475 states and its variant 7 fails on stale lines (``make model`` of commit 050f2d5).
+   * - 33
+     - Groups at 0x1000 (four plain micro-ops) and 0x1008 (three) are followed by a group at 0x100E with ``build_last`` that holds micro-ops A and B of the instruction at 0x100E and C at 0x1010. A filled line 0x1000, and B and C started a line at 0x100E, so a lookup of 0x100E hit with B in slot 0 and the core would run the instruction without A. A line of two not-taken branches followed by A and B with B a third branch, and a line filled exactly by A, did the same.
+     - critical
+     - Micro-ops in a row with one PC and no taken branch between them are one instruction. A cut inside an instruction moves back to its first micro-op, a line that a group fills exactly stays open until the next group shows where it ends, a line whose last instruction the next group continues is closed without it, and a group that would start a line inside an instruction is dropped (Specification, "Line build"). The decoders set ``build_last`` only at an instruction's end, which the builder cannot check.
+     - ``+test=instruction_edge`` (the three cases, splits and full lines that meet two micro-ops of one instruction, full lines closed ahead of dropped groups, and lines cut back to nothing and past their second branch).
+     - Failed before the repairs (``LINES`` 17 where 16 were due, ``DROPS`` 2 where 6 were, and hits with the wrong counts). Passes after them. The random runs of seeds 1 to 4 after the repairs meet 16 to 21 lines closed without their last instruction, all judged by the model.
+   * - 34
+     - A group at 0x9_FFFF_FFFC holds three plain micro-ops, the third at 0xA_0000_0000, and a group at 0x9_FFFF_FFB0 holds a direct branch whose target is 0xA_0000_0028. Both lines were built and hit, and the PCs rebuilt from the lookup's bits 47:33 gave 0x8_0000_0000 for slot 2 and 0x8_0000_0028 for the target. The builder compared only the group's address with the line's start.
+     - critical
+     - Every micro-op's PC and every direct branch's target is checked against the 8 GB region of the line's start, and the line is cut before the first one outside it. A group that starts a line, or the rest of a split, with a PC or target outside its own region is dropped (Specification, "Line build").
+     - ``+test=region_edge`` (lines and branch targets at the boundary at 0xA_0000_0000, groups that start a line there, and splits whose rest crosses it).
+     - Failed before the repairs (``LINES`` 10 where 7 were due, and a hit of 0x9_FFFF_FFFC with a count that no legal line has). Passes after them. Both groups above start a line, so they are now dropped and their lookups miss, which costs hit rate only.
+   * - 35
+     - A lookup misses in every cycle, and the core takes an APB read of ``MISSES`` at a count of 81 and acknowledges it. ``rst_n`` falls 12 ns later, before the APB side loads ``apb_prdata``. The reset's term in the read data's clock gate reloaded them at every core edge of the reset (81, 100, 101, 102), the last 625 ps before the ``apb_clk`` edge that loads ``apb_prdata``, and the read returned 102. With ``rst_n`` falling at once the read returned 0 during the reset.
+     - major
+     - The read data load only at the core edge that takes a counter read and hold through a core reset. The Interface document ("APB access and a reset of either domain") gives what a counter read, a ``CTRL`` write and a ``FLUSH`` write that the core took just before a core reset return or do.
+     - ``+test=reset_read`` (the case above, ``rst_n`` falling at once, and a sweep of the reset over 26 points from before the request to after the load of ``apb_prdata``).
+     - Failed before the repairs (17 errors over the sweep, values 0 and 36 for a take count of 24). Passes after them, with 16 reads completed at the count of their take and 12 taken again after the reset. A weakness remains by reasoning: after a core reset that ends within about two ``apb_clk`` periods of the acknowledge, the core can take a read again in R+3 while the APB side completes it on the acknowledge that it caught before the reset, and a take at the core edge that meets the ``apb_clk`` edge loading ``apb_prdata`` moves the read data under that load. No test places that edge.
+
 Cases found sound
 -----------------
 
