@@ -353,7 +353,7 @@ Core reset alone
 
 The top synchronises ``rst_n`` in two flops (``rst_n_sync``) and registers the result twice over: once as the top's own core reset and once, in a copy beside each bank, as that bank's ``rst_n``. The bank registers its ``rst_n`` once more and uses that as its internal reset. Two further registers repeat the bank's internal reset for the top's lookup pipeline (the miss tokens of disabled lookups) and, one edge later, for the output register, so that the top drops exactly the lookups that the banks drop.
 
-While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working. An APB access that needs the core waits until the core is out of reset (see APB reset alone for the handshake).
+While the reset is asserted every pipeline and queue is emptied, every line and page table valid bit and the replacement state are cleared, any fill is abandoned, no response is given and the counters are cleared. Build groups and lookups are ignored. The APB side keeps working. An APB access that needs the core waits until the core is out of reset (see APB reset alone for the handshake), unless the core took it just before the reset (Interface document, "APB access and a reset of either domain").
 
 The core keeps its own copy of ``ENABLE``, and the reset returns that copy to 1. The ``CTRL`` register on the APB side keeps the value last written, so after a write of 0 a read still shows 0 while the core runs with 1. Software must write ``CTRL`` again after a core reset alone.
 
