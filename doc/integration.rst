@@ -152,6 +152,7 @@ The decoders
 
   - Groups are delivered in the order in which their bytes were fetched.
   - ``build_start`` is set on every group that begins a line at a lookup entry point and on every group that does not continue the previous group's path, after a redirect for example. After a dropped group the builder takes nothing until a group with ``build_start``.
+  - Every micro-op carries the PC of its own instruction, the micro-ops of one instruction follow each other, and ``build_last`` is set only on a group that ends with an instruction's last micro-op. A line then never begins or ends inside an instruction.
   - A group's bytes lie in at most two 4 KB pages. ``build_ppn`` names the page of its first byte, and ``build_two_pages`` with ``build_second_ppn`` names the other page whenever any byte of the group lies there, including an instruction that spans the boundary and micro-ops after a taken branch into another page.
   - ``build_fresh`` is set only on a group whose bytes were all fetched after the latest ``snoop_ack``, the latest completed ``FLUSH`` write and the end of the latest core reset. After each of these events it must be set on the first such group with ``build_start``, because the cache builds nothing until that group arrives. The fetch unit therefore needs to see ``snoop_ack``, the completion of each ``FLUSH`` write and the core reset.
   - A path whose miss came with ``uop_busy`` set is decoded for the core as usual but not sent for building, because its line may already be cached.
@@ -162,7 +163,7 @@ The L2
   The snoop port uses a valid and ready handshake. ``snoop_valid``, ``snoop_kind`` and ``snoop_ppn`` must stay stable until ``snoop_ready`` is high, and each accepted request gets exactly one ``snoop_ack``, at most 10 cycles after acceptance. ``snoop_ready`` can stay low for up to 260 cycles behind a 2 MB remap and is low during a core reset. A request accepted just before a core reset is acknowledged in the first cycle of the reset. Lookups accepted before an acknowledge may still hit lines of the snooped page, and only lookups driven in the acknowledge cycle or later are sure to miss them.
 
 The APB bridge
-  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and a ``CTRL`` write, a ``FLUSH`` write of 1 or a counter read waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set.
+  The APB port inserts wait states with ``apb_pready``. A ``FLUSH`` write completes only when every line is clear, and a ``CTRL`` write, a ``FLUSH`` write with bit 0 set or a counter read waits while the core domain is in reset. Every access to an unmapped offset ends with ``apb_pslverr`` set.
 
 Flat timing
 -----------
