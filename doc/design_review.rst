@@ -307,7 +307,7 @@ Release 1.1.1 and release 2.0 share five faults of the line builder, the flush h
      - major
      - The read data load only at the core edge that takes a counter read and hold through a core reset. The Interface document ("APB access and a reset of either domain") gives what a counter read, a ``CTRL`` write and a ``FLUSH`` write that the core took just before a core reset return or do.
      - ``+test=reset_read`` (the case above, ``rst_n`` falling at once, and a sweep of the reset over 26 points from before the request to after the load of ``apb_prdata``).
-     - Failed before the repairs (17 errors over the sweep, values 0 and 36 for a take count of 24). Passes after them, with 16 reads completed at the count of their take and 12 taken again after the reset. A weakness remains by reasoning: when the APB side caught the acknowledge before a core reset and the reset ends a few core cycles before the ``apb_clk`` edge that loads ``apb_prdata``, the core takes the read again in R+3 and reloads the read data, and that take can fall at the load edge itself. No test places that edge.
+     - Failed before the repairs (17 errors over the sweep, values 0 and 36 for a take count of 24). Passes after them, with 26 reads completed at the count of their take and 2 taken after the reset. The core also keeps its acknowledge through a core reset while the request is up, because a short reset otherwise let it take the read again from R+3 and reload the read data at the edge that loads ``apb_prdata``. No test places a reset that short.
 
 Cases found sound
 -----------------

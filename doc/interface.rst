@@ -264,7 +264,7 @@ The APB reset acts through its two-flop synchroniser, so an access can still com
 
 A core reset does not end an APB access. An access that crosses to the core domain (a write of ``CTRL``, a write of ``FLUSH`` with bit 0 set or a counter read) waits with ``apb_pready`` low until the core is out of reset and then completes. A counter read then returns the count since the reset, a ``CTRL`` write sets the core's ``ENABLE`` and a ``FLUSH`` write runs its clear on the already empty cache. Every other access, a ``CTRL`` read included, is answered on the APB side as usual.
 
-An access that the core took just before the reset can complete during it, if the APB side caught the core's acknowledge before the reset lowered it (it is low from A+4, with A as in the specification's section on resets). A counter read then returns the count at the take, because the read data hold through a core reset, and a ``CTRL`` write leaves the core with the ``ENABLE`` of 1 that the reset gave it. If the core's synchronised request is still high in R+3, the core takes the access again, whether or not the APB side caught the acknowledge. A ``CTRL`` write then sets the core's ``ENABLE`` to the written value, a ``FLUSH`` write runs its clear once more on the empty cache, and a counter read returns the count at this second take if the APB side loads ``apb_prdata`` after it. An access whose acknowledge the APB side did not catch completes after the second take.
+An access that the core took before the reset keeps its acknowledge through the reset for as long as the APB side holds the request, so the core never takes it a second time. It completes during the reset or after it. A counter read then returns the count at the take, because the read data hold through a core reset, a ``CTRL`` write leaves the core with the ``ENABLE`` of 1 that the reset gave it, and a ``FLUSH`` write whose clear was done completes without another. An access that the core had not yet acknowledged when the reset came, a ``FLUSH`` write whose clear was still running among them, is taken again from R+3 and then completes as above, so such a ``FLUSH`` write runs its clear once more on the empty cache.
 
 A core reset alone returns the core's ``ENABLE`` to 1 and leaves the ``CTRL`` register with the value last written. An APB reset alone returns ``CTRL`` to 1 and leaves the core's ``ENABLE`` as last written. In both cases software writes ``CTRL`` again to bring the two together.
 

@@ -419,7 +419,7 @@ APB               ``apb_clk``  10 ns, asynchronous    10 ns
 
 ``apb_clk`` may stop between APB accesses, and the core domain runs on without it.
 
-The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word and value and the read data cross without one, because each is held stable while the handshake that qualifies it is up. The read data load only at the core edge that takes a counter read, and a core reset does not reload them, since the APB side can still load ``apb_prdata`` behind an acknowledge that it caught just before the reset.
+The SDC clock names equal the port names. There are no divided clocks. The APB request and its acknowledge pass between the clock domains through two-flop synchronisers (``uoc_sync``). The request's word and value and the read data cross without one, because each is held stable while the handshake that qualifies it is up. The read data load only at the core edge that takes a counter read, and a core reset does not reload them, since the APB side can still load ``apb_prdata`` behind an acknowledge that it caught just before the reset. For the same reason a core reset keeps the core's acknowledge while the request is up, so the core never takes one access twice.
 
 Register groups with an enable (the wide data pipeline registers, the fill buffer and the output registers) are clock-gated through ``uoc_icg``, whose test enable is ``scan_en``, so every gate is open in shift. The functional enable of each gate is the group's enable ORed with the synchronised reset, and for valid bits also with the flush.
 
