@@ -172,6 +172,43 @@ module uoc_lc_builder
     return (sum ^ base ^ addend) == carry;
   endfunction
 
+  // Carries into each bit of a + b + carry_in from a prefix tree. The port stage
+  // meets the build port's late inputs, and synthesis left its sums as ripple chains.
+  function automatic logic [24:0] carries(logic [24:0] a, logic [24:0] b, logic carry_in);
+    logic [24:0] generate_bits;
+    logic [24:0] propagate_bits;
+    generate_bits     = a & b;
+    propagate_bits    = a ^ b;
+    generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 25; distance = distance * 2) begin
+      for (int i = 24; i >= distance; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return {generate_bits[23:0], carry_in};
+  endfunction
+
+  // off_k - off_j - disp lies in 0 to 127, from a carry-save step and the carries
+  // into bits 7 to 9; both subtractions add the complement and one
+  function automatic logic in_reach(logic [6:0] offset, logic [6:0] branch_offset, logic [9:0] disp);
+    logic [9:0]  first;
+    logic [9:0]  second;
+    logic [9:0]  third;
+    logic [9:0]  sum_bits;
+    logic [9:0]  carry_bits;
+    logic [24:0] into;
+    logic [9:0]  difference;
+    first      = {3'b0, offset};
+    second     = ~{3'b0, branch_offset};
+    third      = ~disp;
+    sum_bits   = first ^ second ^ third;
+    carry_bits = {(first[8:0] & second[8:0]) | (first[8:0] & third[8:0]) | (second[8:0] & third[8:0]), 1'b1};
+    into       = carries({15'b0, sum_bits}, {15'b0, carry_bits}, 1'b1);
+    difference = sum_bits ^ carry_bits ^ into[9:0];
+    return difference[9:7] == 3'b000;
+  endfunction
+
   logic [38:0]     port_block;
   logic [38:0]     run_block;
   logic [38:0]     group_block;
@@ -207,7 +244,7 @@ module uoc_lc_builder
         if (port_tk[j]) begin
           port_taken_before[k] = 1'b1;
           run_near             = ((port_disp[j][22:8] == '0) | (port_disp[j][22:8] == '1))
-                               & (({3'b0, port_offset[k]} - {3'b0, port_offset[j]} - port_disp[j][9:0]) < 10'd128);
+                               & in_reach(port_offset[k], port_offset[j], port_disp[j][9:0]);
         end
       end
       port_group_far[k] = port_present[k] & port_taken_before[k] & ~run_near;
@@ -222,7 +259,9 @@ module uoc_lc_builder
   // less the sign of disp moves bits 32:24.
   logic [3:0]  port_br;
   logic [7:0]  port_pc_sum [4];
-  logic [24:0] port_target_sum [4];
+  logic [24:0] port_target_save [4];
+  logic [24:0] port_target_kept [4];
+  logic [24:0] port_target_into [4];
   logic [1:0]  port_target_carry [4];
   logic        port_high_ones;
   logic        port_high_next;
@@ -241,8 +280,11 @@ module uoc_lc_builder
     for (int j = 0; j < 4; j++) begin
       port_br[j]           = port_present[j] & build_uops[UOP_W*j+31];
       port_pc_sum[j]       = {1'b0, build_addr[7:1]} + {1'b0, port_offset[j]};
-      port_target_sum[j]   = {2'b0, build_addr[23:1]} + {18'b0, port_offset[j]} + {2'b0, port_disp[j][22:0]};
-      port_target_carry[j] = port_target_sum[j][24:23];
+      port_target_save[j]  = {2'b0, build_addr[23:1] ^ {16'b0, port_offset[j]} ^ port_disp[j][22:0]};
+      port_target_kept[j]  = {1'b0, (build_addr[23:1] & {16'b0, port_offset[j]}) | (build_addr[23:1] & port_disp[j][22:0])
+                           | ({16'b0, port_offset[j]} & port_disp[j][22:0]), 1'b0};
+      port_target_into[j]  = carries(port_target_save[j], port_target_kept[j], 1'b0);
+      port_target_carry[j] = {port_target_kept[j][23] & port_target_into[j][23], port_target_kept[j][23] ^ port_target_into[j][23]};
       port_pc_up[j]        = port_high_ones & (&build_addr[23:8]) & port_pc_sum[j][7];
       port_target_up[j]    = (port_high_ones & ~port_disp[j][22] & (port_target_carry[j] != 2'd0))
                            | (port_high_ones & port_disp[j][22] & port_target_carry[j][1])
