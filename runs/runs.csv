@@ -36,3 +36,11 @@ uoc_bank_938_pass3_27e4c64,uoc_bank,6_1_eco,0.0427,0,0.0101,0,0,20523
 uoc_top_938_pass5_04f0474,uoc_top,6_1_eco,0.0404,0,0.0097,0,2,110795
 uoc_bank_938_release_2_0_02ddd53,uoc_bank,6_1_eco,0.0427,0,0.0101,0,0,20523
 uoc_top_938_release_2_0_02ddd53,uoc_top,6_1_eco,0.0404,0,0.0097,0,0,110795
+uoc_top_trial_638eb7d_4threads,uoc_top,6_1_eco,0.0145,0,0.0107,,,110795
+uoc_bank_938_trial_638eb7d_4threads,uoc_bank,6_1_eco,0.0103,0,0.0101,,,20523
+uoc_top_938_trial_638eb7d_4threads,uoc_top,6_1_eco,0.0127,0,0.0103,,,110795
+uoc_bank_trial_61dcde3,uoc_bank,6_1_eco,0.0378,0,0.0100,,,20523
+uoc_top_trial_61dcde3,uoc_top,6_1_eco,0.0302,0,0.0107,,,110795
+uoc_top_938_trial_17cb21f,uoc_top,6_1_eco,0.0058,0,0.0101,,,110795
+uoc_top_trial_4b89ba5,uoc_top,6_1_eco,0.0210,0,0.0100,,,110795
+uoc_top_938_trial_4b89ba5,uoc_top,6_1_eco,0.0349,0,0.0100,,,110795
