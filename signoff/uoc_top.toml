@@ -81,6 +81,7 @@ name = "uoc_bank"
 lef = "build/uoc_bank/uoc_bank.lef"
 gds = "build/uoc_bank/6_1_eco.gds"
 lib = { slow = "build/uoc_bank/uoc_bank_slow.lib", typical = "build/uoc_bank/uoc_bank_typical.lib", fast = "build/uoc_bank/uoc_bank_fast.lib" }
+report = "build/signoff/uoc_bank/report.json"
 
 # scan
 
