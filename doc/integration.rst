@@ -5,12 +5,14 @@ Kangasala-UOC is handed over as one hard block, ``uoc_top``, which holds four pl
 
 Figures in these notes come from the release run of commit 6d443af (run record "Release 1.0 run"), which signed off each level's ECO stage, unless another run is named.
 
-Release 1.1
------------
+Releases 1.2 and 2.1
+--------------------
 
-Release 1.1 changes the bank's logic by a functional ECO on release 1.0's layout (release note "Release 1.1"). ``make eco-handoff`` writes its set into ``build/eco/handoff``, with the same files and checks as the set below, taken from the ECO stage ``build/eco/LEVEL/8_2_eco.*``. The top's netlist, placement, pins and outline are release 1.0's, and the bank keeps its outline, pins, placement and clock tree, so the abstracts and the floorplan of the chip do not change. The bank's LEF is the same file as release 1.0's, its Liberty differs by small amounts in its tables, and the GDS of both levels holds the 202 added cells. The top's sign-off and the flat timing were run again on the ECO bank. For the decoders, a miss with ``uop_busy`` set is now also a miss of a line that is about to become valid, and their duty is unchanged: such a path is decoded for the core and not sent for building.
+Release 1.2 (800 MHz) and release 2.1 (937.5 MHz) are built from one RTL and laid out again from synthesis (release note "Releases 1.2 and 2.1"). The outline, the bank placements, the top's signal pin shapes, the ``VDD`` and ``VSS`` pins on M9 and the die area are those of release 1.x, so the chip floorplan takes either grade unchanged. The netlists, GDS, SPEF and timing models are new, so the chip's own timing, extraction and DRC must be run again on them. Three points change for the neighbours:
 
-Release 1.1.1 hands off the same set as release 1.1, rebuilt in its release run (release note "Release 1.1.1"). Its files equal release 1.1's, the GDS and SPEF but for the time stamps that a rebuild writes, and both levels are signed off with ``--release``, the top included. Nothing changes for the integration.
+- The decoders must set ``build_last`` only on a group that ends an instruction, because the builder now ends lines only between instructions and cannot see an instruction's length.
+- After a ``FLUSH`` write with bit 0 set, the builder builds nothing until the write has completed at the APB port and a group with ``build_start`` and ``build_fresh`` has arrived, so the decoders' rule for ``build_fresh`` counts from the completion, as before.
+- A crossing APB access keeps the core busy one ``apb_clk`` cycle longer than in releases 1.x and 2.0, so an access that follows another at once waits two or three more states.
 
 Hand-off set
 ------------
@@ -182,17 +184,17 @@ The check passes when both slacks are at least 0 and the insertion delay and ske
 937.5 MHz speed grade
 ---------------------
 
-Release 2.0 adds a speed grade at 937.5 MHz for the performance variant of the core (Specification, "937.5 MHz speed grade"). It has release 1.1's function, and every port behaves as in release 1.1, cycle for cycle. The outline, the bank placements, the top's signal pin shapes and the die area are release 1.x's, so the chip floorplan takes either grade, and the grade's checks compare the top's signal pins and size with release 1.x's abstract. The top's grid and its M9 pins are release 1.x's (see Power). Inside the bank, the grid leaves out the 33 M4 vias whose pads stood too close to the signal pins of the first data macro. The files of a hand-off set keep their names in both grades, so a set is known by its folder and its manifest.
+Release 2.1 is the speed grade at 937.5 MHz for the performance variant of the core (Specification, "937.5 MHz speed grade"). It is built from the same RTL as release 1.2, and every port behaves as in release 1.2, cycle for cycle. The outline, the bank placements, the top's signal pin shapes and the die area are release 1.x's in both grades, so the chip floorplan takes either grade, and ``make signoff-all`` compares the two tops' signal pins and sizes. The top's grid and its M9 pins are release 1.x's (see Power). The files of a hand-off set keep their names in both grades, so a set is known by its folder and its manifest.
 
 ``clk`` has a period of 1,066.6 ps in mode ``func`` (937.5 MHz, rounded down) and 10 ns in mode ``shift``. ``apb_clk``, the uncertainties and the limits of 595 ps insertion delay and 100 ps skew through both levels are as in Clocks, so the predictor's and the decoders' trees must bring their port registers into the block's window as before.
 
 Budgets
 ~~~~~~~
 
-The budgets count from the mean clock arrival at the port registers, with the same driving cell, load and minimum external delay of 0 ps as in release 1.x, and mode ``shift`` keeps the functional figures. The predictor's and the decoders' budgets keep their share of the period. The snoop budget stays 680 ps, because most of the L2's path is wire, and the block's own side of it shrinks to 346.6 ps. The bounds on ``rst_n`` and on the crossings are one core period of the grade.
+The budgets count from the mean clock arrival at the port registers, with the same driving cell, load and minimum external delay of 0 ps as at 800 MHz, and mode ``shift`` keeps the functional figures. The predictor's and the decoders' budgets keep their share of the period. The snoop budget stays 680 ps, because most of the L2's path is wire, and the block's own side of it shrinks to 346.6 ps. The bounds on ``rst_n`` and on the crossings are one core period of the grade.
 
 ====================================================  =========  ===========  =======================
-Ports and paths                                       Direction  Release 1.x  Speed grade
+Ports and paths                                       Direction  800 MHz      937.5 MHz
 ====================================================  =========  ===========  =======================
 ``fetch_*``                                           input      560 ps       477.8 ps (44.8%)
 ``build_*``                                           input      625 ps       533.3 ps (50.0%)
@@ -212,13 +214,13 @@ The last four rows are maximum delays with the clock latency ignored. The APB do
 IR drop
 ~~~~~~~
 
-The static IR-drop limit of 2.5% per rail is shared out as 0.8% in a bank and 1.7% at the top, against 1.0% and 1.5% in release 1.x. The top takes more because its drop grows with the clock and with the SLVT cells and upsizing of closure, while a bank's stays near 0.5% (Specification, "937.5 MHz speed grade"). The drop is measured from the block's M9 pins, as before, so the chip's own drop up to them is the chip's to budget. The analysis uses the specified SRAM power scaled to 937.5 MHz, so every drop figure of the grade is an estimate.
+The static IR-drop limit of 2.5% per rail is shared out as 0.8% in a bank and 1.7% at the top, against 1.0% and 1.5% at 800 MHz. The top takes more because its drop grows with the clock and with the SLVT cells and upsizing of closure, while a bank's stays near 0.5% (Specification, "937.5 MHz speed grade"). The drop is measured from the block's M9 pins, as before, so the chip's own drop up to them is the chip's to budget. The analysis uses the specified SRAM power scaled to 937.5 MHz, so every drop figure of the grade is an estimate.
 
-The grade uses SLVT combinational cells, at most 35% of the instances, so its ``LEVEL.vt_mix.txt`` shows an SLVT share and its leakage is higher than release 1.x's.
+The grade uses SLVT combinational cells, at most 35% of the instances, so its ``LEVEL.vt_mix.txt`` shows an SLVT share and its leakage is higher than the 800 MHz grade's.
 
 Building the grade and its hand-off set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade builds in its own tree, ``build/g938``, from release 1.1's sources, which make assembles there from release 1.0's files and the ECO's patches. ``make signoff-938`` builds both levels to GDS and views, builds release 1.x's top abstract in ``build`` with release 1.x's own settings for the pin comparison, signs off ``uoc_bank_938`` and then ``uoc_top_938``, and runs the project's checks on the grade's layouts. ``make handoff-938`` then writes the grade's set into ``build/g938/handoff``, from the stage that its sign-off reads (``build/g938/LEVEL/6_1_eco.*``), with the same files, manifest and checks as the set under Hand-off set. Release 1.x's set stays with ``make handoff`` in ``build/handoff``, and release 1.1's with ``make eco-handoff`` in ``build/eco/handoff``. As for release 1.x, ``make signoff-938`` must pass on a commit before its hand-off set is used.
+The grade builds in its own tree, ``build/g938``, from the same sources as release 1.2. ``make signoff-938`` builds both levels to GDS and views, signs off ``uoc_bank_938`` and then ``uoc_top_938``, and runs the project's checks on the grade's layouts. ``make signoff-all`` builds both grades and signs them off side by side, and then compares the two tops' signal pins and sizes. ``make handoff-938`` then writes the grade's set into ``build/g938/handoff``, from the stage that its sign-off reads (``build/g938/LEVEL/6_1_eco.*``), with the same files, manifest and checks as the set under Hand-off set. The 800 MHz set stays with ``make handoff`` in ``build/handoff``. As for release 1.2, ``make signoff-938`` must pass on a commit before its hand-off set is used.
 
 The grade's set also holds the spare lists, ``spares_uoc_bank.txt`` and ``spares_uoc_top.txt``, which give every spare cell with its master and place. A later metal-only ECO on the integrated block draws its cells from them. The spares are counted in each level's cells and Vt mix, and each spare flop is clocked from the tree and sits on a scan chain, so the chains shift as described in Scan. Every chain stays within 600 flops.

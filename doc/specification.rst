@@ -510,9 +510,9 @@ The top takes the larger share because the current of all four banks, 50.4 mW of
 937.5 MHz speed grade
 ---------------------
 
-The performance variant of the core runs its clock 1:1 with the LPDDR5X-7500 memory clock, at 937.5 MHz and the same SS corner. Release 2.0 closes the cache for it as a second speed grade beside the 800 MHz product of release 1.x, which stays as it is and can still be built. The constraints give the period as 1,066.6 ps, which is 1/937.5 MHz rounded down.
+The performance variant of the core runs its clock 1:1 with the LPDDR5X-7500 memory clock, at 937.5 MHz and the same SS corner. The cache is closed for it as a second speed grade beside the 800 MHz product, from the same RTL (release 2.1 beside release 1.2). The constraints give the period as 1,066.6 ps, which is 1/937.5 MHz rounded down.
 
-Both speed grades are built from the same RTL, so every port behaves the same in both, cycle for cycle. No stage is added or removed for the grade, so a lookup is still answered in cycle 7 and a one-page snoop acknowledged in cycle 7. The outlines, the bank placements and orientations, the top's signal pin shapes and the die areas are release 1.x's, so the chip floorplan takes either grade. The grade has its own constraints, because release 1.x's hold the 1.25 ns period, the bank boundary split and the reset and crossing bounds, and its own sign-off configurations, ``uoc_bank_938`` and ``uoc_top_938``. From synthesis on it is a new implementation, not an ECO. The pin placer places the top's pins by the netlist that it connects, and the grade's top netlist moved 1,360 of the 1,397 signal pins, so the grade's top places them from a list written from release 1.x's floorplan (``flow/uoc_top/pins_release_1.txt``), and a check compares its abstract with release 1.x's. Synthesis, floorplan, scan, clock tree and routing are run again at the new clock, and inside the outlines the logic strips, the macro channels and the bank's pin order may change where a placed report asks for it. Modules, instances, clocks, modes, port prefixes and testbench figures keep their names.
+Both speed grades are built from the same RTL, so every port behaves the same in both, cycle for cycle. No stage is added or removed for the grade, so a lookup is still answered in cycle 7 and a one-page snoop acknowledged in cycle 7. The outlines, the bank placements and orientations, the top's signal pin shapes and the die areas are release 1.x's, so the chip floorplan takes either grade. The grade has its own constraints, because release 1.x's hold the 1.25 ns period, the bank boundary split and the reset and crossing bounds, and its own sign-off configurations, ``uoc_bank_938`` and ``uoc_top_938``. From synthesis on it is a new implementation, not an ECO. The pin placer places the top's pins by the netlist that it connects, and a new top netlist moved 1,360 of the 1,397 signal pins, so the tops of both grades place them from a list written from release 1.0's floorplan (``flow/uoc_top/pins_release_1.txt``), and a check compares the two grades' abstracts. Synthesis, floorplan, scan, clock tree and routing are run again at the new clock, and inside the outlines the logic strips, the macro channels and the bank's pin order may change where a placed report asks for it. Modules, instances, clocks, modes, port prefixes and testbench figures keep their names.
 
 Port budgets at 1,066.6 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -567,12 +567,12 @@ The four banks draw 59.12 mW of macro power through the top's grid, against 50.4
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.x uses RVT and LVT cells only. The approved list also allows SLVT cells, but only combinational ones, so flops, latches and clock gates stay RVT or LVT. The speed grade's means of closure come in order of cost: SLVT on the critical paths, then sizing and buffering, then the floorplan inside the same outlines, and last the bank boundary split. SLVT cells must be at most 35% of the instances at each level and over the whole design, with the four banks counted. An SLVT cell leaks about a hundred times as much as its RVT twin, and the top's drop has little room, so SLVT is used only where a path needs it. The run records give the Vt mix, the leakage and the power. SLVT cells sit on their own implant, so the grade's fill step also has SLVT filler and decap cells for the rows beside them.
+The 800 MHz grade uses RVT and LVT cells only. The approved list also allows SLVT cells, but only combinational ones, so flops, latches and clock gates stay RVT or LVT. The speed grade's means of closure come in order of cost: SLVT on the critical paths, then sizing and buffering, then the floorplan inside the same outlines, and last the bank boundary split. SLVT cells must be at most 35% of the instances at each level and over the whole design, with the four banks counted. An SLVT cell leaks about a hundred times as much as its RVT twin, and the top's drop has little room, so SLVT is used only where a path needs it. The run records give the Vt mix, the leakage and the power. SLVT cells sit on their own implant, so the grade's fill step also has SLVT filler and decap cells for the rows beside them.
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 2.0 is the first layout that a later metal-only ECO will start from, so both levels carry spare cells. We size the pool from the one change that this block has needed so far. Release 1.1 added 202 cells beside the bank's compare-stage registers, about 80 gates and 124 inverters on register outputs (the scan flops have only an inverting output), and its logic was equality compares (release note "Release 1.1"). A pool for a change of that kind needs many inverters, XNOR and XOR gates, and enough cells close to the control logic.
+The 937.5 MHz grade is the first layout that a later metal-only ECO will start from, so both its levels carry spare cells. We size the pool from the one change that this block has needed so far. Release 1.1 added 202 cells beside the bank's compare-stage registers, about 80 gates and 124 inverters on register outputs (the scan flops have only an inverting output), and its logic was equality compares (release note "Release 1.1"). A pool for a change of that kind needs many inverters, XNOR and XOR gates, and enough cells close to the control logic.
 
 - The pool is about 3% of each level's logic cells: 575 spares in 23 clusters in a bank and 850 in 34 clusters at the top. It is sized at global placement from the cells placed then and the growth that repair, buffering and the clock tree add later (a quarter more in a bank, half as many again at the top).
 - The cells stand in clusters spread over the standard-cell area, denser beside the control logic: the compare stage and the fill in a bank (11 of its 23 clusters), the builder and the sequencer at the top (11 of 34). The APB registers stand apart on the east channel and get two clusters of their own.
