@@ -113,7 +113,14 @@ flat setup at SS, commit 4b89ba5            --            +7.03         --      
 flat hold at FF, commit 4b89ba5             --            +10.02        --            +10.07
 ==========================================  ============  ============  ============  ============
 
-The banks' RTL did not change, and each bank gave the same figures on four and on eight threads. The 937.5 MHz bank ended at +10.3 ps where release 2.0's run of the same bank RTL had given +42.7 ps. Its synthesis now reads the sources from ``rtl/``, the repaired top-level files among them, instead of the grade's patched copy, and the cause of the difference was not traced; the thread count, which the make file's ``signoff-all`` now pins for both grades' layouts, was not it. At 800 MHz
+The banks' RTL did not change, and each bank gave the same figures on four and on eight threads.
+The ECO stage's setup figure of the 937.5 MHz bank (+10.3 ps) is the flow's own;
+sign-off's slack check of the same layout gave +42.7 ps, as in release 2.0,
+and +40.1 ps for the 800 MHz bank (whole runs of both banks on the layouts
+of commit 4b89ba5, SIGNOFF PASS). The commit that pins the thread count for
+``signoff-all`` (bf608a2) took those two figures for one measure and blamed
+the thread count for the difference; neither bank's layout changed with it.
+At 800 MHz
 the new flags at the build port take the top's flat margin down to +7.03 ps
 on ``group_far[3]``, with the region flags within 3 ps of it. The 937.5 MHz
 top, whose repair may use SLVT, keeps its build port paths above +44 ps in
