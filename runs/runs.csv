@@ -44,3 +44,7 @@ uoc_top_trial_61dcde3,uoc_top,6_1_eco,0.0302,0,0.0107,,,110795
 uoc_top_938_trial_17cb21f,uoc_top,6_1_eco,0.0058,0,0.0101,,,110795
 uoc_top_trial_4b89ba5,uoc_top,6_1_eco,0.0210,0,0.0100,,,110795
 uoc_top_938_trial_4b89ba5,uoc_top,6_1_eco,0.0349,0,0.0100,,,110795
+uoc_bank_release_1_2_21408dd,uoc_bank,6_1_eco,0.0401,0,0.0097,0,0,20523
+uoc_top_release_1_2_21408dd,uoc_top,6_1_eco,0.0222,0,0.0100,0,0,110795
+uoc_bank_938_release_2_1_21408dd,uoc_bank,6_1_eco,0.0427,0,0.0101,0,0,20523
+uoc_top_938_release_2_1_21408dd,uoc_top,6_1_eco,0.0562,0,0.0102,0,0,110795
