@@ -266,7 +266,7 @@ Release 2.0 adds a speed grade at 937.5 MHz (Specification, "937.5 MHz speed gra
 Line builder and APB crossing
 -----------------------------
 
-Release 1.1.1 and release 2.0 share five faults of the line builder, the flush handshake and the core side of the APB crossing. Each row gives the case at the ports. The repairs go into one re-implementation of both speed grades. Each fault has a directed testbench run, which was run on the RTL before the repairs (commit 4b8a8d0, with the testbench of commit 747913a) and after them (commit a315ccf, seed 1, where every run of the bench's list passes).
+Release 1.1.1 and release 2.0 share five faults of the line builder, the flush handshake and the core side of the APB crossing. Each row gives the case at the ports. The repairs go into one re-implementation of both speed grades. Each fault has a directed testbench run, which was run with the testbench of commit 4b89ba5 on the RTL before the repairs (commit 4b8a8d0) and after them (commit 4b89ba5, seed 1, where every run of the bench's list passes; run record "Line builder and APB crossing repairs").
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +316,8 @@ The review also worked these cases through the plan and found no fault: lookup h
 
 Status
 ------
+
+All four configurations of releases 1.2 and 2.1 passed the release run of commit 21408dd (SIGNOFF PASS with ``--release``, 30 checks each, release note "Releases 1.2 and 2.1"). The bench's twelve runs, which now hold the five directed runs of rows 31 to 35, pass on the repaired RTL at both levels of both grades, with line coverage of 99.3% in the bank and 99.8% at the top and 30 of 30 mutants caught in each configuration. The project's own checks passed on the layouts of both grades.
 
 All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. In the sign-off of commit 09de55e they give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
 

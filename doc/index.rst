@@ -1,7 +1,7 @@
 Kangasala-UOC documents
 =======================
 
-Kangasala-UOC is the decoded micro-op cache of the core: 1,024 lines of up to eight micro-ops in four bank partitions, closed on ASAP7 at 800 MHz (release 1.x) and at 937.5 MHz (release 2.0). These are its design documents.
+Kangasala-UOC is the decoded micro-op cache of the core: 1,024 lines of up to eight micro-ops in four bank partitions, closed on ASAP7 at 800 MHz (release 1.2) and at 937.5 MHz (release 2.1) from one RTL. These are its design documents.
 
 =============================================  ==============================================================
 Document                                       Contents
@@ -15,4 +15,5 @@ Document                                       Contents
 `Release 1.1 <release_1_1.rst>`_               the functional ECO of release 1.1, its figures, what it changed against release 1.0, and what is open
 `Release 1.1.1 <release_1_1_1.rst>`_           release 1.1 signed off at both levels, the top's frozen start, the bench's fill-window check on every response, and what is open
 `Release 2.0 <release_2_0.rst>`_               the 937.5 MHz speed grade: what is new, its hand-off set with the spare lists, its figures, and what is open
+`Releases 1.2 and 2.1 <release_1_2.rst>`_      both speed grades from one RTL that mends five faults of the line builder and the APB crossing: what changed at the ports, the hand-off sets, figures, and what is open
 =============================================  ==============================================================

@@ -3,7 +3,7 @@ Integration notes
 
 Kangasala-UOC is handed over as one hard block, ``uoc_top``, which holds four placed copies of the bank partition ``uoc_bank``. The chip places it once in each of its eight cores, with the branch predictor to the north, the decoders to the south and the L2 to the east. How the block works is given in the Specification, and what is seen at its ports in the Interface document.
 
-Figures in these notes come from the release run of commit 6d443af (run record "Release 1.0 run"), which signed off each level's ECO stage, unless another run is named.
+Figures in these notes come from the release run of commit 21408dd (release note "Releases 1.2 and 2.1"), which signed off each level's ECO stage in both grades. Where one figure is given, it is the 800 MHz grade's.
 
 Releases 1.2 and 2.1
 --------------------
@@ -62,9 +62,9 @@ Port         Mode ``func``        Mode ``shift``         Setup uncertainty    Ho
 
 The ``clk`` pin sits in the middle of the north edge and is the root of the block's tree. A trunk runs down the spine to a hub that feeds the two bank pairs and a tree for the top's own registers, which is balanced against the bank registers (Specification, "Clock tree").
 
-The flat run of the release build measured the tree through both levels. At SS the latest register is clocked 473.5 ps after the ``clk`` pin (``u_bank2/u_backptr.have_row``), and the skew is 32.1 ps over 14,201 registers, so every register of both levels is clocked between 441.4 and 473.5 ps after the pin. At FF the insertion delay is 267.8 ps and the skew 26.1 ps. The limits are 595 ps and 100 ps. Clock gates and SRAM clock pins are not counted as registers.
+The flat run of the release build measured the tree through both levels. At SS the latest register is clocked 458.2 ps after the ``clk`` pin (``u_bank3/u_fill.upper[246]``), and the skew is 43.4 ps over 14,354 registers, so every register of both levels is clocked between 414.8 and 458.2 ps after the pin. At FF the insertion delay is 255.5 ps and the skew 27.9 ps. The 937.5 MHz grade gives 460.6 ps and 39.8 ps at SS. The limits are 595 ps and 100 ps. Clock gates and SRAM clock pins are not counted as registers.
 
-The port budgets below count from the mean clock arrival at the block's port registers, so the neighbours' trees must clock their own port registers at that same time. These are the predictor's registers that drive ``fetch_``, the decoders' registers that drive ``build_`` and take ``uop_``, and the L2's registers on ``snoop_``. Counted from the point at which the chip's tree drives the ``clk`` pin, the block's registers sit 441.4 to 473.5 ps later at SS, so the predictor's and the decoders' trees must bring their port registers into that window. When a neighbour's register is clocked later than the block's port registers, the difference comes off the budget of a path into the block and is added to the budget of a path out of it, and the path out of the block loses hold margin. When it is clocked earlier, the reverse holds and the path into the block loses hold margin. Every hold check at the ports assumes a minimum external delay of 0 ps, so such a difference must be covered by the neighbour's own minimum delay.
+The port budgets below count from the mean clock arrival at the block's port registers, so the neighbours' trees must clock their own port registers at that same time. These are the predictor's registers that drive ``fetch_``, the decoders' registers that drive ``build_`` and take ``uop_``, and the L2's registers on ``snoop_``. Counted from the point at which the chip's tree drives the ``clk`` pin, the block's registers sit 414.8 to 458.2 ps later at SS, so the predictor's and the decoders' trees must bring their port registers into that window. When a neighbour's register is clocked later than the block's port registers, the difference comes off the budget of a path into the block and is added to the budget of a path out of it, and the path out of the block loses hold margin. When it is clocked earlier, the reverse holds and the path into the block loses hold margin. Every hold check at the ports assumes a minimum external delay of 0 ps, so such a difference must be covered by the neighbour's own minimum delay.
 
 Resets
 ------
@@ -121,10 +121,10 @@ The chip's grid meets the block at its M9 pins. Chip M9 straps that continue the
 The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add. It is measured from the block's M9 pins, so the chip's own drop up to those pins comes on top of it and is the chip's to budget.
 
 =========  =======  =====================
-Level      Share    Commit 6d443af
+Level      Share    Commit 21408dd
 =========  =======  =====================
-bank       1.0%     0.38%
-top        1.5%     1.19%
+bank       1.0%     0.39%
+top        1.5%     1.22%
 =========  =======  =====================
 
 Both figures rest on the specified per-macro power of the SRAMs, so they are estimates.
@@ -141,7 +141,7 @@ bank ``i``, chain ``c``          ``scan_in[6*i+c]``, ``scan_out[6*i+c]``        
 top, chain ``c``                 ``scan_in[24+c]``, ``scan_out[24+c]``           8
 ===============================  ==============================================  ==============
 
-At commit 6d443af the bank chains hold 483 or 484 flops each and the top's chains 45 to 370, so the longest chain is 484 flops. The scan shift simulation of that build passed through all 32 chains.
+At commit 21408dd the bank chains hold 483 or 484 flops each and the top's own chains 45 to 392 at 800 MHz, and 487 or 488 and 45 to 397 at 937.5 MHz, so the longest chain is 488 flops. The scan shift simulation of that build passed through all 32 chains in both grades.
 
 What the neighbours must do
 ---------------------------
@@ -179,7 +179,7 @@ Sign-off times each level on its own, the top with the bank's timing model. The 
 5. Report the worst setup slack and the worst hold slack.
 6. Take the clock arrival at every edge-triggered register on ``clk`` in both levels, clock gates and SRAMs excepted, as the middle of its early and late arrival. The latest is the insertion delay, and the latest less the earliest is the skew.
 
-The check passes when both slacks are at least 0 and the insertion delay and skew are within 595 ps and 100 ps. Its figures for commit 6d443af stand in the README under "Targets and results". Flat timing gives the design its thinnest setup margin, because it sees the bank registers at their routed clock arrival rather than through the bank's timing model.
+The check passes when both slacks are at least 0 and the insertion delay and skew are within 595 ps and 100 ps. Its figures for commit 21408dd stand in the README under "Targets and results". Flat timing gives the design its thinnest setup margin, because it sees the bank registers at their routed clock arrival rather than through the bank's timing model.
 
 937.5 MHz speed grade
 ---------------------
