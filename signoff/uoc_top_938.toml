@@ -153,6 +153,14 @@ from = ["u_apb_bridge.read_data"]
 to = ["u_apb_regs.apb_prdata"]
 reason = "the core loads the read data at the edge that raises the acknowledge and holds it until the next request; the APB side samples it only behind its synchronised acknowledge"
 
+# faults that the bench must catch
+
+# With uop_valid low, every other response output is zero. An output register that resets
+# uop_busy to 1 holds it high through a core reset and until the first response after it.
+[[fault]]
+patch = "tests/faults/uop_busy_reset.patch"
+fails = "bench"
+
 # the banks answer the fill's own line busy
 
 [[goal]]
