@@ -309,6 +309,28 @@ Release 1.1.1 and release 2.0 share five faults of the line builder, the flush h
      - ``+test=reset_read`` (the case above, ``rst_n`` falling at once, and a sweep of the reset over 26 points from before the request to after the load of ``apb_prdata``).
      - Failed before the repairs (17 errors over the sweep, values 0 and 36 for a take count of 24). Passes after them, with 26 reads completed at the count of their take and 2 taken after the reset. The core also keeps its acknowledge through a core reset while the request is up, because a short reset otherwise let it take the read again from R+3 and reload the read data at the edge that loads ``apb_prdata``. No test places a reset that short.
 
+Response outputs between responses
+----------------------------------
+
+The Interface document ("Ports of uoc_top") requires ``uop_hit``, ``uop_count``, ``uop_busy`` and ``uop_data`` to be zero in every cycle in which ``uop_valid`` is low. Its row gives a case at the ports that the bench did not judge. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 25 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - 36
+     - The output register of ``uoc_return`` resets ``uop_busy`` to 1 instead of 0. The flag is then high with ``uop_valid`` low through every core reset. The register's clock gate closes once the reset ends, since no response is due, so the flag also stays high until the first response after the reset. A core that reads ``uop_busy`` without ``uop_valid`` would take it for a busy miss. The bench read the four outputs only with ``uop_valid`` high, so the RTL of commit d32ae77 with this one-line change passed all twelve runs.
+     - major
+     - The bench checks the four outputs in every judged cycle with ``uop_valid`` low: inside a core reset, between responses and before the first response after a reset. Judging starts at the eighth cycle of the first core reset, because the registers hold arbitrary values before the reset has acted. The change is a sign-off fault of both tops (``tests/faults/uop_busy_reset.patch``).
+     - Every run of the bench; sign-off's ``faults`` check of ``uoc_top`` and ``uoc_top_938``.
+     - With the bench of commit a082a81, the fault fails all twelve runs, first in cycle 8 of the first reset, with 77 to 25,017 errors a run. The unchanged RTL passes all twelve runs at both levels of both grades, gate-level runs included, and sign-off's ``faults`` check passes at ``uoc_top`` and ``uoc_top_938`` in the release run of commit a082a81 (run record "Response outputs between responses"). The same register reset to ``uop_hit`` 1 or to ``uop_count`` 1 fails too, in the two runs tried.
+
 Cases found sound
 -----------------
 
@@ -317,7 +339,7 @@ The review also worked these cases through the plan and found no fault: lookup h
 Status
 ------
 
-All four configurations of releases 1.2 and 2.1 passed the release run of commit 21408dd (SIGNOFF PASS with ``--release``, 30 checks each, release note "Releases 1.2 and 2.1"). The bench's twelve runs, which now hold the five directed runs of rows 31 to 35, pass on the repaired RTL at both levels of both grades, with line coverage of 99.3% in the bank and 99.8% at the top and 30 of 30 mutants caught in each configuration. The project's own checks passed on the layouts of both grades.
+All four configurations of releases 1.2 and 2.1 passed the release run of commit a082a81 (SIGNOFF PASS with ``--release``, 30 checks at each bank and 31 at each top, release note "Releases 1.2 and 2.1"). The bench's twelve runs, which hold the five directed runs of rows 31 to 35 and the check of row 36, pass on the repaired RTL at both levels of both grades, with line coverage of 99.3% in the bank and 99.8% at the top. The banks caught 30 of 30 mutants and the tops 29 of 30. The top's survivor opens a bank's output clock gate in every cycle, which by reasoning changes no output after the first reset. The project's own checks passed on the layouts of both grades.
 
 All twelve testbench runs pass on the RTL at both levels under sign-off's design and bench checks. Runs chain several tests, so the five cases of the second review and the tests written for surviving mutants follow the existing run closest to them. In the sign-off of commit 09de55e they give ``uops_per_cycle`` 8, ``slots_per_line`` 8, ``lookup_latency`` 7 and ``snoop_ack_latency`` 7. The protocol models' results are given in the Protocol models document.
 

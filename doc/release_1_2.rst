@@ -3,7 +3,7 @@ Releases 1.2 and 2.1
 
 Release 1.2 is the micro-op cache at 800 MHz and release 2.1 at 937.5 MHz. Both are built from one RTL, which mends five faults of the line builder, the flush handshake and the core side of the APB crossing that releases 1.1.1 and 2.0 share (Design review, "Line builder and APB crossing"). Both grades were laid out again from synthesis, on release 1.x's outlines, bank placements, top signal pins and die areas, so the chip floorplan takes either grade as before.
 
-Every figure below comes from the release run of commit 21408dd: one clean clone with an empty build folder, one call of ``make signoff-all SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make handoff-938`` (run record "Releases 1.2 and 2.1: release run").
+Every figure below comes from the release run of commit a082a81: one clean clone with an empty build folder, one call of ``make signoff-all SIGNOFF_ARGS=--release``, then ``make handoff`` and ``make handoff-938`` (run record "Response outputs between responses"). The release run of commit 21408dd gave the same layouts and figures, except the tops' mutant count (run record "Releases 1.2 and 2.1: release run"). Commit a082a81 changes only the bench, which now also checks that ``uop_hit``, ``uop_count``, ``uop_busy`` and ``uop_data`` are zero in every cycle with ``uop_valid`` low, and adds a sign-off fault for it at both tops (Design review, row 36).
 
 What changed at the ports
 -------------------------
@@ -27,7 +27,7 @@ What changed in the implementation
 Contents
 --------
 
-- The hand-off sets that ``make handoff`` writes into ``build/handoff`` (800 MHz) and ``make handoff-938`` into ``build/g938/handoff`` (937.5 MHz, with the spare lists). Their manifests are kept in ``runs/manifests/release_1_2_handoff.txt`` and ``runs/manifests/release_2_1_handoff.txt``.
+- The hand-off sets that ``make handoff`` writes into ``build/handoff`` (800 MHz) and ``make handoff-938`` into ``build/g938/handoff`` (937.5 MHz, with the spare lists). The manifests of commit a082a81 are kept in ``runs/manifests/release_1_2_handoff_a082a81.txt`` and ``runs/manifests/release_2_1_handoff_a082a81.txt``, and those of commit 21408dd beside them.
 - The repository at the release commit, with the sign-off configurations ``uoc_bank``, ``uoc_top``, ``uoc_bank_938`` and ``uoc_top_938``.
 
 Figures
@@ -61,9 +61,9 @@ cells outside the approved list             0                 0                 
 scan chains of at most 600 flops            <= 600            6 of 483-484      32 of 45-392      6 of 487-488      32 of 45-397
 DRC, LVS, router violations                 clean             clean             clean             clean             clean
 line / branch coverage                      >= 90%            99.3% / 99.0%     99.8% / 99.2%     99.3% / 99.0%     99.8% / 99.2%
-mutants caught, all and control             26 of 30,         30 of 30,         30 of 30,         30 of 30,         30 of 30,
+mutants caught, all and control             26 of 30,         30 of 30,         29 of 30,         30 of 30,         29 of 30,
                                             14 of 20          20 of 20          20 of 20          20 of 20          20 of 20
-sign-off verdict, ``--release``             SIGNOFF PASS      PASS, 30 checks   PASS, 30 checks   PASS, 30 checks   PASS, 30 checks
+sign-off verdict, ``--release``             SIGNOFF PASS      PASS, 30 checks   PASS, 31 checks   PASS, 30 checks   PASS, 31 checks
 ==========================================  ================  ================  ================  ================  ==================
 
 The top's scan chains count the top's own 8 chains and the 24 bank chains
@@ -80,4 +80,5 @@ Open
 - A group that starts a line and would need a cut is dropped, as is the rest of a split that could not start a line, and a line that a group fills exactly is not committed while the decoders send nothing more.
 - No bench run covers an APB reset that cuts a ``FLUSH`` write short, a ``CTRL`` or ``FLUSH`` write that the core takes just before a core reset, a synchroniser that resolves a cycle late, or a core reset of a few cycles around a counter read's acknowledge.
 - The 800 MHz top's flat setup margin is +7.03 ps, on the build port's paths into the builder.
+- The tops' surviving mutant, a bank's output clock gate held open, changes no output after the first reset by reasoning; its proof did not end within sign-off's limit.
 - The points that release 2.0 lists stay open: sampled DRC, the spare pool's sizing and reach, the flow-only ``scan_en`` exception, the bench model's two unjudged cases, no test of a fill's back-pointer access behind an invalidation, misses on the other ways that a fill clears carry no ``uop_busy``, typical-only SRAM views, LVS without device extraction, no crosstalk analysis, and the decoders' duties at the build port.

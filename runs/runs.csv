@@ -48,3 +48,7 @@ uoc_bank_release_1_2_21408dd,uoc_bank,6_1_eco,0.0401,0,0.0097,0,0,20523
 uoc_top_release_1_2_21408dd,uoc_top,6_1_eco,0.0222,0,0.0100,0,0,110795
 uoc_bank_938_release_2_1_21408dd,uoc_bank,6_1_eco,0.0427,0,0.0101,0,0,20523
 uoc_top_938_release_2_1_21408dd,uoc_top,6_1_eco,0.0562,0,0.0102,0,0,110795
+uoc_bank_release_1_2_a082a81,uoc_bank,6_1_eco,0.0401,0,0.0097,0,0,20523
+uoc_top_release_1_2_a082a81,uoc_top,6_1_eco,0.0222,0,0.0100,0,0,110795
+uoc_bank_938_release_2_1_a082a81,uoc_bank,6_1_eco,0.0427,0,0.0101,0,0,20523
+uoc_top_938_release_2_1_a082a81,uoc_top,6_1_eco,0.0562,0,0.0102,0,0,110795
